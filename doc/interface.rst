@@ -1,0 +1,363 @@
+==========================
+Shetland-RXDSP interface
+==========================
+
+This document gives what is seen at the ports and registers of both levels.
+Bit numbering is little-endian. All core-domain ports are sampled and driven
+on the rising edge of ``clk_core``.
+
+Tile ports (``rxdsp_tile``)
+===========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, held for at least 16 cycles
+   * - ``adc_data``
+     - in
+     - 96
+     - samples, ``adc_data[6*(4*i+k) +: 6]`` is wire i, symbol k
+   * - ``rx_data``
+     - out
+     - 12
+     - decided bits, ``rx_data[4*s+k]`` is subchannel s, symbol k
+   * - ``rx_error``
+     - out
+     - 3
+     - error bit of subchannel s at the current adaptation slot (1: e < 0)
+   * - ``cfg_valid``
+     - in
+     - 1
+     - coefficient access, one cycle per access
+   * - ``cfg_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 6
+     - coefficient index (table below)
+   * - ``cfg_wdata``
+     - in
+     - 6
+     - coefficient value for a write
+   * - ``cfg_ack``
+     - out
+     - 1
+     - response valid, exactly two cycles after ``cfg_valid``, for reads and
+       writes
+   * - ``cfg_rdata``
+     - out
+     - 14
+     - accumulator on a read, 0 on a write, valid with ``cfg_ack``
+   * - ``cfg_rate``
+     - in
+     - 4
+     - adaptation rate, an update every ``2^rate`` cycles
+   * - ``cfg_freeze``
+     - in
+     - 5
+     - freeze of W, O, F, H, T (bits 0 to 4)
+   * - ``cfg_floor_target``
+     - in
+     - 6
+     - lower limit of adaptation for T (signed)
+   * - ``cfg_floor_main``
+     - in
+     - 6
+     - lower limit of adaptation for the main FFE tap (signed)
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs
+
+The static inputs ``cfg_rate``, ``cfg_freeze`` and the floors may change in
+any cycle and take effect from the next cycle. The tile accepts at most one
+access every two cycles.
+
+Coefficient indexes
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Coefficient
+   * - 0x00 to 0x0B
+     - ``W[s][i]`` at ``4*s + i``
+   * - 0x0C to 0x0F
+     - ``O[i]`` at ``0x0C + i``
+   * - 0x10 to 0x1B
+     - ``F[s][j]`` at ``0x10 + 4*s + j``, for ``j < FFE_TAPS``
+   * - 0x1C to 0x1E
+     - ``H[s]``
+   * - 0x20 to 0x22
+     - ``T[s]``
+
+Other indexes read 0 and ignore writes, but are answered as usual.
+
+Top ports (``rxdsp_top``)
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock, 1.125 GHz
+   * - ``clk_fabric``
+     - in
+     - 1
+     - fabric clock, 400 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous core reset, active low, at least 32 core cycles wide
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - asynchronous fabric reset, active low, at least 4 fabric cycles wide
+   * - ``adc_data``
+     - in
+     - 1536
+     - lane l's 96 bits at ``adc_data[96*l +: 96]``
+   * - ``link_data``
+     - out
+     - 192
+     - lane l's 12 bits at ``link_data[12*l +: 12]``, order as ``rx_data``
+   * - ``link_valid``
+     - out
+     - 1
+     - ``link_data`` is valid
+   * - ``link_standby_req``
+     - in
+     - 1
+     - standby request, synchronous to ``clk_core``
+   * - ``link_standby_ack``
+     - out
+     - 1
+     - standby acknowledge
+   * - ``ahb_hsel``, ``ahb_haddr[31:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     -
+     - AHB-Lite slave inputs on ``clk_fabric``
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     -
+     - AHB-Lite slave outputs on ``clk_fabric``
+   * - ``scan_en``, ``scan_in[8:0]``
+     - in
+     -
+     - scan shift enable and chain inputs
+   * - ``scan_out[8:0]``
+     - out
+     -
+     - chain outputs; chains 0 to 7 run through the tiles, chain 8 holds the
+       ``clk_fabric`` flops
+
+AHB-Lite
+========
+
+The slave takes NONSEQ and SEQ transfers alike and ignores IDLE and BUSY.
+Only word transfers (``ahb_hsize`` = 2) to addresses with bits 31 to 16
+clear are legal. Any other transfer gets an ERROR response. Each transfer
+takes at least one wait state for a core register. Reads of unmapped
+addresses return 0 with OKAY, and writes to them or to read-only registers
+are ignored with OKAY. An ERROR response takes the usual two cycles.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Bits
+     - Reset
+   * - 0x0000
+     - ID
+     - fabric
+     - RO
+     - 0x52584401
+     - 0x52584401
+   * - 0x0004
+     - STATUS
+     - fabric
+     - RO
+     - [0] core ready (synchronized), [1] core in reset (synchronized)
+     - 0
+   * - 0x0100
+     - ADAPT
+     - core
+     - RW
+     - [3:0] rate, [8:4] freeze of W, O, F, H, T
+     - rate 0, freeze 0x1F
+   * - 0x0104
+     - FLOOR
+     - core
+     - RW
+     - [5:0] target floor, [13:8] main tap floor, both signed
+     - 2 and 8
+   * - 0x0108
+     - POWER
+     - core
+     - RO
+     - [0] ``link_standby_ack``, [1] ``link_valid``, [2] sequencer not in
+       RUN, [20:16] lanes enabled
+     - 
+   * - 0x010C
+     - CAPTURE
+     - core
+     - W: capture command (any data); R: [7:0] captures done
+     - 0
+   * - 0x1000 + 0x100*l + 0x00
+     - DESKEW
+     - lane l
+     - RW
+     - [2:0] cycles, [5:4] symbols
+     - 0
+   * - 0x1000 + 0x100*l + 0x04
+     - PRBS_CTRL
+     - lane l
+     - RW
+     - [0] enable, [1] invert, [2] clear counters (write 1, reads 0)
+     - 0
+   * - 0x1000 + 0x100*l + 0x08 + 4*s
+     - PRBS_COUNT
+     - lane l
+     - RO
+     - [15:0] saturating error count of subchannel s (s = 0 to 2)
+     - 0
+   * - 0x1000 + 0x100*l + 0x20
+     - CAPTURE
+     - lane l
+     - RO
+     - [30:0] captured history of subchannel 0, bit 0 the newest
+     - 0
+   * - 0x8000 + 0x100*l + 4*c
+     - COEF
+     - tile l
+     - RW
+     - W: [5:0] coefficient c; R: [13:0] accumulator
+     - as the plan
+
+Accesses
+========
+
+An access to a fabric register completes on the fabric side. An access to a
+core register is carried to ``clk_core`` by a four-phase handshake with a
+one-bit transfer tag. Its outcome, in order of precedence:
+
+1. The core domain is in reset (STATUS[1]): ERROR, without waiting.
+2. The core side is not ready (STATUS[0] low, for example while it finishes
+   an access withdrawn by a fabric reset): the slave inserts wait states
+   until it is ready or in reset.
+3. A lane or tile access while the standby sequencer is not in RUN: ERROR,
+   answered as soon as the core side sees it, never stalled. The access
+   does not reach the lane.
+4. Otherwise the access runs on the configuration bus and completes when its
+   response returns: OKAY, with read data for a read.
+
+A core reset that starts while an access waits for its acknowledge ends the
+access with ERROR. After a core reset, the core side takes no request until
+it has seen the request low, so an access answered with ERROR is never run
+later. A fabric reset abandons the transfer in flight. The core side then
+completes the withdrawn access inside the lanes without acknowledging it,
+so a write in flight at a fabric reset may land. After either reset the
+fabric side raises no request until it sees the core side ready.
+
+A coefficient write and an adaptation update of the same accumulator in the
+same cycle resolve to the write.
+
+Standby
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``link_valid``
+     - ``link_standby_ack``
+     - Lane and tile accesses
+   * - RUN
+     - 1
+     - 0
+     - accepted
+   * - DRAIN: waits until no bus access is in flight
+     - 0
+     - 0
+     - ERROR
+   * - STOP: clears lane enables 0 to 15, one per cycle
+     - 0
+     - 0
+     - ERROR
+   * - STANDBY
+     - 0
+     - 1
+     - ERROR
+   * - START: sets lane enables one per cycle
+     - 0
+     - as before
+     - ERROR
+   * - REFILL: 32 cycles for the pipelines and deskew buffers
+     - 0
+     - as before
+     - ERROR
+
+- A request seen in RUN (``link_standby_req`` high at an edge) moves to
+  DRAIN, and ``link_valid`` is low from the next cycle.
+- A request withdrawn in DRAIN or STOP raises no acknowledge. The lanes
+  already stopped are enabled again one per cycle, from the last lane
+  stopped down to lane 0, followed by REFILL and RUN.
+- A request dropped in STANDBY starts the exit: START enables lanes 0 to 15,
+  REFILL follows, and at its end ``link_valid`` rises and
+  ``link_standby_ack`` falls in the same cycle.
+- The request must stay low until the acknowledge falls. A request raised
+  again during START or REFILL is seen only after the exit completes, and
+  the sequencer then enters standby again from RUN, so ``link_valid`` is high
+  for one cycle.
+- A core reset sets every lane enable, one per cycle from lane 0, and drops
+  ``link_standby_ack`` and ``link_valid``. After the reset, the sequencer
+  passes through REFILL and then RUN, or DRAIN at once if the request is
+  still high, in which case ``link_valid`` does not rise.
+- After its lane clock restarts, each PRBS checker reloads its history before
+  it counts, so a standby causes no errors.
+
+Resets
+======
+
+A core reset alone clears the core side of the handshake, the global
+registers, the configuration bus, every lane and every tile, and drops
+``link_valid``. Accesses from the fabric side are answered ERROR during it.
+
+A fabric reset alone clears the AHB slave and the fabric side of the
+handshake. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the reset.
