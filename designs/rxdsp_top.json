@@ -10,33 +10,76 @@
     "rtl/tile/rx_adapt.sv",
     "rtl/tile/rx_cfg.sv",
     "rtl/tile/rxdsp_tile.sv",
+    "rtl/top/top_pkg.sv",
+    "rtl/top/top_bus_stage.sv",
+    "rtl/top/top_prbs_check.sv",
+    "rtl/top/top_deskew.sv",
     "rtl/top/top_lane.sv",
-    "rtl/top/top_ahb.sv",
-    "rtl/top/top_cdc.sv",
-    "rtl/top/top_regs.sv",
     "rtl/top/top_standby.sv",
+    "rtl/top/top_regs.sv",
+    "rtl/top/top_cdc.sv",
+    "rtl/top/top_ahb.sv",
     "rtl/top/rxdsp_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "clk_fabric", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk_core",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rxdsp_top_tb",
-    "files": ["tb/rxdsp_top_tb.sv"],
+    "files": [
+      "tb/rxdsp_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=regs", "+test=standby", "+test=core_reset", "+test=fabric_reset"]
+    "plusargs": [
+      "+test=workload",
+      "+test=regs",
+      "+test=standby",
+      "+test=core_reset",
+      "+test=fabric_reset"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rxdsp_top_model.py",
-  "macros": ["rxdsp_tile"],
+  "macros": [
+    "rxdsp_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rxdsp_top.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rxdsp_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
