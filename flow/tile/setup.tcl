@@ -1,0 +1,28 @@
+# LIBRARIES
+foreach lib $env(LIBS_SS) {
+    read_liberty $lib
+}
+
+# DESIGN
+if {[info exists env(FLOW_DB)]} {
+    read_db $env(FLOW_DB)
+
+    # The tile routes on M2 to M5, and M1 is left to the cells' own pins.
+    set_routing_layers -signal M2-M5 -clock M2-M5
+} else {
+    read_lef $env(TECH_LEF)
+    foreach lef $env(CELL_LEFS) {
+        read_lef $lef
+    }
+    read_verilog $env(FLOW_NETLIST)
+    link_design rxdsp_tile
+}
+
+# CONSTRAINTS
+read_sdc $env(FLOW_SDC)
+source $env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $env(DONT_USE)
+
+foreach script [glob flow/lib/*.tcl] {
+    source $script
+}

@@ -1,0 +1,34 @@
+# LIBRARIES
+foreach lib [concat $env(LIBS_SS) $env(TILE_LIB_SS)] {
+    read_liberty $lib
+}
+
+# DESIGN
+if {[info exists env(FLOW_DB)]} {
+    read_db $env(FLOW_DB)
+
+    # Signals route on M2 to M7, and over the tiles on M6 and M7 alone.
+    set_routing_layers -signal M2-M7 -clock M2-M7
+} else {
+    read_lef $env(TECH_LEF)
+    foreach lef $env(CELL_LEFS) {
+        read_lef $lef
+    }
+    read_lef $env(TILE_LEF)
+    read_verilog $env(FLOW_NETLIST)
+    link_design rxdsp_top
+}
+
+# CONSTRAINTS
+read_sdc $env(FLOW_SDC)
+source $env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $env(DONT_USE)
+
+# The kit gives M8 and M9 no resistance, which stops the analysis of the grid; these are the values of its
+# extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+foreach script [glob flow/lib/*.tcl] {
+    source $script
+}
