@@ -1,5 +1,7 @@
 # SYNTHESIS
 # Arguments: top module, output folder, file list, constraints, Liberty files, black boxes, kept modules.
+# A constraint that fails or names nothing is only a warning here (SDC-0xx), so any such warning stops the
+# step.
 define run_synth
 @mkdir -p $(2)
 @echo 'synthesis of $(1)'
@@ -7,6 +9,7 @@ define run_synth
 SYNTH_BLACKBOX='$(6)' SYNTH_KEEP='$(7)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS='$(THREADS)' \
 gatesyn --run-record $(2)/synth.run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
   || { tail -20 $(2)/synth.log; exit 1; }
+@! grep '^Warning: \[SDC-' $(2)/synth.log || { echo 'synthesis of $(1): the constraints warn'; rm -f $(2)/synth.v; exit 1; }
 endef
 
 # Reference for the equivalence check, with the scan outputs taken off since stitching drives them.
