@@ -191,6 +191,10 @@ takes at least one wait state for a core register. Reads of unmapped
 addresses return 0 with OKAY, and writes to them or to read-only registers
 are ignored with OKAY. An ERROR response takes the usual two cycles.
 
+Addresses 0x0100 to 0x01FF, 0x1000 to 0x1FFF and 0x8000 to 0x8FFF are core
+addresses and cross to ``clk_core``, including their unmapped offsets. Every
+other address is answered on the fabric side with no wait state.
+
 Registers
 ---------
 
@@ -237,7 +241,7 @@ Registers
    * - 0x010C
      - CAPTURE
      - core
-     - W: capture command (any data); R: [7:0] captures done
+     - W: capture command (any data); R: [7:0] captures done, wrapping
      - 0
    * - 0x1000 + 0x100*l + 0x00
      - DESKEW
@@ -281,9 +285,9 @@ one-bit transfer tag. Its outcome, in order of precedence:
 2. The core side is not ready (STATUS[0] low, for example while it finishes
    an access withdrawn by a fabric reset): the slave inserts wait states
    until it is ready or in reset.
-3. A lane or tile access while the standby sequencer is not in RUN: ERROR,
-   answered as soon as the core side sees it, never stalled. The access
-   does not reach the lane.
+3. A lane or tile access, or a capture command, while the standby sequencer
+   is not in RUN: ERROR, answered as soon as the core side sees it, never
+   stalled. The access does not reach the lane.
 4. Otherwise the access runs on the configuration bus and completes when its
    response returns: OKAY, with read data for a read.
 
@@ -297,6 +301,11 @@ fabric side raises no request until it sees the core side ready.
 
 A coefficient write and an adaptation update of the same accumulator in the
 same cycle resolve to the write.
+
+A capture command completes when every lane has copied its history, nine
+core cycles after it leaves the centre, and the capture count advances at
+the same edge. A read of a lane's CAPTURE register after the write's response
+returns the new copy.
 
 Standby
 =======
@@ -352,6 +361,23 @@ Standby
 - After its lane clock restarts, each PRBS checker reloads its history before
   it counts, so a standby causes no errors.
 
+The sequencer samples ``link_standby_req`` at every edge of ``clk_core``.
+With no access in flight, the edge that sees the request in RUN enters
+DRAIN, the next edge clears lane 0's enable and enters STOP, and each
+following edge clears one more lane. The edge that clears lane 15 enters
+STANDBY and raises ``link_standby_ack``, 16 edges after the edge that saw
+the request. An access in flight holds DRAIN until its response returns.
+
+The edge that sees the request low in STANDBY sets lane 0's enable and
+enters START. The edge that sets lane 15 enters REFILL, and ``link_valid``
+rises 32 edges later, 48 edges after the edge that saw the request low. A
+request withdrawn in STOP is seen at an edge that already sets the last lane
+stopped again. A lane's clock stops two edges after its enable is cleared
+and restarts two edges after it is set.
+
+POWER[20:16] counts the lane enables that are set, and POWER[2] is 1 in
+every state but RUN.
+
 Resets
 ======
 
@@ -361,3 +387,8 @@ registers, the configuration bus, every lane and every tile, and drops
 
 A fabric reset alone clears the AHB slave and the fabric side of the
 handshake. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the reset.
+
+Each reset takes effect two cycles of its own clock after its port falls and
+ends two cycles after the port rises, since both pass through two-flop
+synchronizers. A lane and its tile follow the core reset ``depth(l)`` cycles
+later (1 for lanes 7 and 8, 8 for lanes 0 and 15).

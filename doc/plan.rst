@@ -169,11 +169,11 @@ Pipeline
    * - 3
      - ``rx_ffe``
      - hold of the block, so that symbol 3 meets the next block's symbol 0
-       as its pre-cursor; the previous block's last two outputs are kept for
-       the post-cursor taps
+       as its pre-cursor; the previous block's last ``FFE_TAPS - 2`` outputs
+       are kept for the post-cursor taps
    * - 4
      - ``rx_ffe``
-     - FFE products ``q``
+     - FFE products ``q``, and the signs of the tap window ``c``
    * - 5
      - ``rx_ffe``
      - FFE outputs ``y``
@@ -182,13 +182,19 @@ Pipeline
      - speculative slicer results ``a1``, ``a0`` and ``y``
    * - 7
      - ``rx_dfe``
-     - decision register, which drives ``rx_data``
+     - decision register, which drives ``rx_data``, the previous block's
+       last decision and ``y``
    * - 8
      - ``rx_dfe``
-     - equalized value ``z`` and decision of the selected slot
+     - equalized value ``z``, decisions ``D[n]`` and ``D[n-1]`` and the
+       regressor signs of the selected slot
    * - 9
      - ``rx_dfe``
-     - error bit of the selected slot, which drives ``rx_error``
+     - error bit of the selected slot, which drives ``rx_error``, and the
+       slot's decisions and regressor signs for the update
+   * - 10
+     - ``rx_adapt``
+     - accumulators, on an update strobe or a write
 
 A block of samples at the tile port in cycle 0 is captured at edge 1 and its
 decided bits are on ``rx_data`` after edge 8, so the latency is 8 cycles
@@ -199,16 +205,27 @@ cycle with no multicycle path.
 Adaptation
 ----------
 
-``rx_adapt`` holds the accumulators and updates them by sign-sign LMS. A rate
-counter produces an update strobe every ``2^rate`` cycles (rate 0 to 15, so
-every cycle at rate 0). One symbol slot ``k`` per update is trained. The slot
-register advances by one at each update, never at other cycles, so that every
-rate trains on all four symbol phases.
+``rx_adapt`` holds the accumulators and updates them by sign-sign LMS. A
+15-bit cycle counter, cleared by reset, raises the update strobe in every
+cycle in which its low ``rate`` bits are all zero, so once every ``2^rate``
+cycles (rate 0 to 15, every cycle at rate 0). The strobe belongs to the block
+in stage 8, and one symbol slot ``k`` of that block is trained. The slot
+register advances by one at the end of every cycle with the strobe, never at
+other cycles, so that every rate trains on all four symbol phases.
 
-The error bit of the slot and every regressor sign of the same symbol are
-selected at stage 8 with the same slot value and registered together at
-stage 9. When the strobe is high, each accumulator whose group is not frozen
-moves by one LSB:
+In every cycle, stage 8 selects with the slot value the equalized value
+``z[s][n]``, the decisions ``D[s][n]`` and ``D[s][n-1]``, the input signs
+``sgn(u[i][n])`` and the window signs ``sgn(c[s][n + 1 - j])`` of the same
+symbol. The input signs are registered at stage 1 and the window signs at
+stage 4, and delay lines carry them to stage 8. Stage 9 registers the error
+bit together with them. The error bit drives ``rx_error`` in every cycle,
+whether or not the strobe was high for its block.
+
+The update takes place in the cycle after stage 9 (stage 10 in the table).
+If the strobe was high for the block, each accumulator whose group is not
+frozen moves by one LSB at the end of that cycle. Freeze bits, floors and the
+weights ``W[s][i]`` that the offset step reads are those held in the update
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +254,33 @@ A coefficient write loads ``A = {value, 1000_0000}``. A write and an update
 to the same accumulator in the same cycle resolve to the write, and one
 update step cannot change the coefficient of a freshly written value. Reads
 return all 14 bits.
+
+Ports and reset
+---------------
+
+Every tile input is registered at the port and every output is driven by a
+register. An access on the ``cfg_`` port in cycle ``t`` is registered at edge
+``t + 1``. A write loads its accumulator at edge ``t + 2``, and a read returns
+the accumulator value held in cycle ``t + 1``. ``cfg_ack`` and ``cfg_rdata``
+are registered at edge ``t + 2``, and ``cfg_rdata`` keeps its value until the
+next access (0 after a write). ``cfg_rate``, ``cfg_freeze`` and the floors
+are registered in every cycle.
+
+``rst_n`` acts at every edge at which it is low, with no register of its own
+inside the tile, so an access in the first cycle after reset is taken. Reset
+clears the decision register, ``rx_error``, ``cfg_ack``, ``cfg_rdata``, the
+access valid, the cycle counter, the slot and both strobe stages, and it
+loads the accumulators with their reset values. An access during reset is
+ignored and gets no ``cfg_ack``. The datapath registers and the port
+registers of the settings carry no reset and load in every cycle. The 16
+cycles of reset (10 are needed) flush them with the port values, and no
+update can use a setting before it has loaded, so the outputs after reset do
+not depend on the state before it.
+
+Every accumulator has its own clock gate, enabled during reset, on a write to
+it, and in an update cycle of its group when the group is not frozen. The
+register of ``cfg_rdata`` is gated by the access valid. The test enable of
+every gate is ``scan_en``.
 
 Top
 ===
@@ -274,6 +318,53 @@ port, and returns a response valid and read data through the same stages.
 An access completes when its response valid reaches the centre, never after
 a fixed count.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Field
+     - Bits
+     - Content
+   * - request
+     - valid
+     - 1
+     - one per branch from ``top_regs``, forwarded by a lane only when the
+       access is for a lane further out, or is a capture command
+   * -
+     - write, lane
+     - 1, 4
+     - write, and the lane addressed
+   * -
+     - region
+     - 2
+     - 0 lane register, 1 tile coefficient, 2 capture command
+   * -
+     - address
+     - 6
+     - lane register word offset, or coefficient index
+   * -
+     - wdata
+     - 8
+     - write data
+   * - response
+     - valid
+     - 1
+     - one response for every lane and tile access, none for a capture
+   * -
+     - data
+     - 32
+     - read data, 0 for a tile write
+
+A lane answers an access to its own registers from the stage that holds it,
+and a tile access when ``cfg_ack`` returns, so that a tile access of lane
+``l`` takes ``2 * depth(l) + 3`` core cycles from the register at the centre
+to the response at the centre. Unused lane offsets read 0.
+
+The tile's static inputs (``cfg_rate``, ``cfg_freeze`` and the two floors)
+come from the ADAPT and FLOOR registers through one register in each lane,
+along the same path as the bus. These registers are reset with the lane to
+the reset values of ADAPT and FLOOR.
+
 Each bus stage is clocked from the trunk leaf ahead of the lane's standby
 gate, through an activity gate that opens while a request or response is in
 or entering the stage, and while the lane's reset stage is asserted. The
@@ -296,19 +387,36 @@ PRBS31 checkers
 
 Each subchannel has a checker on the deskewed stream, using ``x^31 + x^28 +
 1`` (bit ``b[n] = b[n-31] xor b[n-28]``), optionally on inverted data. A
-checker keeps the last 31 received bits. After it is enabled, or after its
-lane clock restarts, it loads 31 bits (8 cycles) before it counts. It then
-counts one error for each received bit that differs from the prediction.
-While its history is all zeros (all ones when inverted) the recurrence is
-locked, and every bit of the cycle counts as an error, so that a dead or
-constant subchannel is reported. Counters saturate at 0xFFFF.
+checker reads the lane's link output register and keeps the last 31 received
+bits, as received, while PRBS_CTRL enables it. It counts one error for each
+received bit that differs from the prediction (``b[n-31] xnor b[n-28]`` when
+inverted). While its history before the cycle is all zeros (all ones when
+inverted) the recurrence is locked, and all four bits of the cycle count as
+errors, so that a dead or constant subchannel is reported. The errors of a
+cycle are registered and added to the counter one cycle later. Counters
+saturate at 0xFFFF. A clear clears the counters and the registered errors.
+
+A lane fill count decides when the checkers count:
+
+- After an enable, the first 8 cycles of data are loaded and the ninth cycle
+  is the first that counts.
+- The lane sees its own enable low at its last clock edge before the gate
+  closes, and that edge still counts. After the lane clock restarts, the
+  checkers count from the 33rd cycle. The data that were in the tile, the
+  receive register and the deskew buffer at the stop leave within about 23
+  cycles, and the next 8 cycles reload the history.
+- A DESKEW write does not reload the history, so errors counted across it
+  are cleared by software.
 
 A capture command from ``top_regs`` copies the history of subchannel 0 of
 every lane into the lane's CAPTURE register at one common cycle. The command
 reaches lane ``l`` after ``depth(l)`` bus stages (1 for lanes 7 and 8, up to
-8 for lanes 0 and 15), and each lane waits ``8 - depth(l)`` more cycles. When
-every lane's transmitter starts from the same seed, the captured histories
-give each lane's offset in the sequence, and so its skew.
+8 for lanes 0 and 15), and each lane waits ``8 - depth(l)`` more cycles. The
+command leaves the centre in cycle ``c``, every lane copies the history of
+cycle ``c + 8`` at the edge that ends it, and the write of the command
+completes, and the capture count advances, at the same edge. When every
+lane's transmitter starts from the same seed, the captured histories give
+each lane's offset in the sequence, and so its skew.
 
 Standby
 -------
@@ -327,6 +435,15 @@ in each lane, and each lane's stage drives its tile's ``rst_n``. The minimum
 width of ``rst_core_n`` is 32 core cycles. During the core reset the lane
 clock enables are set one lane per cycle from lane 0, so that every tile
 sees clock edges while its reset is asserted and the supply sees no step.
+The enables fill with ones from lane 0 whatever they held, so all sixteen
+are set within 16 cycles from any start state. Lane ``l`` enters and leaves
+reset ``depth(l)`` cycles after the centre. Tile 15, the last to get its
+clock, still sees at least 22 clock edges in reset, against the 16 that the
+tile needs.
+
+Each lane's clock gate takes its enable from a register in the lane on the
+ungated clock, so the lane clock stops two edges after the sequencer clears
+the enable and restarts two edges after it sets it.
 
 Datapath registers carry no reset. Control registers, valids, counters and
 coefficients do, so that no control output is unknown after reset.
@@ -368,7 +485,9 @@ each case into ``tests/cases`` as two hex files, one line per cycle.
 
 Line ``t`` of the input file is applied during cycle ``t`` and captured at
 edge ``t + 1``. Line ``t`` of the output file is what the outputs hold during
-cycle ``t``, after edge ``t``. Unused bits are 0.
+cycle ``t``, after edge ``t``. Unused bits are 0. The compare bit is 1 from
+the line after the first line with ``rst_n`` low, so every cycle is compared
+once reset has acted.
 
 The tile testbench prints ``FIGURE latency_cycles N``, measured at the ports
 from an ADC sample to its decided bit. The top testbench drives 16 lanes of
