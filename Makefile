@@ -20,6 +20,7 @@ export PLATFORM_DIR
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 export LIBS_SS := $(call liberty,SS)
+export LIBS_TT := $(call liberty,TT)
 export LIBS_FF := $(call liberty,FF)
 
 # Fractional-drive cells crowd the pins, and only DFFHQN flops have a scan twin (SDFH), so synthesis and
@@ -36,7 +37,8 @@ endef
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all tile top tile-synth tile-floorplan tile-place tile-views tile-equivalence top-synth top-floorplan top-place clean-tile clean-top FORCE
+.PHONY: all tile top tile-synth tile-floorplan tile-global tile-place tile-views tile-chains tile-equivalence \
+  top-synth top-floorplan top-global top-place top-chains ci-flow clean-tile clean-top FORCE
 FORCE:
 
 all: tile top
@@ -57,8 +59,8 @@ export STRIP_CHANNEL := 8.208
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
+tile-global: $(TILE)/global.odb
 tile-place: $(TILE)/place.odb
-tile-views: $(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_ss.lib $(TILE)/rxdsp_tile_ff.lib
 
 $(TILE)/synth.stamp: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_SS) $(DONT_USE))
@@ -74,19 +76,41 @@ $(TILE)/floorplan.stamp: $(TILE)/synth.v $(TILE_SDC) flow/tile/setup.tcl flow/ti
 $(TILE)/floorplan.odb: $(TILE)/floorplan.stamp
 	$(call run_layout,flow/tile/floorplan.tcl,$(TILE)/floorplan.log,FLOW_NETLIST=$(TILE)/synth.v FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(TILE)/floorplan)
 
-$(TILE)/place.stamp: $(TILE)/floorplan.odb $(TILE_SDC) flow/tile/setup.tcl flow/tile/place.tcl $(FLOW_LIB) FORCE
+$(TILE)/global.stamp: $(TILE)/floorplan.odb $(TILE_SDC) flow/tile/setup.tcl flow/tile/global.tcl $(FLOW_LIB) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(TILE)/global.odb: $(TILE)/global.stamp
+	$(call run_layout,flow/tile/global.tcl,$(TILE)/global.log,FLOW_DB=$(TILE)/floorplan.odb FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(TILE)/global)
+
+$(TILE)/place.stamp: $(TILE)/global.odb $(TILE_SDC) flow/tile/setup.tcl flow/tile/place.tcl flow/tile/report.tcl $(FLOW_LIB) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),)
 
 $(TILE)/place.odb: $(TILE)/place.stamp
-	$(call run_layout,flow/tile/place.tcl,$(TILE)/place.log,FLOW_DB=$(TILE)/floorplan.odb FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(TILE)/place)
+	$(call run_layout,flow/tile/place.tcl,$(TILE)/place.log,FLOW_DB=$(TILE)/global.odb FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(TILE)/place)
 
-$(TILE)/views.stamp: $(TILE)/place.odb $(TILE_SDC) flow/tile/views.tcl FORCE
+# VIEWS
+# One session for each corner, so that each view holds its own corner's delays. The constraints leave out
+# the clock's driver under TIMING_VIEW, since the model would count it into every arc.
+TILE_VIEW_DIR := $(TILE)/views
+export TILE_LEF := $(TILE_VIEW_DIR)/rxdsp_tile.lef
+export TILE_LIB := $(TILE_VIEW_DIR)/rxdsp_tile_slow.lib
+TILE_VIEWS := $(TILE_LEF) $(foreach corner,slow typical fast,$(TILE_VIEW_DIR)/rxdsp_tile_$(corner).lib)
+
+tile-views: $(TILE_VIEWS)
+
+$(TILE)/views.stamp: $(TILE)/place.odb $(TILE_SDC) flow/tile/views.tcl flow/lib/checks.tcl FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),)
 
-# One session for each corner, so that each view holds its own corner's delays.
-$(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_ss.lib $(TILE)/rxdsp_tile_ff.lib &: $(TILE)/views.stamp
-	$(call run_layout,flow/tile/views.tcl,$(TILE)/views_ss.log,FLOW_DB=$(TILE)/place.odb FLOW_SDC=$(TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=SS FLOW_LIBS="$(LIBS_SS)" FLOW_OUT=$(TILE)/rxdsp_tile)
-	$(call run_layout,flow/tile/views.tcl,$(TILE)/views_ff.log,FLOW_DB=$(TILE)/place.odb FLOW_SDC=$(TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=FF FLOW_LIBS="$(LIBS_FF)" FLOW_OUT=$(TILE)/rxdsp_tile)
+$(TILE_VIEWS) &: $(TILE)/views.stamp
+	@mkdir -p $(TILE_VIEW_DIR)
+	$(call run_layout,flow/tile/views.tcl,$(TILE_VIEW_DIR)/slow.log,FLOW_DB=$(TILE)/place.odb FLOW_SDC=$(TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=slow FLOW_LIBS="$(LIBS_SS)" FLOW_OUT=$(TILE_VIEW_DIR)/rxdsp_tile)
+	$(call run_layout,flow/tile/views.tcl,$(TILE_VIEW_DIR)/typical.log,FLOW_DB=$(TILE)/place.odb FLOW_SDC=$(TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=typical FLOW_LIBS="$(LIBS_TT)" FLOW_OUT=$(TILE_VIEW_DIR)/rxdsp_tile)
+	$(call run_layout,flow/tile/views.tcl,$(TILE_VIEW_DIR)/fast.log,FLOW_DB=$(TILE)/place.odb FLOW_SDC=$(TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=fast FLOW_LIBS="$(LIBS_FF)" FLOW_OUT=$(TILE_VIEW_DIR)/rxdsp_tile)
+
+# Each chain traced from its scan input through the placed database and checked.
+tile-chains: $(TILE)/place.odb
+	$(call run_layout,flow/tile/chains.tcl,$(TILE)/chains.log,FLOW_DB=$(TILE)/place.odb FLOW_SDC=$(TILE_SDC))
+	@grep '^Chain' $(TILE)/chains.log
 
 # The placed netlist, scan chains included, against the RTL.
 tile-equivalence: $(TILE)/place.odb
@@ -102,31 +126,49 @@ TOP_RTL = $(sort $(wildcard rtl/cells/*.sv) $(wildcard rtl/top/*.sv))
 
 # The lanes and central units keep their own modules, so that the floorplan can place each by its name.
 TOP_KEEP := top_lane top_ahb top_cdc top_regs top_standby
-export TILE_LEF := $(TILE)/rxdsp_tile.lef
-export TILE_LIB_SS := $(TILE)/rxdsp_tile_ss.lib
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
+top-global: $(TOP)/global.odb
 top-place: $(TOP)/place.odb
 
-$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(TILE_LIB_SS) tools/synth.tcl tools/tools.mk FORCE
+$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(TILE_LIB) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_SS) $(DONT_USE) $(TOP_KEEP))
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	@printf '%s\n' $(TOP_RTL) > $(TOP)/synth.files
-	$(call run_synth,rxdsp_top,$(TOP),$(TOP)/synth.files,$(TOP_SDC),$(LIBS_SS) $(TILE_LIB_SS),rxdsp_tile,$(TOP_KEEP))
+	$(call run_synth,rxdsp_top,$(TOP),$(TOP)/synth.files,$(TOP_SDC),$(LIBS_SS) $(TILE_LIB),rxdsp_tile,$(TOP_KEEP))
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP_SDC) $(TILE_LEF) $(TILE_LIB_SS) flow/top/setup.tcl flow/top/floorplan.tcl flow/top/pdn.tcl $(FLOW_LIB) FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^),)
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP_SDC) $(TILE_LEF) $(TILE_LIB) flow/top/setup.tcl flow/top/floorplan.tcl flow/top/pdn.tcl $(FLOW_LIB) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(STRAP_PITCH) $(STRIP_CHANNEL))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call run_layout,flow/top/floorplan.tcl,$(TOP)/floorplan.log,FLOW_NETLIST=$(TOP)/synth.v FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(TOP)/floorplan)
 
-$(TOP)/place.stamp: $(TOP)/floorplan.odb $(TOP_SDC) $(TILE_LIB_SS) flow/top/setup.tcl flow/top/place.tcl $(FLOW_LIB) FORCE
+$(TOP)/global.stamp: $(TOP)/floorplan.odb $(TOP_SDC) $(TILE_LIB) flow/top/setup.tcl flow/top/global.tcl $(FLOW_LIB) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(TOP)/global.odb: $(TOP)/global.stamp
+	$(call run_layout,flow/top/global.tcl,$(TOP)/global.log,FLOW_DB=$(TOP)/floorplan.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(TOP)/global)
+
+$(TOP)/place.stamp: $(TOP)/global.odb $(TOP_SDC) $(TILE_LIB) flow/top/setup.tcl flow/top/place.tcl flow/top/report.tcl $(FLOW_LIB) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
-	$(call run_layout,flow/top/place.tcl,$(TOP)/place.log,FLOW_DB=$(TOP)/floorplan.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(TOP)/place)
+	$(call run_layout,flow/top/place.tcl,$(TOP)/place.log,FLOW_DB=$(TOP)/global.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(TOP)/place)
+
+top-chains: $(TOP)/place.odb
+	$(call run_layout,flow/top/chains.tcl,$(TOP)/chains.log,FLOW_DB=$(TOP)/place.odb FLOW_SDC=$(TOP_SDC))
+	@grep '^Chain' $(TOP)/chains.log
 
 clean-top:
 	rm -rf $(TOP)
+
+# CI
+# The tile through global placement and scan stitching, held to its constraints, macros and supplies, and
+# its netlist proved equal to the RTL.
+CI := $(BUILD)/ci
+
+ci-flow: $(TILE)/global.odb
+	$(call run_layout,flow/tile/check.tcl,$(TILE)/check.log,FLOW_DB=$(TILE)/global.odb FLOW_SDC=$(TILE_SDC))
+	$(call run_equivalence,$(CI)/equivalence,rxdsp_tile,$(TILE)/global.v,$(TILE),$(LIBS_SS),clk_core)

@@ -51,13 +51,13 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Scan
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core -max 445 $core_chains
+set_input_delay {*}$core -max 300 $core_chains
 set_input_delay {*}$core -min 0 $core_chains
-set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$core -max 445 $core_chain_outputs
-set_output_delay {*}$core -min 0 $core_chain_outputs
 set_input_delay {*}$fabric -max 1100 [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
+set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -max 300 $core_chain_outputs
+set_output_delay {*}$core -min 0 $core_chain_outputs
 set_output_delay {*}$fabric -max 1100 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 

@@ -22,6 +22,13 @@ gds = "build/tile/final.gds"
 lib = { slow = "build/tile/views/rxdsp_tile_slow.lib", typical = "build/tile/views/rxdsp_tile_typical.lib", fast = "build/tile/views/rxdsp_tile_fast.lib" }
 report = "build/signoff/rxdsp_tile/report.json"
 
+# Scan port budgets in the functional mode, which the locked limits leave open
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -42,3 +42,40 @@ proc master_pin_centre {master pin} {
     list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Puts each standard cell into the fence that it stands in, and takes it out of any other. Repair gives a
+# new cell the fence of a neighbour or none, and legalization would then carry it into that fence, however
+# far, or out of the fence where it stands.
+proc regroup_by_location {} {
+    set block [ord::get_db_block]
+    set fences {}
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        foreach box [$region getBoundaries] {
+            lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+        lassign [inst_centre $inst] x y
+        set target NULL
+        foreach fence $fences {
+            lassign $fence group x1 y1 x2 y2
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                set target $group
+                break
+            }
+        }
+        set current [$inst getGroup]
+        if {$current eq $target} continue
+        if {$current ne "NULL"} {
+            $current removeInst $inst
+        }
+        if {$target ne "NULL"} {
+            $target addInst $inst
+        }
+        incr moved
+    }
+    puts "Fences: $moved cells regrouped by where they stand"
+}

@@ -16,5 +16,6 @@ add_pdn_connect -grid tile -layers {M1 M5}
 add_pdn_connect -grid tile -layers {M4 M5}
 pdngen
 
+require_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -1,22 +1,23 @@
 source flow/tile/setup.tcl
 
-# GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.70
-
-# SCAN CHAINS
-# Synchronizer wrappers name their first stage u_first.
-stitch_scan_chains 8 scan_in scan_out DLLx1_ASAP7_75t_L 2.0 *u_first
-global_placement -timing_driven -incremental -density 0.70
-
 # REPAIR
 # scan_en is held at 0 in the functional mode, and it still needs a tree of buffers for shift.
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement
 improve_placement
+
+# REPAIR AFTER LEGALIZATION
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
+require_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # REPORTS
 estimate_parasitics -placement

@@ -1,3 +1,7 @@
+foreach script [glob flow/lib/*.tcl] {
+    source $script
+}
+
 # LIBRARIES
 foreach lib $env(LIBS_SS) {
     read_liberty $lib
@@ -19,10 +23,6 @@ if {[info exists env(FLOW_DB)]} {
 }
 
 # CONSTRAINTS
-read_sdc $env(FLOW_SDC)
+read_constraints $env(FLOW_SDC)
 source $env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $env(DONT_USE)
-
-foreach script [glob flow/lib/*.tcl] {
-    source $script
-}

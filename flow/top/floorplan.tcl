@@ -23,6 +23,9 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $w
     -site [$site getName]
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# SCAN FLOPS
+swap_scan_flops scan_en
+
 # TILES
 set tile_top [expr {$south_band + $tile_height}]
 set lane 0
@@ -31,6 +34,7 @@ foreach tile $tiles {
     place_inst -name [$tile getName] -origin [list $x $south_band] -orientation R0 -status FIXED
     incr lane
 }
+require_legal_macros
 
 # Over the tiles the top routes on M6 and M7 alone. The blockages keep clear of the tiles' edge pins.
 foreach tile $tiles {
@@ -109,13 +113,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
 # FENCES
 # Each lane's logic sits in the north band above its own tile. Above tiles 7 and 8 the central units take
-# the upper rows and the two lanes the lower ones.
+# the upper rows and the two lanes the lower ones. The top rows stay free along the whole strip for the
+# port buffers under the north pins and the repeaters of wires that run from the centre to the lanes,
+# since cells outside a fence are kept out of it.
 set lanes [llength $tiles]
 set central_floor [expr {$tile_top + 24 * $row_height}]
+set fence_top [expr {$height - 3 * $row_height}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set x1 [expr {$channel / 2 + $lane * $tile_pitch}]
     set x2 [expr {$x1 + $tile_pitch}]
-    set y2 [expr {$lane == $lanes / 2 - 1 || $lane == $lanes / 2 ? $central_floor : $height}]
+    set y2 [expr {$lane == $lanes / 2 - 1 || $lane == $lanes / 2 ? $central_floor : $fence_top}]
     fence_cells lane_$lane [cells_under "lane\[$lane\].u_lane"] [list $x1 $tile_top $x2 $y2]
 }
 set central {}
@@ -123,7 +130,7 @@ foreach unit {u_ahb u_cdc u_regs u_standby u_core_reset_sync u_fabric_reset_sync
     set central [concat $central [cells_under $unit]]
 }
 set x1 [expr {$channel / 2 + ($lanes / 2 - 1) * $tile_pitch}]
-fence_cells central $central [list $x1 $central_floor [expr {$x1 + 2 * $tile_pitch}] $height]
+fence_cells central $central [list $x1 $central_floor [expr {$x1 + 2 * $tile_pitch}] $fence_top]
 
 # RESULTS
 report_design_area

@@ -40,5 +40,6 @@ define_pdn_grid -name tiles -macro -cells rxdsp_tile -halo 0 -voltage_domains CO
 add_pdn_connect -grid tiles -layers {M5 M6}
 pdngen
 
+require_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -1,21 +1,25 @@
 source flow/top/setup.tcl
 
-# PORT BUFFERS
-# The ADC buffers land in the south band under their pins, the link buffers in the north band.
-buffer_ports -inputs -outputs
-
-# GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.70
-
 # REPAIR
 # scan_en is held at 0 in the functional mode, and it still needs a tree of buffers for shift.
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup
 
 # DETAILED PLACEMENT
+regroup_by_location
 detailed_placement
 improve_placement
+
+# REPAIR AFTER LEGALIZATION
+estimate_parasitics -placement
+repair_timing -setup
+regroup_by_location
+detailed_placement
 check_placement
+require_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # REPORTS
 estimate_parasitics -placement

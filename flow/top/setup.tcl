@@ -1,5 +1,9 @@
+foreach script [glob flow/lib/*.tcl] {
+    source $script
+}
+
 # LIBRARIES
-foreach lib [concat $env(LIBS_SS) $env(TILE_LIB_SS)] {
+foreach lib [concat $env(LIBS_SS) $env(TILE_LIB)] {
     read_liberty $lib
 }
 
@@ -20,7 +24,7 @@ if {[info exists env(FLOW_DB)]} {
 }
 
 # CONSTRAINTS
-read_sdc $env(FLOW_SDC)
+read_constraints $env(FLOW_SDC)
 source $env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $env(DONT_USE)
 
@@ -28,7 +32,3 @@ set_dont_use $env(DONT_USE)
 # extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-
-foreach script [glob flow/lib/*.tcl] {
-    source $script
-}

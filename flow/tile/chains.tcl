@@ -1,0 +1,3 @@
+source flow/tile/setup.tcl
+
+report_scan_chains 8 {}
