@@ -37,7 +37,7 @@ endef
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all tile top tile-synth tile-floorplan tile-global tile-place tile-views tile-chains tile-equivalence \
+.PHONY: ci ci-function ci-early ci-tests ci-flow all tile top tile-synth tile-floorplan tile-global tile-place tile-views tile-chains tile-equivalence \
   top-synth top-floorplan top-global top-place top-chains ci-flow clean-tile clean-top FORCE
 FORCE:
 
@@ -172,3 +172,29 @@ CI := $(BUILD)/ci
 ci-flow: $(TILE)/global.odb
 	$(call run_layout,flow/tile/check.tcl,$(TILE)/check.log,FLOW_DB=$(TILE)/global.odb FLOW_SDC=$(TILE_SDC))
 	$(call run_equivalence,$(CI)/equivalence,rxdsp_tile,$(TILE)/global.v,$(TILE),$(LIBS_SS),clk_core)
+
+# SIGN-OFF IN CI
+# Function checks of both levels, early checks of each placed level, and the project's own tests. Each
+# sign-off run has a folder of its own, since a run empties its folder.
+SIGNOFF_CI := $(BUILD)/signoff-ci
+
+ci-function:
+	signoff run signoff/rxdsp_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/tile-function
+	signoff run signoff/rxdsp_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/top-function
+
+ci-early: tile-place top-place
+	signoff run signoff/rxdsp_tile.toml --early $(TILE)/place.def --out $(SIGNOFF_CI)/tile-early
+	signoff run signoff/rxdsp_top.toml --early $(TOP)/place.def --out $(SIGNOFF_CI)/top-early
+
+ci-tests: tile-place top-place
+	python3 -m pytest -q model tests
+
+ci: ci-function ci-flow ci-early ci-tests
+
+# PICTURES
+# The committed pictures in doc/images are made by this target from the placed or routed DEF.
+pictures: tile-place top-place
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="" PICTURE_DEF=$(TILE)/place.def PICTURE_RESOLUTION=0.1 \
+	  PICTURE_OUT=doc/images/rxdsp_tile.png openroad -no_init -exit scripts/layout_picture.tcl > $(TILE)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_LEF)" PICTURE_DEF=$(TOP)/place.def PICTURE_RESOLUTION=0.6 \
+	  PICTURE_OUT=doc/images/rxdsp_top.png openroad -no_init -exit scripts/layout_picture.tcl > $(TOP)/picture.log 2>&1

@@ -124,8 +124,11 @@ rounding).
      - target level of the error slicer
      - 0x0480 (4)
 
-``FFE_TAPS`` is a parameter of the tile, 2 to 4. It is set to 3 after the
-first synthesis (see runs/).
+``FFE_TAPS`` is a parameter of the tile, 2 to 4, and is set to 4. The first
+synthesis at the slow corner gave 14,303, 16,223 and 18,764 cells at 2, 3 and
+4 taps, so 4 taps bring the tile nearest the planned 24,000 cells. The tile
+is still about 5,200 cells short of that estimate, and the function is left
+as the requirements state it (see runs/).
 
 Datapath
 --------

@@ -1,0 +1,11 @@
+# Picture of a placed or routed level, read from its DEF.
+set platform /opt/orfs/flow/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach lef [split $::env(PICTURE_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_OUT)
