@@ -11,21 +11,58 @@
     "rtl/tile/rxdsp_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rxdsp_tile_tb",
-    "files": ["tb/rxdsp_tile_tb.sv"],
+    "files": [
+      "tb/rxdsp_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
-    "plusargs": ["+case=basic", "+case=rates", "+case=saturation", "+case=access", "+case=floors", "+case=convergence", "+case=latency"]
+    "plusargs": [
+      "+case=basic",
+      "+case=rates",
+      "+case=saturation",
+      "+case=access",
+      "+case=floors",
+      "+case=convergence",
+      "+case=latency",
+      "+case=registers",
+      "+case=latency_ports",
+      "+case=datapath",
+      "+case=adapt"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rxdsp_tile_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rxdsp_tile.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rxdsp_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

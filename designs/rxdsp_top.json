@@ -49,6 +49,8 @@
   "bench": {
     "top": "rxdsp_top_tb",
     "files": [
+      "tb/rxdsp_top_ahb_master.sv",
+      "tb/rxdsp_top_link.sv",
       "tb/rxdsp_top_tb.sv"
     ],
     "inc": [],
@@ -57,9 +59,14 @@
     "plusargs": [
       "+test=workload",
       "+test=regs",
+      "+test=prbs",
+      "+test=adapt",
       "+test=standby",
+      "+test=standby_access",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=fabric_reset +fabric_ns=2.49 +fabric_offset_ns=1.3",
+      "+test=equalizer"
     ]
   },
   "spec": "doc/plan.rst",

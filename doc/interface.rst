@@ -370,7 +370,7 @@ the request. An access in flight holds DRAIN until its response returns.
 
 The edge that sees the request low in STANDBY sets lane 0's enable and
 enters START. The edge that sets lane 15 enters REFILL, and ``link_valid``
-rises 32 edges later, 48 edges after the edge that saw the request low. A
+rises 32 edges later, 47 edges after the edge that saw the request low. A
 request withdrawn in STOP is seen at an edge that already sets the last lane
 stopped again. A lane's clock stops two edges after its enable is cleared
 and restarts two edges after it is set.
@@ -390,5 +390,8 @@ handshake. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the reset.
 
 Each reset takes effect two cycles of its own clock after its port falls and
 ends two cycles after the port rises, since both pass through two-flop
-synchronizers. A lane and its tile follow the core reset ``depth(l)`` cycles
+synchronizers. The AHB master must therefore not start a transfer in the two
+fabric cycles after ``rst_fabric_n`` rises. The slave is still in reset then,
+so such a transfer is ignored and answered OKAY with no wait state, as AHB-Lite
+requires of a slave in reset. A lane and its tile follow the core reset ``depth(l)`` cycles
 later (1 for lanes 7 and 8, 8 for lanes 0 and 15).

@@ -2,7 +2,7 @@
 module rx_dfe (
     input  logic              clk,
     input  logic              rst_n,
-    input  logic signed [9:0] ffe_out [3][4],
+    input  logic signed [5:0] ffe_out [3][4],
     input  logic signed [5:0] h1 [3],
     input  logic signed [5:0] target [3],
     input  logic [1:0]        slot,
@@ -12,44 +12,33 @@ module rx_dfe (
     output logic [2:0]        update_previous
 );
 
-    logic signed [9:0]  h1_level [3];
-    logic signed [9:0]  target_level [3];
-
-    logic signed [10:0] high_margin [3][4];
-    logic signed [10:0] low_margin [3][4];
+    logic signed [6:0]  high_margin [3][4];
+    logic signed [6:0]  low_margin [3][4];
     logic [3:0]         slice_high [3];
     logic [3:0]         slice_low [3];
-    logic signed [9:0]  slicer_input [3][4];
+    logic signed [5:0]  slicer_input [3][4];
 
     logic [3:0]         decision_next [3];
     logic [3:0]         decision [3];
     logic [2:0]         last_decision;
-    logic signed [9:0]  decided_input [3][4];
+    logic signed [5:0]  decided_input [3][4];
 
     logic [2:0]         sample_previous_next;
-    logic signed [10:0] equalized_next [3];
-    logic signed [10:0] equalized [3];
+    logic signed [6:0]  equalized_next [3];
+    logic signed [6:0]  equalized [3];
     logic [2:0]         sample_decision;
     logic [2:0]         sample_previous;
 
-    logic signed [11:0] error_margin [3];
+    logic signed [7:0]  error_margin [3];
     logic [2:0]         error_next;
-
-    // Coefficient levels
-    always_comb begin
-        for (int s = 0; s < 3; s++) begin
-            h1_level[s] = {h1[s], 4'b0000};
-            target_level[s] = {target[s], 4'b0000};
-        end
-    end
 
     // STAGE 6: SPECULATIVE SLICERS
 
     always_comb begin
         for (int s = 0; s < 3; s++) begin
             for (int k = 0; k < 4; k++) begin
-                high_margin[s][k] = ffe_out[s][k] - h1_level[s];
-                low_margin[s][k] = ffe_out[s][k] + h1_level[s];
+                high_margin[s][k] = ffe_out[s][k] - h1[s];
+                low_margin[s][k] = ffe_out[s][k] + h1[s];
             end
         end
     end
@@ -57,8 +46,8 @@ module rx_dfe (
     always_ff @(posedge clk) begin
         for (int s = 0; s < 3; s++) begin
             for (int k = 0; k < 4; k++) begin
-                slice_high[s][k] <= ~high_margin[s][k][10];
-                slice_low[s][k] <= ~low_margin[s][k][10];
+                slice_high[s][k] <= ~high_margin[s][k][6];
+                slice_low[s][k] <= ~low_margin[s][k][6];
             end
         end
         slicer_input <= ffe_out;
@@ -111,9 +100,9 @@ module rx_dfe (
                 sample_previous_next[s] = decision[s][slot - 2'd1];
             end
             if (sample_previous_next[s]) begin
-                equalized_next[s] = decided_input[s][slot] - h1_level[s];
+                equalized_next[s] = decided_input[s][slot] - h1[s];
             end else begin
-                equalized_next[s] = decided_input[s][slot] + h1_level[s];
+                equalized_next[s] = decided_input[s][slot] + h1[s];
             end
         end
     end
@@ -131,11 +120,11 @@ module rx_dfe (
     always_comb begin
         for (int s = 0; s < 3; s++) begin
             if (sample_decision[s]) begin
-                error_margin[s] = equalized[s] - target_level[s];
+                error_margin[s] = equalized[s] - target[s];
             end else begin
-                error_margin[s] = equalized[s] + target_level[s];
+                error_margin[s] = equalized[s] + target[s];
             end
-            error_next[s] = error_margin[s][11];
+            error_next[s] = error_margin[s][7];
         end
     end
 

@@ -5,7 +5,7 @@ module rx_ffe #(
     input  logic                  clk,
     input  logic signed [9:0]     comparator [3][4],
     input  logic signed [5:0]     tap [3][FFE_TAPS],
-    output logic signed [9:0]     ffe_out [3][4],
+    output logic signed [5:0]     ffe_out [3][4],
     output logic [FFE_TAPS + 2:0] window_negative [3]
 );
 
@@ -61,6 +61,9 @@ module rx_ffe #(
 
     // STAGE 5: TAP SUM AND SATURATION
 
+    // Every slicer threshold is a multiple of 16, so only the top six bits of the
+    // saturated 10-bit sum reach a decision and the low four are not kept.
+
     always_comb begin
         for (int s = 0; s < 3; s++) begin
             for (int k = 0; k < 4; k++) begin
@@ -76,11 +79,11 @@ module rx_ffe #(
         for (int s = 0; s < 3; s++) begin
             for (int k = 0; k < 4; k++) begin
                 if (ffe_total[s][k][17:13] == {5{ffe_total[s][k][17]}}) begin
-                    ffe_out[s][k] <= ffe_total[s][k][13:4];
+                    ffe_out[s][k] <= ffe_total[s][k][13:8];
                 end else if (ffe_total[s][k][17]) begin
-                    ffe_out[s][k] <= 10'sh200;
+                    ffe_out[s][k] <= 6'sh20;
                 end else begin
-                    ffe_out[s][k] <= 10'sh1FF;
+                    ffe_out[s][k] <= 6'sh1F;
                 end
             end
         end

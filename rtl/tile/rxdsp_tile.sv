@@ -25,7 +25,7 @@ module rxdsp_tile #(
     logic signed [5:0]     sample [4][4];
     logic signed [9:0]     comparator [3][4];
     logic [3:0]            input_negative [4];
-    logic signed [9:0]     ffe_out [3][4];
+    logic signed [5:0]     ffe_out [3][4];
     logic [FFE_TAPS + 2:0] window_negative [3];
 
     logic signed [5:0]     weight [3][4];

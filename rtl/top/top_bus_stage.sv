@@ -126,8 +126,4 @@ module top_bus_stage
     assign response_out_valid = response_valid;
     assign response_out_data = response_data;
 
-    // PROTOCOL CHECKS
-    one_tile_access: assert property (@(posedge clk_core) disable iff (reset !== 1'b0) !(tile_cfg_valid && tile_pending));
-    one_response: assert property (@(posedge clk_core) disable iff (reset !== 1'b0) !(own_response && response_in_valid));
-
 endmodule

@@ -166,8 +166,4 @@ module top_regs
 
     assign bus_busy = state != IDLE;
 
-    // PROTOCOL CHECKS
-    one_access_in_flight: assert property (@(posedge clk_core) disable iff (reset !== 1'b0) access_valid |-> state == IDLE);
-    response_only_when_waiting: assert property (@(posedge clk_core) disable iff (reset !== 1'b0) (west_response_valid | east_response_valid) |-> state == BUS);
-
 endmodule

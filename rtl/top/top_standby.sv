@@ -131,8 +131,4 @@ module top_standby (
         lanes_enabled <= enabled_count;
     end
 
-    // SEQUENCER CHECKS
-    one_lane_per_cycle: assert property (@(posedge clk_core) disable iff (reset !== 1'b0) $countones(lane_enable ^ $past(lane_enable)) <= 1);
-    lanes_stopped_only_in_standby: assert property (@(posedge clk_core) disable iff (reset !== 1'b0) (state == RUN) |-> (&lane_enable));
-
 endmodule

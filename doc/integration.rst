@@ -1,0 +1,61 @@
+=================
+Integration notes
+=================
+
+These notes are for the chip team that places ``rxdsp_top``. They are
+started at the trial netlist and completed at hand-off, so figures that
+depend on the routed layout are marked as open.
+
+Placement and pins
+==================
+
+- The block is a strip of about 12:1 with the sixteen tiles in one row in
+  lane order from west to east. Lane ``l``'s 96 ``adc_data`` pins sit on the
+  south edge directly below its tile, over the lane's wire-group bumps, so
+  the front end should abut the south edge.
+- ``link_data`` pins of a lane sit on the north edge above that lane. The
+  link-layer consumer sits across the floorplan, so its wiring should be
+  budgeted against the 445 ps output delay that the block assumes.
+- ``ahb_*``, both clocks, both resets and the standby pins sit at the middle
+  of the north edge.
+- Routing inside the block uses M2 to M7 at the top and M1 to M5 inside the
+  tiles. M8 and M9 carry only power and are open to the chip's grid.
+
+Clocks
+======
+
+- ``clk_core`` is the link PLL's divided clock. It is not divided or
+  forwarded inside the block, and it enters at the middle of the north edge.
+- Port budgets count from the mean clock arrival at the port registers. The
+  chip's clock tree must therefore be balanced to the block's port registers,
+  and the block's insertion delay per corner is given here once the tree is
+  built (open).
+- ``clk_fabric`` is asynchronous to ``clk_core``. All crossings go through
+  the AHB handshake.
+
+Resets
+======
+
+- ``rst_core_n`` and ``rst_fabric_n`` may be asserted and released at any
+  time, independently. ``rst_core_n`` must stay low for at least 32 core
+  cycles. The outcomes of each reset alone are in the interface document.
+- Both resets are synchronized inside the block and end two cycles of their
+  own clock after the port rises. The AHB master must not start a transfer in
+  the two fabric cycles after ``rst_fabric_n`` rises, since the slave is still
+  in reset then and answers OKAY without performing the transfer.
+
+Power
+=====
+
+- The IR-drop budget of 3% per rail is shared out as 1% inside each tile and
+  2% at the top, so the chip grid must feed the block's M9 mesh from bumps at
+  about a 40 um pitch.
+- In link standby the lane clocks stop at gates next to each tile, so only the
+  clock trunk, the central units and a few lane control registers toggle.
+
+Test
+====
+
+- Scan shift runs at 100 MHz on both clocks. ``scan_en`` is the only shift
+  control. Chains 0 to 7 run through the tiles in lane order, and chain 8
+  holds the ``clk_fabric`` flops.

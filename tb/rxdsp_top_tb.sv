@@ -1,0 +1,1945 @@
+module rxdsp_top_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    localparam int LANES = 16;
+    localparam int FFE_TAPS = 4;
+
+    localparam int OKAY = 0;
+    localparam int ERROR = 1;
+    localparam int ABANDONED = 2;
+    localparam int NO_TRANSFER = 3;
+
+    // REGISTER MAP
+    localparam logic [31:0] ID_ADDRESS = 32'h0000;
+    localparam logic [31:0] STATUS_ADDRESS = 32'h0004;
+    localparam logic [31:0] ADAPT_ADDRESS = 32'h0100;
+    localparam logic [31:0] FLOOR_ADDRESS = 32'h0104;
+    localparam logic [31:0] POWER_ADDRESS = 32'h0108;
+    localparam logic [31:0] CAPTURE_ADDRESS = 32'h010C;
+    localparam logic [31:0] ID_VALUE = 32'h5258_4401;
+    localparam logic [31:0] ADAPT_RESET = 32'h0000_01F0;
+    localparam logic [31:0] FLOOR_RESET = 32'h0000_0802;
+
+    localparam int DESKEW_OFFSET = 'h00;
+    localparam int PRBS_CTRL_OFFSET = 'h04;
+    localparam int PRBS_COUNT_OFFSET = 'h08;
+    localparam int LANE_CAPTURE_OFFSET = 'h20;
+
+    localparam int COEF_T = 'h20;
+    localparam int COEF_H = 'h1C;
+    localparam int COEF_F = 'h10;
+
+    // Freeze bits of ADAPT, one per coefficient group
+    localparam int FREEZE_W = 1 << 4;
+    localparam int FREEZE_O = 1 << 5;
+    localparam int FREEZE_F = 1 << 6;
+    localparam int FREEZE_H = 1 << 7;
+    localparam int FREEZE_T = 1 << 8;
+
+    // CLOCKS, RESETS AND PORTS
+    real   core_period_ns = 0.889;
+    real   fabric_period_ns = 2.5;
+    real   fabric_offset_ns = 0.31;
+    real   timeout_us = 0.0;
+    string test_name = "workload";
+    int    core_cycle = 0;
+    int    error_count = 0;
+
+    logic          clk_core = 1'b0;
+    logic          clk_fabric = 1'b0;
+    logic          rst_core_n = 1'b0;
+    logic          rst_fabric_n = 1'b0;
+    logic [1535:0] adc_data;
+    logic [191:0]  link_data;
+    logic          link_valid;
+    logic          link_standby_req;
+    logic          link_standby_ack;
+    logic          ahb_hsel;
+    logic [31:0]   ahb_haddr;
+    logic [1:0]    ahb_htrans;
+    logic          ahb_hwrite;
+    logic [2:0]    ahb_hsize;
+    logic [31:0]   ahb_hwdata;
+    logic          ahb_hready;
+    logic          ahb_hreadyout;
+    logic          ahb_hresp;
+    logic [31:0]   ahb_hrdata;
+    logic          scan_en = 1'b0;
+    logic [8:0]    scan_in = '0;
+    logic [8:0]    scan_out;
+
+    // TEST STATE
+    logic [31:0] unmapped_addresses [10] = '{32'h0008, 32'h00FC, 32'h0110, 32'h01FC, 32'h0800,
+                                            32'h1024, 32'h1F3C, 32'h4000, 32'h9000, 32'hFFFC};
+    int          saved_counts [LANES][3];
+    int          power_samples = 0;
+    logic [31:0] power_value [2048];
+    bit          power_poll = 1'b0;
+    int          entry_cycles = -1;
+    int          exit_cycles = -1;
+    int          error_wait_limit = 8;
+    int          error_responses = 0;
+    bit          trace_order = 1'b0;
+    string       outcomes;
+    int          after_reset_delay = 2;
+
+    rxdsp_top dut (
+        .clk_core         (clk_core),
+        .clk_fabric       (clk_fabric),
+        .rst_core_n       (rst_core_n),
+        .rst_fabric_n     (rst_fabric_n),
+        .adc_data         (adc_data),
+        .link_data        (link_data),
+        .link_valid       (link_valid),
+        .link_standby_req (link_standby_req),
+        .link_standby_ack (link_standby_ack),
+        .ahb_hsel         (ahb_hsel),
+        .ahb_haddr        (ahb_haddr),
+        .ahb_htrans       (ahb_htrans),
+        .ahb_hwrite       (ahb_hwrite),
+        .ahb_hsize        (ahb_hsize),
+        .ahb_hwdata       (ahb_hwdata),
+        .ahb_hready       (ahb_hready),
+        .ahb_hreadyout    (ahb_hreadyout),
+        .ahb_hresp        (ahb_hresp),
+        .ahb_hrdata       (ahb_hrdata),
+        .scan_en          (scan_en),
+        .scan_in          (scan_in),
+        .scan_out         (scan_out)
+    );
+
+    rxdsp_top_link link (
+        .clk         (clk_core),
+        .core_cycle  (core_cycle),
+        .rst_n       (rst_core_n),
+        .adc_data    (adc_data),
+        .standby_req (link_standby_req),
+        .link_data   (link_data),
+        .link_valid  (link_valid),
+        .standby_ack (link_standby_ack)
+    );
+
+    rxdsp_top_ahb_master ahb (
+        .clk        (clk_fabric),
+        .rst_n      (rst_fabric_n),
+        .core_cycle (core_cycle),
+        .hsel       (ahb_hsel),
+        .haddr      (ahb_haddr),
+        .htrans     (ahb_htrans),
+        .hwrite     (ahb_hwrite),
+        .hsize      (ahb_hsize),
+        .hwdata     (ahb_hwdata),
+        .hready     (ahb_hready),
+        .hreadyout  (ahb_hreadyout),
+        .hresp      (ahb_hresp),
+        .hrdata     (ahb_hrdata)
+    );
+
+    always @(posedge clk_core)
+        core_cycle <= core_cycle + 1;
+
+    // REPORTING
+    function automatic void fail(string message);
+        error_count++;
+        $display("ERROR: %0t core cycle %0d: %s", $realtime, core_cycle, message);
+    endfunction
+
+    function automatic int total_errors();
+        return error_count + link.error_count + ahb.error_count;
+    endfunction
+
+    function automatic void note(string message);
+        $display("NOTE: core cycle %0d: %s", core_cycle, message);
+    endfunction
+
+    function automatic void finish();
+        if (total_errors() == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL (%0d errors)", total_errors());
+            $error("BENCH FAIL");
+        end
+        $finish;
+    endfunction
+
+    // WAITS
+    task automatic core_wait(input int cycles);
+        repeat (cycles) @(posedge clk_core);
+        #0.05;
+    endtask
+
+    task automatic core_wait_until(input int cycle);
+        while (core_cycle < cycle)
+            core_wait(1);
+    endtask
+
+    task automatic fabric_wait(input int cycles);
+        repeat (cycles) @(posedge clk_fabric);
+        #0.1;
+    endtask
+
+    task automatic wait_valid(input int limit, input string what);
+        int start = core_cycle;
+        while (link_valid !== 1'b1) begin
+            if (core_cycle - start > limit) begin
+                fail($sformatf("link_valid not high within %0d cycles (%s)", limit, what));
+                return;
+            end
+            core_wait(1);
+        end
+        core_wait(1);
+    endtask
+
+    task automatic wait_ack(input logic level, input int limit, input string what);
+        int start = core_cycle;
+        while (link_standby_ack !== level) begin
+            if (core_cycle - start > limit) begin
+                fail($sformatf("link_standby_ack not %b within %0d cycles (%s)", level, limit, what));
+                return;
+            end
+            core_wait(1);
+        end
+        core_wait(1);
+    endtask
+
+    function automatic string letter(int response);
+        case (response)
+            OKAY: return "O";
+            ERROR: return "E";
+            ABANDONED: return "A";
+            default: return "?";
+        endcase
+    endfunction
+
+    // ADDRESSES AND RESET VALUES
+    function automatic logic [31:0] lane_address(int l, int offset);
+        return 32'h1000 + 32'h100 * l + offset;
+    endfunction
+
+    function automatic logic [31:0] coef_address(int l, int index);
+        return 32'h8000 + 32'h100 * l + 4 * index;
+    endfunction
+
+    function automatic bit coef_present(int index);
+        if (index < 'h10)
+            return 1'b1;
+        if (index < 'h1C)
+            return ((index - 'h10) % 4) < FFE_TAPS;
+        if (index < 'h1F)
+            return 1'b1;
+        return index >= 'h20 && index <= 'h22;
+    endfunction
+
+    function automatic logic [13:0] coef_reset(int index);
+        int code [3][4] = '{'{1, -1, 1, -1}, '{1, 1, -1, -1}, '{1, -1, -1, 1}};
+        if (!coef_present(index))
+            return '0;
+        if (index < 'h0C)
+            return {6'(8 * code[index / 4][index % 4]), 8'h80};
+        if (index >= 'h10 && index < 'h1C && (index - 'h10) % 4 == 1)
+            return 14'h1080;
+        if (index >= 'h20)
+            return 14'h0480;
+        return 14'h0080;
+    endfunction
+
+    // Every coefficient index and a few of the absent ones, which read 0
+    function automatic bit coef_sampled(int index);
+        return coef_present(index) || index == 'h1F || index == 'h23 || index == 'h30 || index == 'h3F;
+    endfunction
+
+    function automatic logic [31:0] deskew_field(int symbols);
+        return {26'h0, 2'(symbols % 4), 1'b0, 3'(symbols / 4)};
+    endfunction
+
+    // ACCESSES
+    task automatic reg_read(input logic [31:0] address, output logic [31:0] data, output int response);
+        ahb.access(1'b0, address, 32'h0, data, response);
+    endtask
+
+    task automatic reg_write(input logic [31:0] address, input logic [31:0] data, output int response);
+        logic [31:0] unused;
+        ahb.access(1'b1, address, data, unused, response);
+    endtask
+
+    task automatic expect_read(input logic [31:0] address, input logic [31:0] expected,
+                               input logic [31:0] mask, input string what);
+        logic [31:0] data;
+        int response;
+        reg_read(address, data, response);
+        if (response != OKAY)
+            fail($sformatf("read %s (0x%04h) response %0d", what, address, response));
+        else if (((data ^ expected) & mask) != 0)
+            fail($sformatf("read %s (0x%04h) = 0x%08h, expected 0x%08h mask 0x%08h",
+                           what, address, data, expected, mask));
+    endtask
+
+    task automatic expect_write(input logic [31:0] address, input logic [31:0] data, input string what);
+        int response;
+        reg_write(address, data, response);
+        if (response != OKAY)
+            fail($sformatf("write %s (0x%04h) response %0d", what, address, response));
+    endtask
+
+    task automatic read_value(input logic [31:0] address, output logic [31:0] data, input string what);
+        int response;
+        reg_read(address, data, response);
+        if (response != OKAY)
+            fail($sformatf("read %s (0x%04h) response %0d", what, address, response));
+    endtask
+
+    task automatic expect_error(input bit write, input logic [31:0] address, input bit [2:0] size,
+                                input string what);
+        int id;
+        ahb.issue(write, address, 32'hFFFF_FFFF, size, 2'b10, 1'b1, id);
+        ahb.wait_done(id);
+        if (ahb.response_of(id) != ERROR)
+            fail($sformatf("%s (0x%08h size %0d) response %0d, expected ERROR",
+                           what, address, size, ahb.response_of(id)));
+    endtask
+
+    task automatic set_deskew(input int l, input int symbols);
+        link.hold_until[l] = 32'h7FFF_FFFF;
+        expect_write(lane_address(l, DESKEW_OFFSET), deskew_field(symbols), $sformatf("DESKEW %0d", l));
+        link.deskew[l] = symbols;
+        link.hold_until[l] = core_cycle + 8;
+    endtask
+
+    task automatic wait_core_ready(input int limit_fabric_cycles);
+        logic [31:0] data;
+        int response;
+        for (int n = 0; n < limit_fabric_cycles; n += 4) begin
+            reg_read(STATUS_ADDRESS, data, response);
+            if (response == OKAY && data[1:0] == 2'b01)
+                return;
+        end
+        fail($sformatf("STATUS not ready, last 0x%08h", data));
+    endtask
+
+    // PRBS HELPERS
+    task automatic prbs_control_all(input logic [31:0] value);
+        for (int l = 0; l < LANES; l++)
+            expect_write(lane_address(l, PRBS_CTRL_OFFSET), value, $sformatf("PRBS_CTRL %0d", l));
+    endtask
+
+    task automatic read_count(input int l, input int s, output int count);
+        logic [31:0] data;
+        read_value(lane_address(l, PRBS_COUNT_OFFSET + 4 * s), data, $sformatf("PRBS_COUNT %0d.%0d", l, s));
+        count = data[15:0];
+    endtask
+
+    task automatic expect_counts_zero(input string what);
+        int count;
+        for (int l = 0; l < LANES; l++)
+            for (int s = 0; s < 3; s++) begin
+                read_count(l, s, count);
+                if (count != 0)
+                    fail($sformatf("PRBS_COUNT lane %0d subchannel %0d = %0d after %s", l, s, count, what));
+            end
+    endtask
+
+    // BRING-UP
+    task automatic bring_up();
+        fork
+            begin
+                core_wait(40);
+                #0.13 rst_core_n = 1'b1;
+            end
+            begin
+                fabric_wait(8);
+                #0.21 rst_fabric_n = 1'b1;
+            end
+        join
+        wait_core_ready(200);
+        expect_read(STATUS_ADDRESS, 32'h1, 32'h3, "STATUS after reset");
+        wait_valid(200, "after reset");
+        core_wait(40);
+        link.check_data = 1'b1;
+    endtask
+
+    task automatic set_skews(input bit spread);
+        int table_of_skews [LANES] = '{5, 0, 17, 31, 12, 3, 26, 8, 19, 1, 30, 14, 22, 7, 10, 28};
+        for (int l = 0; l < LANES; l++)
+            link.skew[l] = spread ? table_of_skews[l] : 0;
+    endtask
+
+    // CAPTURE AND DESKEW
+    task automatic align_by_capture();
+        logic [31:0] data;
+        logic [31:0] done_before;
+        logic [30:0] captured [LANES];
+        int position [LANES];
+        int lowest;
+        int newest;
+        int oldest;
+        int id;
+        int common;
+        int found;
+        bit [30:0] window;
+
+        prbs_control_all(32'h5);
+        core_wait(40);
+        read_value(CAPTURE_ADDRESS, done_before, "CAPTURE done");
+        ahb.issue(1'b1, CAPTURE_ADDRESS, 32'hA5A5_A5A5, 3'd2, 2'b10, 1'b1, id);
+        ahb.wait_done(id);
+        if (ahb.response_of(id) != OKAY)
+            fail($sformatf("CAPTURE command response %0d", ahb.response_of(id)));
+        expect_read(CAPTURE_ADDRESS, 32'(done_before[7:0] + 8'd1), 32'hFF, "CAPTURE done after one command");
+        for (int l = 0; l < LANES; l++) begin
+            read_value(lane_address(l, LANE_CAPTURE_OFFSET), data, $sformatf("CAPTURE %0d", l));
+            captured[l] = data[30:0];
+        end
+
+        // Every lane copies its history of one common cycle while the command is in flight
+        common = -1;
+        for (int l = 0; l < LANES; l++) begin
+            found = -1;
+            for (int t = ahb.accept_cycle_of(id); t <= ahb.done_cycle_of(id); t++)
+                if (link.observed_history(l, t) == captured[l])
+                    found = t;
+            if (found < 0)
+                fail($sformatf("lane %0d CAPTURE 0x%08h is no history seen between cycles %0d and %0d", l,
+                               captured[l], ahb.accept_cycle_of(id), ahb.done_cycle_of(id)));
+            else if (common < 0)
+                common = found;
+            else if (found != common)
+                fail($sformatf("lane %0d captured its history of cycle %0d, lane 0 of cycle %0d", l, found, common));
+        end
+        note($sformatf("capture command accepted in cycle %0d, histories of cycle %0d, response in cycle %0d",
+                       ahb.accept_cycle_of(id), common, ahb.done_cycle_of(id)));
+
+        // Each lane's newest captured bit is PRBS bit position[l] of subchannel 0
+        newest = 4 * core_cycle;
+        oldest = newest - 12000 < -200 ? -200 : newest - 12000;
+        for (int l = 0; l < LANES; l++) begin
+            position[l] = -1;
+            window = '0;
+            for (int index = oldest; index <= newest; index++) begin
+                window = {window[29:0], link.prbs_at(0, index)};
+                if (index >= oldest + 30 && window == captured[l])
+                    position[l] = index;
+            end
+            if (position[l] < 0)
+                fail($sformatf("lane %0d CAPTURE 0x%08h is not in the transmitted sequence", l, captured[l]));
+        end
+        lowest = position[0];
+        for (int l = 1; l < LANES; l++)
+            if (position[l] < lowest)
+                lowest = position[l];
+        for (int l = 0; l < LANES; l++)
+            if (position[l] + link.skew[l] != position[0] + link.skew[0])
+                fail($sformatf("lane %0d captured at sequence bit %0d with skew %0d, lane 0 at %0d with skew %0d",
+                               l, position[l], link.skew[l], position[0], link.skew[0]));
+
+        for (int l = 0; l < LANES; l++)
+            set_deskew(l, position[l] - lowest);
+        core_wait(20);
+        check_alignment(64);
+    endtask
+
+    // All lanes carry the same sequence, so aligned lanes give equal words
+    task automatic check_alignment(input int cycles);
+        logic [11:0] first;
+        for (int n = 0; n < cycles; n++) begin
+            core_wait(1);
+            if (link_valid !== 1'b1)
+                continue;
+            first = link_data[11:0];
+            for (int l = 1; l < LANES; l++)
+                if (link_data[12 * l +: 12] !== first && !link.invert_tx[l]) begin
+                    fail($sformatf("lane %0d word %03h differs from lane 0 word %03h after deskew",
+                                   l, link_data[12 * l +: 12], first));
+                    return;
+                end
+        end
+    endtask
+
+    // REGISTER TEST
+    task automatic test_regs();
+        int count;
+        logic [31:0] data;
+        int response;
+        int id;
+        int ids [8];
+        logic [31:0] value;
+
+        // Identification and status
+        expect_read(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, "ID");
+        expect_write(ID_ADDRESS, 32'h0, "ID");
+        expect_read(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, "ID after write");
+        expect_write(STATUS_ADDRESS, 32'h0, "STATUS");
+        expect_read(STATUS_ADDRESS, 32'h1, 32'h3, "STATUS after write");
+
+        // Global registers
+        expect_read(ADAPT_ADDRESS, ADAPT_RESET, 32'h1FF, "ADAPT reset");
+        expect_read(FLOOR_ADDRESS, FLOOR_RESET, 32'h3F3F, "FLOOR reset");
+        expect_read(POWER_ADDRESS, 32'h0010_0002, 32'h001F_0007, "POWER in RUN");
+        expect_read(CAPTURE_ADDRESS, 32'h0, 32'hFF, "CAPTURE done reset");
+        expect_write(ADAPT_ADDRESS, 32'hFFFF_FFFF, "ADAPT");
+        expect_read(ADAPT_ADDRESS, 32'h1FF, 32'h1FF, "ADAPT all ones");
+        expect_write(ADAPT_ADDRESS, 32'h0000_01FA, "ADAPT");
+        expect_read(ADAPT_ADDRESS, 32'h1FA, 32'h1FF, "ADAPT pattern");
+        expect_write(ADAPT_ADDRESS, ADAPT_RESET, "ADAPT");
+        expect_write(FLOOR_ADDRESS, 32'hFFFF_FFFF, "FLOOR");
+        expect_read(FLOOR_ADDRESS, 32'h3F3F, 32'h3F3F, "FLOOR all ones");
+        expect_write(FLOOR_ADDRESS, 32'h0000_1A25, "FLOOR");
+        expect_read(FLOOR_ADDRESS, 32'h1A25, 32'h3F3F, "FLOOR pattern");
+        expect_write(FLOOR_ADDRESS, FLOOR_RESET, "FLOOR");
+        expect_read(FLOOR_ADDRESS, FLOOR_RESET, 32'h3F3F, "FLOOR restored");
+        expect_write(POWER_ADDRESS, 32'hFFFF_FFFF, "POWER");
+        expect_read(POWER_ADDRESS, 32'h0010_0002, 32'h001F_0007, "POWER after write");
+
+        // Lane registers at reset
+        for (int l = 0; l < LANES; l++) begin
+            expect_read(lane_address(l, DESKEW_OFFSET), 32'h0, 32'h37, $sformatf("DESKEW %0d reset", l));
+            expect_read(lane_address(l, PRBS_CTRL_OFFSET), 32'h0, 32'h7, $sformatf("PRBS_CTRL %0d reset", l));
+            for (int s = 0; s < 3; s++)
+                expect_read(lane_address(l, PRBS_COUNT_OFFSET + 4 * s), 32'h0, 32'hFFFF,
+                            $sformatf("PRBS_COUNT %0d.%0d reset", l, s));
+            expect_read(lane_address(l, LANE_CAPTURE_OFFSET), 32'h0, 32'h7FFF_FFFF,
+                        $sformatf("CAPTURE %0d reset", l));
+        end
+
+        // Lane decode: a different deskew in every lane, read back after all are written
+        for (int l = 0; l < LANES; l++)
+            set_deskew(l, (7 * l + 3) % 32);
+        for (int l = 0; l < LANES; l++)
+            expect_read(lane_address(l, DESKEW_OFFSET), deskew_field((7 * l + 3) % 32), 32'h37,
+                        $sformatf("DESKEW %0d", l));
+        link.hold_until[6] = 32'h7FFF_FFFF;
+        expect_write(lane_address(6, DESKEW_OFFSET), 32'hFFFF_FFFF, "DESKEW 6 all ones");
+        link.deskew[6] = 31;
+        link.hold_until[6] = core_cycle + 8;
+        expect_read(lane_address(6, DESKEW_OFFSET), 32'h37, 32'h37, "DESKEW 6 all ones");
+        expect_write(lane_address(9, PRBS_CTRL_OFFSET), 32'h7, "PRBS_CTRL 9");
+        expect_read(lane_address(9, PRBS_CTRL_OFFSET), 32'h3, 32'h7, "PRBS_CTRL 9 clear bit reads 0");
+        expect_write(lane_address(9, PRBS_CTRL_OFFSET), 32'h0, "PRBS_CTRL 9");
+        read_count(9, 0, count);
+        if (count == 0)
+            fail("checker 9 with inversion on plain data counted no errors");
+        expect_write(lane_address(9, PRBS_CTRL_OFFSET), 32'h4, "PRBS_CTRL 9 clear while disabled");
+        expect_read(lane_address(9, PRBS_COUNT_OFFSET), 32'h0, 32'hFFFF, "PRBS_COUNT 9 after clear");
+        expect_write(lane_address(9, PRBS_COUNT_OFFSET), 32'hFFFF, "PRBS_COUNT 9 read-only");
+        expect_read(lane_address(9, PRBS_COUNT_OFFSET), 32'h0, 32'hFFFF, "PRBS_COUNT 9 after write");
+        expect_write(lane_address(9, LANE_CAPTURE_OFFSET), 32'h1234, "CAPTURE 9 read-only");
+        expect_read(lane_address(9, LANE_CAPTURE_OFFSET), 32'h0, 32'h7FFF_FFFF, "CAPTURE 9 after write");
+        for (int l = 0; l < LANES; l++)
+            set_deskew(l, 0);
+
+        // Coefficients of the end tiles: reset values, write and read back, restore
+        for (int tile = 0; tile < LANES; tile += LANES - 1) begin
+            link.lane_check[tile] = 1'b0;
+            for (int index = 0; index < 64; index++)
+                if (coef_sampled(index))
+                    expect_read(coef_address(tile, index), 32'(coef_reset(index)), 32'h3FFF,
+                                $sformatf("tile %0d coefficient 0x%02h reset", tile, index));
+            for (int index = 0; index < 64; index++)
+                if (coef_sampled(index))
+                    expect_write(coef_address(tile, index), 32'hFFFF_FFC0 | 32'((index * 5 + tile) % 64),
+                                 $sformatf("tile %0d coefficient 0x%02h", tile, index));
+            for (int index = 0; index < 64; index++) begin
+                if (!coef_sampled(index))
+                    continue;
+                value = coef_present(index) ? {18'h0, 6'((index * 5 + tile) % 64), 8'h80} : 32'h0;
+                expect_read(coef_address(tile, index), value, 32'h3FFF,
+                            $sformatf("tile %0d coefficient 0x%02h written", tile, index));
+            end
+            for (int index = 0; index < 64; index++)
+                if (coef_present(index))
+                    expect_write(coef_address(tile, index), 32'(coef_reset(index) >> 8),
+                                 $sformatf("tile %0d coefficient 0x%02h restore", tile, index));
+            for (int index = 0; index < 64; index++)
+                if (coef_sampled(index))
+                    expect_read(coef_address(tile, index), 32'(coef_reset(index)), 32'h3FFF,
+                                $sformatf("tile %0d coefficient 0x%02h restored", tile, index));
+            link.hold_until[tile] = core_cycle + 20;
+            link.lane_check[tile] = 1'b1;
+        end
+
+        // Tile decode: a different target level in every tile
+        for (int l = 0; l < LANES; l++)
+            expect_read(coef_address(l, COEF_T + 1), 32'h0480, 32'h3FFF, $sformatf("tile %0d T[1] reset", l));
+        for (int l = 0; l < LANES; l++)
+            expect_write(coef_address(l, COEF_T + 1), 32'(l + 20), $sformatf("tile %0d T[1]", l));
+        for (int l = 0; l < LANES; l++)
+            expect_read(coef_address(l, COEF_T + 1), {18'h0, 6'(l + 20), 8'h80}, 32'h3FFF,
+                        $sformatf("tile %0d T[1]", l));
+        for (int l = 0; l < LANES; l++)
+            expect_write(coef_address(l, COEF_T + 1), 32'h4, $sformatf("tile %0d T[1] restore", l));
+
+        // Illegal transfers
+        expect_error(1'b0, ADAPT_ADDRESS, 3'd0, "byte read");
+        expect_error(1'b0, ADAPT_ADDRESS, 3'd1, "halfword read");
+        expect_error(1'b0, ID_ADDRESS, 3'd3, "doubleword read");
+        expect_error(1'b0, ADAPT_ADDRESS, 3'd4, "128-bit read");
+        expect_error(1'b1, ADAPT_ADDRESS, 3'd5, "256-bit write");
+        expect_error(1'b0, coef_address(3, COEF_T), 3'd6, "512-bit tile read");
+        expect_error(1'b1, lane_address(3, DESKEW_OFFSET), 3'd7, "1024-bit lane write");
+        expect_error(1'b1, ADAPT_ADDRESS, 3'd0, "byte write");
+        expect_error(1'b1, ADAPT_ADDRESS, 3'd1, "halfword write");
+        expect_error(1'b1, coef_address(3, COEF_T), 3'd1, "halfword tile write");
+        expect_error(1'b0, 32'h0001_0000, 3'd2, "read above 64 KB");
+        expect_error(1'b1, 32'h0001_0100, 3'd2, "write above 64 KB");
+        expect_error(1'b1, 32'h8000_0104, 3'd2, "write above 64 KB");
+        expect_error(1'b1, 32'h0001_0000 | coef_address(3, COEF_T), 3'd2, "tile write above 64 KB");
+        expect_error(1'b0, 32'h0010_0000, 3'd2, "ID alias above 64 KB");
+        expect_read(ADAPT_ADDRESS, ADAPT_RESET, 32'h1FF, "ADAPT after refused writes");
+        expect_read(FLOOR_ADDRESS, FLOOR_RESET, 32'h3F3F, "FLOOR after refused writes");
+        expect_read(coef_address(3, COEF_T), 32'h0480, 32'h3FFF, "tile 3 T[0] after refused writes");
+        expect_read(lane_address(3, DESKEW_OFFSET), 32'h0, 32'h37, "DESKEW 3 after refused writes");
+
+        // Unmapped addresses
+        foreach (unmapped_addresses[n]) begin
+            expect_write(unmapped_addresses[n], 32'hFFFF_FFFF, $sformatf("unmapped 0x%04h", unmapped_addresses[n]));
+            expect_read(unmapped_addresses[n], 32'h0, 32'hFFFF_FFFF, $sformatf("unmapped 0x%04h", unmapped_addresses[n]));
+        end
+
+        // Transfers the slave must ignore, then a held address phase
+        ahb.issue(1'b1, ADAPT_ADDRESS, 32'h0, 3'd2, 2'b00, 1'b1, ids[0]);
+        ahb.issue(1'b1, ADAPT_ADDRESS, 32'h0, 3'd2, 2'b01, 1'b1, ids[1]);
+        ahb.issue(1'b1, ADAPT_ADDRESS, 32'h0, 3'd2, 2'b10, 1'b0, ids[2]);
+        ahb.issue(1'b1, FLOOR_ADDRESS, 32'h0, 3'd2, 2'b11, 1'b0, ids[3]);
+        ahb.wait_done(ids[3]);
+        expect_read(ADAPT_ADDRESS, ADAPT_RESET, 32'h1FF, "ADAPT after IDLE, BUSY and unselected transfers");
+        expect_read(FLOOR_ADDRESS, FLOOR_RESET, 32'h3F3F, "FLOOR after an unselected transfer");
+        read_value(CAPTURE_ADDRESS, value, "CAPTURE done");
+        fabric_wait(1);
+        ahb.hold_ready_low = 1'b1;
+        ahb.issue(1'b1, CAPTURE_ADDRESS, 32'h0, 3'd2, 2'b10, 1'b1, id);
+        fabric_wait(4);
+        ahb.hold_ready_low = 1'b0;
+        ahb.wait_done(id);
+        if (ahb.response_of(id) != OKAY)
+            fail("CAPTURE command held by HREADY not answered OKAY");
+        core_wait(40);
+        expect_read(CAPTURE_ADDRESS, 32'(value[7:0] + 1), 32'hFF, "CAPTURE done after one held command");
+
+        // Back-to-back transfers, NONSEQ and SEQ
+        ahb.issue(1'b1, lane_address(3, DESKEW_OFFSET), deskew_field(0), 3'd2, 2'b10, 1'b1, ids[0]);
+        ahb.issue(1'b0, lane_address(3, DESKEW_OFFSET), 32'h0, 3'd2, 2'b11, 1'b1, ids[1]);
+        ahb.issue(1'b0, ID_ADDRESS, 32'h0, 3'd2, 2'b10, 1'b1, ids[2]);
+        ahb.issue(1'b1, FLOOR_ADDRESS, 32'h0000_0B03, 3'd2, 2'b11, 1'b1, ids[3]);
+        ahb.issue(1'b0, FLOOR_ADDRESS, 32'h0, 3'd2, 2'b11, 1'b1, ids[4]);
+        ahb.issue(1'b0, 32'h0002_0000, 32'h0, 3'd2, 2'b10, 1'b1, ids[5]);
+        ahb.issue(1'b0, coef_address(15, COEF_F + 1), 32'h0, 3'd2, 2'b10, 1'b1, ids[6]);
+        ahb.issue(1'b1, FLOOR_ADDRESS, FLOOR_RESET, 3'd2, 2'b11, 1'b1, ids[7]);
+        ahb.wait_done(ids[7]);
+        for (int n = 0; n < 8; n++)
+            if (ahb.response_of(ids[n]) != (n == 5 ? ERROR : OKAY))
+                fail($sformatf("back-to-back transfer %0d response %0d", n, ahb.response_of(ids[n])));
+        if (ahb.rdata_of(ids[1]) & 32'h37)
+            fail($sformatf("back-to-back DESKEW read 0x%08h", ahb.rdata_of(ids[1])));
+        if (ahb.rdata_of(ids[2]) != ID_VALUE)
+            fail($sformatf("back-to-back ID read 0x%08h", ahb.rdata_of(ids[2])));
+        if ((ahb.rdata_of(ids[4]) & 32'h3F3F) != 32'h0B03)
+            fail($sformatf("back-to-back FLOOR read 0x%08h", ahb.rdata_of(ids[4])));
+        if ((ahb.rdata_of(ids[6]) & 32'h3FFF) != 32'h1080)
+            fail($sformatf("back-to-back tile 15 main tap read 0x%08h", ahb.rdata_of(ids[6])));
+        expect_read(FLOOR_ADDRESS, FLOOR_RESET, 32'h3F3F, "FLOOR after back-to-back");
+        core_wait(100);
+    endtask
+
+
+    // PRBS TEST
+    task automatic snapshot_model(output int model_before [LANES][3]);
+        for (int l = 0; l < LANES; l++)
+            for (int s = 0; s < 3; s++)
+                model_before[l][s] = link.model_count[l][s];
+    endtask
+
+    // Compares every counter's growth with the bench model over the same stream
+    task automatic compare_counts(input int model_before [LANES][3], input string what);
+        int count;
+        int expected;
+        for (int l = 0; l < LANES; l++)
+            for (int s = 0; s < 3; s++) begin
+                read_count(l, s, count);
+                expected = link.model_count[l][s] - model_before[l][s] + saved_counts[l][s];
+                if (expected > 16'hFFFF)
+                    expected = 16'hFFFF;
+                if (count != expected)
+                    fail($sformatf("%s: PRBS_COUNT lane %0d subchannel %0d grew by %0d, expected %0d",
+                                   what, l, s, count - saved_counts[l][s], expected - saved_counts[l][s]));
+                saved_counts[l][s] = count;
+            end
+    endtask
+
+    task automatic test_prbs();
+        int model_before [LANES][3];
+        int count;
+
+        align_by_capture();
+        prbs_control_all(32'h5);
+        core_wait(100);
+        expect_counts_zero("clean data");
+        for (int l = 0; l < LANES; l++)
+            for (int s = 0; s < 3; s++)
+                saved_counts[l][s] = 0;
+
+        // Single bit errors, three counted per error
+        snapshot_model(model_before);
+        link.flip_next[2][0] = 4'b0010;
+        core_wait(50);
+        link.flip_next[9][1] = 4'b1000;
+        link.flip_next[15][2] = 4'b0001;
+        core_wait(50);
+        link.flip_next[6][0] = 4'b0100;
+        core_wait(50);
+        link.flip_next[6][0] = 4'b0001;
+        link.flip_next[0][1] = 4'b0001;
+        core_wait(60);
+        if (link.model_count[6][0] - model_before[6][0] != 6 || link.model_count[2][0] - model_before[2][0] != 3)
+            fail("bench PRBS model does not count three errors per bit error");
+        compare_counts(model_before, "single bit errors");
+
+        // A subchannel stuck at one, then a dead one stuck at zero (the locked recurrence)
+        snapshot_model(model_before);
+        link.stuck_value[11][1] = 1'b1;
+        link.stuck[11][1] = 1'b1;
+        core_wait(30);
+        link.stuck[11][1] = 1'b0;
+        core_wait(60);
+        compare_counts(model_before, "stuck at one");
+
+        snapshot_model(model_before);
+        link.stuck_value[4][2] = 1'b0;
+        link.stuck[4][2] = 1'b1;
+        core_wait(60);
+        link.stuck[4][2] = 1'b0;
+        core_wait(60);
+        compare_counts(model_before, "dead subchannel");
+
+        // Inverted data on one lane, checked first without and then with inversion
+        snapshot_model(model_before);
+        link.invert_tx[13] = 1'b1;
+        core_wait(50);
+        link.invert_tx[13] = 1'b0;
+        core_wait(60);
+        compare_counts(model_before, "inverted window");
+
+        link.invert_tx[13] = 1'b1;
+        link.model_invert[13] = 1'b1;
+        core_wait(40);
+        expect_write(lane_address(13, PRBS_CTRL_OFFSET), 32'h7, "PRBS_CTRL 13 invert");
+        core_wait(80);
+        for (int s = 0; s < 3; s++) begin
+            read_count(13, s, count);
+            if (count != 0)
+                fail($sformatf("inverting checker 13.%0d counted %0d on inverted data", s, count));
+        end
+        link.flip_next[13][1] = 4'b0100;
+        core_wait(60);
+        read_count(13, 1, count);
+        if (count != 3)
+            fail($sformatf("inverting checker 13.1 counted %0d for one bit error, expected 3", count));
+        link.invert_tx[13] = 1'b0;
+        link.model_invert[13] = 1'b0;
+        core_wait(40);
+        expect_write(lane_address(13, PRBS_CTRL_OFFSET), 32'h5, "PRBS_CTRL 13");
+
+        // Clear, and a disabled checker holds its count
+        core_wait(60);
+        read_count(11, 1, count);
+        if (count == 0)
+            fail("lane 11 counter empty before clear");
+        expect_write(lane_address(11, PRBS_CTRL_OFFSET), 32'h5, "PRBS_CTRL 11 clear");
+        core_wait(40);
+        read_count(11, 1, count);
+        if (count != 0)
+            fail($sformatf("lane 11 counter %0d after clear", count));
+        expect_write(lane_address(11, PRBS_CTRL_OFFSET), 32'h0, "PRBS_CTRL 11 disable");
+        link.flip_next[11][0] = 4'b0001;
+        link.stuck_value[11][2] = 1'b0;
+        link.stuck[11][2] = 1'b1;
+        core_wait(40);
+        link.stuck[11][2] = 1'b0;
+        core_wait(60);
+        for (int s = 0; s < 3; s++) begin
+            read_count(11, s, count);
+            if (count != 0)
+                fail($sformatf("disabled checker 11.%0d counted %0d", s, count));
+        end
+        expect_write(lane_address(11, PRBS_CTRL_OFFSET), 32'h1, "PRBS_CTRL 11 enable");
+        core_wait(60);
+        for (int s = 0; s < 3; s++) begin
+            read_count(11, s, count);
+            if (count != 0)
+                fail($sformatf("re-enabled checker 11.%0d counted %0d on clean data", s, count));
+        end
+        check_alignment(32);
+
+        // A dead subchannel counts four errors a cycle and saturates after 16384 cycles
+        link.stuck_value[7][0] = 1'b0;
+        link.stuck[7][0] = 1'b1;
+        core_wait(16000);
+        read_count(7, 0, count);
+        if (count < 16'hF000 || count == 16'hFFFF)
+            fail($sformatf("dead subchannel counted %0d in 16000 cycles", count));
+        core_wait(500);
+        read_count(7, 0, count);
+        if (count != 16'hFFFF)
+            fail($sformatf("dead subchannel counter %0d, expected to saturate at 65535", count));
+        core_wait(100);
+        read_count(7, 0, count);
+        if (count != 16'hFFFF)
+            fail($sformatf("saturated counter moved to %0d", count));
+        link.stuck[7][0] = 1'b0;
+    endtask
+
+    // ADAPTATION TEST
+    task automatic test_adapt();
+        logic [31:0] data;
+        int start_cycle;
+        int updates;
+        int accumulator;
+
+        // Frozen coefficients keep their values
+        expect_write(coef_address(0, COEF_T), 32'h2, "tile 0 T[0]");
+        expect_write(coef_address(15, COEF_T + 2), 32'h2, "tile 15 T[2]");
+        core_wait(200);
+        expect_read(coef_address(0, COEF_T), 32'h0280, 32'h3FFF, "frozen tile 0 T[0]");
+        expect_read(coef_address(7, 0), 32'h0880, 32'h3FFF, "frozen tile 7 W[0][0]");
+
+        // Target below the signal rises by one step per update (rate 2)
+        expect_write(ADAPT_ADDRESS, FREEZE_W | FREEZE_O | FREEZE_F | FREEZE_H | 2, "ADAPT T at rate 2");
+        start_cycle = core_cycle;
+        core_wait(400);
+        expect_write(ADAPT_ADDRESS, 32'h1F2, "ADAPT frozen");
+        updates = (core_cycle - start_cycle) / 4;
+        read_value(coef_address(0, COEF_T), data, "tile 0 T[0]");
+        accumulator = data[13:0];
+        note($sformatf("target rose from 0x280 to 0x%03h in about %0d updates", accumulator, updates));
+        if (accumulator < 'h280 + updates - 12 || accumulator > 'h280 + updates + 2)
+            fail($sformatf("tile 0 T[0] 0x%03h after about %0d updates at rate 2 from 0x280", accumulator, updates));
+        read_value(coef_address(15, COEF_T + 2), data, "tile 15 T[2]");
+        if (data[13:0] < 'h280 + updates - 12 || data[13:0] > 'h280 + updates + 2)
+            fail($sformatf("tile 15 T[2] 0x%03h after about %0d updates at rate 2 from 0x280", data[13:0], updates));
+        expect_read(coef_address(0, 0), 32'h0880, 32'h3FFF, "frozen W[0][0] while T adapts");
+        expect_read(coef_address(0, COEF_H), 32'h0080, 32'h3FFF, "frozen H[0] while T adapts");
+        expect_read(coef_address(0, 'h0C), 32'h0080, 32'h3FFF, "frozen O[0] while T adapts");
+        expect_read(coef_address(0, COEF_F + 1), 32'h1080, 32'h3FFF, "frozen main tap while T adapts");
+
+        // Main tap falls to its floor of 16 (target below the signal)
+        expect_write(coef_address(0, COEF_T + 1), 32'h2, "tile 0 T[1]");
+        expect_write(FLOOR_ADDRESS, 32'h0000_1002, "FLOOR main 16");
+        expect_write(ADAPT_ADDRESS, FREEZE_W | FREEZE_O | FREEZE_H | FREEZE_T, "ADAPT F at rate 0");
+        core_wait(300);
+        expect_write(ADAPT_ADDRESS, 32'h1F0, "ADAPT frozen");
+        expect_read(coef_address(0, COEF_F + 1), 32'h1000, 32'h3FFF, "tile 0 main tap at its floor");
+        expect_read(coef_address(0, COEF_F + 4 + 1), 32'h1000, 32'h3FFF, "tile 0 F[1][1] at its floor");
+        expect_read(coef_address(15, COEF_F + 8 + 1), 32'h1000, 32'h3FFF, "tile 15 main tap at its floor");
+        expect_read(coef_address(0, COEF_T + 1), 32'h0280, 32'h3FFF, "frozen T[1] while F adapts");
+        for (int s = 0; s < 3; s++)
+            for (int tile = 0; tile < LANES; tile += LANES - 1)
+                for (int j = 0; j < FFE_TAPS; j++)
+                    expect_write(coef_address(tile, COEF_F + 4 * s + j), j == 1 ? 32'h10 : 32'h0,
+                                 "FFE restore");
+
+        // Target above the signal falls to its floor of 5
+        for (int s = 0; s < 3; s++)
+            expect_write(coef_address(0, COEF_T + s), 32'h6, "tile 0 T = 6");
+        expect_write(FLOOR_ADDRESS, 32'h0000_0805, "FLOOR target 5");
+        expect_write(ADAPT_ADDRESS, FREEZE_W | FREEZE_O | FREEZE_F | FREEZE_H, "ADAPT T at rate 0");
+        core_wait(450);
+        for (int s = 0; s < 3; s++)
+            expect_read(coef_address(0, COEF_T + s), 32'h0500, 32'h3FFF, "tile 0 T at its floor");
+
+        // A write while the accumulator adapts loads the value with 0x80 below
+        expect_write(FLOOR_ADDRESS, FLOOR_RESET, "FLOOR reset");
+        expect_write(coef_address(0, COEF_T + 1), 32'h3, "tile 0 T[1] while adapting");
+        read_value(coef_address(0, COEF_T + 1), data, "tile 0 T[1] while adapting");
+        if (data[13:8] != 6'h3 || data[7:0] < 8'h80 || data[7:0] > 8'hC0)
+            fail($sformatf("tile 0 T[1] written 3 while adapting reads 0x%04h", data[13:0]));
+        expect_write(coef_address(0, COEF_T + 2), 32'h3E, "tile 0 T[2] negative while adapting");
+        read_value(coef_address(0, COEF_T + 2), data, "tile 0 T[2] while adapting");
+        if (data[13:8] != 6'h3E)
+            fail($sformatf("tile 0 T[2] written -2 while adapting reads 0x%04h", data[13:0]));
+        expect_write(ADAPT_ADDRESS, ADAPT_RESET, "ADAPT frozen");
+        for (int s = 0; s < 3; s++)
+            expect_write(coef_address(0, COEF_T + s), 32'h4, "tile 0 T restore");
+        expect_write(coef_address(15, COEF_T + 2), 32'h4, "tile 15 T restore");
+
+        // Rate field: at rate 15 one update in 32768 cycles, so nothing moves. The rate is changed while
+        // frozen, because strobes already in the adaptation pipeline keep the rate they were made at.
+        expect_write(coef_address(0, COEF_T), 32'h2, "tile 0 T[0]");
+        expect_write(ADAPT_ADDRESS, 32'h1FF, "ADAPT frozen at rate 15");
+        expect_write(ADAPT_ADDRESS, FREEZE_W | FREEZE_O | FREEZE_F | FREEZE_H | 15, "ADAPT T at rate 15");
+        core_wait(200);
+        expect_write(ADAPT_ADDRESS, 32'h1FF, "ADAPT frozen at rate 15");
+        expect_read(coef_address(0, COEF_T), 32'h0280, 32'h3FFF, "tile 0 T[0] after 200 cycles at rate 15");
+        expect_write(ADAPT_ADDRESS, ADAPT_RESET, "ADAPT reset value");
+        expect_write(coef_address(0, COEF_T), 32'h4, "tile 0 T restore");
+        core_wait(40);
+
+        adapt_steps(1'b0);
+        adapt_steps(1'b1);
+        core_wait(40);
+    endtask
+
+    // Every step direction is fixed when all symbols carry the same pattern: D = (+1, -1, +1) in
+    // every symbol, or that pattern negated in every other symbol
+    task automatic adapt_steps(input bit alternate);
+        int code [3][4] = '{'{1, -1, 1, -1}, '{1, 1, -1, -1}, '{1, -1, -1, 1}};
+        int level [3] = '{1, -1, 1};
+        int sum_of_wire;
+        int vote;
+        int step;
+        int updates;
+        int change;
+        string what = alternate ? "alternating pattern" : "constant pattern";
+        logic [31:0] data;
+
+        for (int l = 0; l < LANES; l++) begin
+            link.pattern[l][0] = alternate ? 4'b0101 : 4'b1111;
+            link.pattern[l][1] = alternate ? 4'b1010 : 4'b0000;
+            link.pattern[l][2] = alternate ? 4'b0101 : 4'b1111;
+            link.pattern_on[l] = 1'b1;
+        end
+        for (int tile = 0; tile < LANES; tile += LANES - 1) begin
+            for (int index = 0; index < 'h20; index++)
+                if (coef_present(index))
+                    expect_write(coef_address(tile, index), 32'(coef_reset(index) >> 8), "nominal coefficient");
+            for (int s = 0; s < 3; s++)
+                expect_write(coef_address(tile, COEF_T + s), 32'h2, "target 2");
+        end
+        expect_write(ADAPT_ADDRESS, 32'h000, "ADAPT all groups at rate 0");
+        core_wait(70);
+        expect_write(ADAPT_ADDRESS, ADAPT_RESET, "ADAPT frozen");
+
+        for (int tile = 0; tile < LANES; tile += LANES - 1) begin
+            read_value(coef_address(tile, COEF_T), data, "T[0]");
+            updates = int'(data[13:0]) - 'h280;
+            note($sformatf("%s: %0d updates in tile %0d", what, updates, tile));
+            if (updates < 60 || updates > 120)
+                fail($sformatf("%s: tile %0d T[0] 0x%04h after about 90 updates from 0x0280", what, tile, data[13:0]));
+            for (int index = 0; index < 64; index++) begin
+                if (!coef_sampled(index))
+                    continue;
+                read_value(coef_address(tile, index), data, "accumulator");
+                change = int'(data[13:0]) - int'(coef_reset(index));
+                if (index < 'h0C) begin
+                    sum_of_wire = 0;
+                    for (int s = 0; s < 3; s++)
+                        sum_of_wire += code[s][index % 4] * level[s];
+                    step = -level[index / 4] * (sum_of_wire > 0 ? 1 : -1);
+                end else if (index < 'h10) begin
+                    vote = 0;
+                    for (int s = 0; s < 3; s++)
+                        vote += level[s] * code[s][index - 'h0C];
+                    step = alternate ? 0 : (vote > 0 ? -1 : 1);
+                end else if (index < 'h1C) begin
+                    step = (index - 'h10) % 2 == 1 || !alternate ? -1 : 1;
+                end else if (index < 'h1F) begin
+                    step = alternate ? -1 : 1;
+                end else if (index >= 'h20 && index <= 'h22) begin
+                    step = 1;
+                    change = int'(data[13:0]) - 'h280;
+                end else begin
+                    step = 0;
+                end
+                if (!coef_present(index)) begin
+                    change = int'(data[13:0]);
+                    step = 0;
+                end
+                if (alternate && index >= 'h0C && index < 'h10) begin
+                    if (change < -1 || change > 1)
+                        fail($sformatf("%s: tile %0d O[%0d] moved by %0d, the slot should alternate its steps",
+                                       what, tile, index - 'h0C, change));
+                end else if (change != step * updates) begin
+                    fail($sformatf("%s: tile %0d coefficient 0x%02h = 0x%04h, moved by %0d, expected %0d",
+                                   what, tile, index, data[13:0], change, step * updates));
+                end
+            end
+        end
+        for (int l = 0; l < LANES; l++)
+            link.pattern_on[l] = 1'b0;
+        for (int tile = 0; tile < LANES; tile += LANES - 1)
+            for (int index = 0; index < 'h23; index++)
+                if (coef_present(index))
+                    expect_write(coef_address(tile, index), 32'(coef_reset(index) >> 8), "nominal coefficient");
+    endtask
+
+    // EQUALIZER TEST
+    bit [31:0] bench_state = 32'h9E37_79B9;
+
+    function automatic int bench_random(int low, int high);
+        bench_state ^= bench_state << 13;
+        bench_state ^= bench_state >> 17;
+        bench_state ^= bench_state << 5;
+        return low + int'(bench_state % (high - low + 1));
+    endfunction
+
+    // Loads a lane's comparator, FFE and DFE coefficients and the bench model together
+    task automatic load_datapath(input int l, input int spread, input int h1_spread, input bit raw);
+        int value;
+        link.lane_check[l] = 1'b0;
+        link.raw_samples[l] = raw;
+        for (int s = 0; s < 3; s++) begin
+            for (int i = 0; i < 4; i++) begin
+                value = bench_random(-spread, spread - 1);
+                expect_write(coef_address(l, 4 * s + i), 32'(value), "weight");
+                link.weight[l][s][i] = value;
+            end
+            for (int j = 0; j < FFE_TAPS; j++) begin
+                value = bench_random(-spread, spread - 1);
+                expect_write(coef_address(l, COEF_F + 4 * s + j), 32'(value), "tap");
+                link.tap[l][s][j] = value;
+            end
+            value = bench_random(-h1_spread, h1_spread);
+            expect_write(coef_address(l, COEF_H + s), 32'(value), "h1");
+            link.h1[l][s] = value;
+        end
+        for (int i = 0; i < 4; i++) begin
+            value = bench_random(-spread, spread - 1);
+            expect_write(coef_address(l, 'h0C + i), 32'(value), "offset");
+            link.offset[l][i] = value;
+        end
+        link.hold_until[l] = core_cycle + 40;
+        link.lane_check[l] = 1'b1;
+    endtask
+
+    task automatic test_equalizer();
+        for (int l = 0; l < LANES; l++)
+            link.datapath_model[l] = 1'b1;
+        core_wait(100);
+
+        // Random samples through random coefficients, wide and narrow
+        load_datapath(2, 32, 7, 1'b1);
+        load_datapath(9, 4, 2, 1'b1);
+        load_datapath(15, 16, 4, 1'b1);
+        core_wait(600);
+        load_datapath(2, 2, 1, 1'b1);
+        load_datapath(9, 32, 3, 1'b1);
+        core_wait(600);
+
+        // The code through a channel with strong post-cursor, equalized by the DFE
+        link.isi = 6;
+        link.noise = 1;
+        for (int s = 0; s < 3; s++) begin
+            expect_write(coef_address(4, COEF_H + s), 32'h3, "h1 for the channel");
+            link.h1[4][s] = 3;
+        end
+        link.hold_until[4] = core_cycle + 40;
+        core_wait(400);
+        for (int l = 0; l < LANES; l++)
+            if (l != 2 && l != 9 && l != 15 && l != 4)
+                link.lane_check[l] = 1'b0;
+        core_wait(200);
+    endtask
+
+    // STANDBY HELPERS
+
+    task automatic poll_power();
+        logic [31:0] data;
+        int response;
+        while (power_poll) begin
+            reg_read(POWER_ADDRESS, data, response);
+            if (response != OKAY) begin
+                if (rst_core_n)
+                    fail($sformatf("POWER read response %0d", response));
+                continue;
+            end
+            if (power_samples < 2048) begin
+                power_value[power_samples] = data;
+                power_samples++;
+            end
+            check_power_value(data);
+        end
+    endtask
+
+    function automatic void check_power_value(logic [31:0] data);
+        int lanes = data[20:16];
+        if (lanes > 16)
+            fail($sformatf("POWER 0x%08h shows more than 16 lanes", data));
+        if (data[1] && (lanes != 16 || data[0] || data[2]))
+            fail($sformatf("POWER 0x%08h: link_valid with lanes %0d, ack %b, not RUN %b", data, lanes, data[0], data[2]));
+        if (!data[1] && !data[2])
+            fail($sformatf("POWER 0x%08h: RUN without link_valid", data));
+        if (data[0] && !data[2])
+            fail($sformatf("POWER 0x%08h: acknowledge in RUN", data));
+    endfunction
+
+    // Lane enable order: every exact stop (or restart) lies one cycle after the lane before, and
+    // lane 0's (or, in reverse, the first lane's) cycle is expected_base unless that is negative
+    function automatic void check_order(string what, bit restarts, bit reverse, int lanes_expected,
+                                        int expected_base = -1);
+        int base = expected_base;
+        int cycle;
+        int seen = 0;
+        int exact = 0;
+        bit wrong = 1'b0;
+        for (int l = 0; l < LANES; l++) begin
+            bit happened = restarts ? link.track_phase[l] == 2 : link.track_phase[l] >= 1;
+            bit is_exact = restarts ? link.restart_exact[l] : link.stop_exact[l];
+            cycle = restarts ? link.restart_cycle[l] : link.stop_cycle[l];
+            if (!happened)
+                continue;
+            seen++;
+            if (!is_exact)
+                continue;
+            exact++;
+            cycle = reverse ? cycle + l : cycle - l;
+            if (base < 0)
+                base = cycle;
+            else if (cycle != base) begin
+                fail($sformatf("%s: lane %0d in cycle %0d, expected %0d", what, l,
+                               restarts ? link.restart_cycle[l] : link.stop_cycle[l], reverse ? base - l : base + l));
+                wrong = 1'b1;
+            end
+        end
+        if (seen != lanes_expected)
+            fail($sformatf("%s: %0d lanes seen, expected %0d", what, seen, lanes_expected));
+        if (lanes_expected > 2 && exact < lanes_expected / 2)
+            fail($sformatf("%s: only %0d lanes timed exactly", what, exact));
+        if (wrong || seen != lanes_expected || (lanes_expected > 2 && exact < lanes_expected / 2) || trace_order)
+            for (int l = 0; l < LANES; l++)
+                $display("  lane %2d: phase %0d, last run %0d, stop %0d%s, restart %0d%s", l,
+                         link.track_phase[l], link.last_run_cycle[l], link.stop_cycle[l],
+                         link.stop_exact[l] ? " exact" : "", link.restart_cycle[l],
+                         link.restart_exact[l] ? " exact" : "");
+    endfunction
+
+    // After a core reset the lanes leave reset from the centre outward, so only lanes that moved
+    // after the release can show when they stopped
+    function automatic void check_order_by_change(string what, int after_cycle);
+        int base = -1;
+        int timed = 0;
+        for (int l = 0; l < LANES; l++) begin
+            if (link.last_change_cycle[l] <= after_cycle)
+                continue;
+            timed++;
+            if (base < 0)
+                base = link.last_change_cycle[l] - l;
+            else if (link.last_change_cycle[l] - l != base)
+                fail($sformatf("%s: lane %0d last moved in cycle %0d, out of order (lanes one per cycle from %0d)",
+                               what, l, link.last_change_cycle[l], base));
+        end
+        note($sformatf("%s: %0d lanes moved after the reset before they stopped", what, timed));
+    endfunction
+
+    function automatic int lanes_stopped();
+        int count = 0;
+        for (int l = 0; l < LANES; l++)
+            if (link.track_phase[l] >= 1)
+                count++;
+        return count;
+    endfunction
+
+    function automatic int first_restart(bit reverse);
+        int cycle = 32'h7FFF_FFFF;
+        for (int l = 0; l < LANES; l++)
+            if (link.track_phase[l] == 2 && link.restart_cycle[l] < cycle)
+                cycle = link.restart_cycle[l];
+        return cycle;
+    endfunction
+
+    function automatic int last_restart();
+        int cycle = -1;
+        for (int l = 0; l < LANES; l++)
+            if (link.track_phase[l] == 2 && link.restart_cycle[l] > cycle)
+                cycle = link.restart_cycle[l];
+        return cycle;
+    endfunction
+
+
+    // One standby entry, a hold and an exit, with the sequencer's cycle rules checked
+    task automatic standby_round(input int hold, input string what);
+        int ack_before;
+        int valid_before;
+        wait_valid(300, what);
+        core_wait(16);
+        link.track_reset();
+        link.track_on = 1'b1;
+        ack_before = link.ack_rises;
+        link.requested = 1'b1;
+        core_wait(2);
+        wait_ack(1'b1, 200, what);
+        core_wait(3);
+        if (link.valid_fall_cycle != link.req_rise_cycle + 1)
+            fail($sformatf("%s: link_valid fell in cycle %0d, request driven in cycle %0d",
+                           what, link.valid_fall_cycle, link.req_rise_cycle));
+        entry_cycles = link.ack_rise_cycle - link.req_rise_cycle;
+        if (entry_cycles != 17)
+            fail($sformatf("%s: acknowledge %0d cycles after the request, expected 17", what, entry_cycles));
+        check_order({what, " entry"}, 1'b0, 1'b0, 16, link.req_rise_cycle + 4);
+        if (what == "standby")
+            note($sformatf("request in cycle %0d, lane 0 output held from %0d, lane 15 from %0d, acknowledge in %0d",
+                           link.req_rise_cycle, link.stop_cycle[0], link.stop_cycle[15], link.ack_rise_cycle));
+        core_wait(hold);
+        if (lanes_stopped() != 16 || first_restart(1'b0) != 32'h7FFF_FFFF)
+            fail($sformatf("%s: lanes not all held in standby", what));
+        if (link_standby_ack !== 1'b1 || link_valid !== 1'b0)
+            fail($sformatf("%s: ack %b valid %b while in standby", what, link_standby_ack, link_valid));
+        valid_before = link.valid_rises;
+        link.requested = 1'b0;
+        core_wait(2);
+        wait_valid(200, what);
+        core_wait(2);
+        exit_cycles = link.valid_rise_cycle - link.req_fall_cycle;
+        if (link.ack_fall_cycle != link.valid_rise_cycle)
+            fail($sformatf("%s: acknowledge fell in cycle %0d, link_valid rose in %0d", what,
+                           link.ack_fall_cycle, link.valid_rise_cycle));
+        if (exit_cycles != 48)
+            fail($sformatf("%s: exit took %0d cycles, expected 48", what, exit_cycles));
+        check_order({what, " exit"}, 1'b1, 1'b0, 16, link.req_fall_cycle + 3);
+        link.track_on = 1'b0;
+    endtask
+
+    // STANDBY TEST
+    task automatic test_standby();
+        int stopped [40];
+        int count;
+        int valid_high;
+        int start;
+        int f;
+        int reentries [8] = '{1, 8, 16, 17, 30, 0, 0, 0};
+
+        set_deskew(4, 9);
+        prbs_control_all(32'h5);
+        core_wait(60);
+
+        // Entry and exit, with the sequencer state sampled through POWER
+        power_samples = 0;
+        power_poll = 1'b1;
+        fork
+            poll_power();
+        join_none
+        standby_round(60, "standby");
+        note($sformatf("standby entry %0d cycles, exit %0d cycles", entry_cycles, exit_cycles));
+        standby_round(5, "standby short");
+        capture_in_standby();
+        power_poll = 1'b0;
+        ahb_idle();
+        check_power_trace();
+        core_wait(60);
+        expect_counts_zero("standby entries and exits");
+
+        // Withdrawal in each cycle of entry
+        for (int w = 0; w <= entry_cycles + 1; w++) begin
+            wait_valid(300, "withdrawal");
+            core_wait(16);
+            link.track_reset();
+            link.track_on = 1'b1;
+            count = link.ack_rises;
+            link.requested = 1'b1;
+            core_wait(1 + w);
+            link.requested = 1'b0;
+            core_wait(2);
+            wait_valid(300, $sformatf("withdrawal after %0d cycles", w));
+            core_wait(2);
+            stopped[w] = lanes_stopped();
+            if (stopped[w] != (w < 16 ? w : 16))
+                fail($sformatf("withdrawal after %0d cycles stopped %0d lanes", w, stopped[w]));
+            check_order($sformatf("withdrawal %0d stop", w), 1'b0, 1'b0, stopped[w], link.req_rise_cycle + 4);
+            if (link.ack_rises != count) begin
+                if (w < 16)
+                    fail($sformatf("withdrawal after %0d cycles raised the acknowledge", w));
+                check_order($sformatf("withdrawal %0d exit", w), 1'b1, 1'b0, 16, link.req_fall_cycle + 3);
+                if (link.valid_rise_cycle - link.req_fall_cycle != 48)
+                    fail($sformatf("withdrawal %0d: exit took %0d cycles", w, link.valid_rise_cycle - link.req_fall_cycle));
+            end else begin
+                if (w >= 16)
+                    fail($sformatf("request held %0d cycles raised no acknowledge", w + 1));
+                check_order($sformatf("withdrawal %0d restart", w), 1'b1, 1'b1, stopped[w],
+                            link.req_fall_cycle + 3 + stopped[w] - 1);
+                if (link.valid_rise_cycle - link.req_fall_cycle != 32 + (stopped[w] > 0 ? stopped[w] : 1))
+                    fail($sformatf("withdrawal %0d: link_valid %0d cycles after the withdrawal with %0d lanes stopped",
+                                   w, link.valid_rise_cycle - link.req_fall_cycle, stopped[w]));
+            end
+            if (w > 0 && (stopped[w] < stopped[w - 1] || stopped[w] > stopped[w - 1] + 1))
+                fail($sformatf("withdrawal %0d stopped %0d lanes, %0d one cycle earlier", w, stopped[w],
+                               stopped[w - 1]));
+            link.track_on = 1'b0;
+        end
+        if (stopped[entry_cycles + 1] != 16)
+            fail("withdrawal sweep never reached a full entry");
+        outcomes = "";
+        for (int w = 0; w <= entry_cycles + 1; w++)
+            outcomes = {outcomes, $sformatf(" %0d", stopped[w])};
+        note($sformatf("lanes stopped by a request withdrawn after 0 to %0d cycles:%s", entry_cycles + 1, outcomes));
+        core_wait(60);
+        expect_counts_zero("withdrawals");
+
+        // Request raised again during the exit: the one directed breach of the protocol rule
+        reentries[5] = exit_cycles - 10;
+        reentries[6] = exit_cycles - 2;
+        reentries[7] = exit_cycles - 1;
+        foreach (reentries[n]) begin
+            wait_valid(300, "re-request");
+            core_wait(16);
+            link.requested = 1'b1;
+            core_wait(2);
+            wait_ack(1'b1, 200, "re-request entry");
+            core_wait(4);
+            count = link.ack_rises;
+            link.requested = 1'b0;
+            core_wait(1);
+            f = link.req_fall_cycle;
+            core_wait_until(f + reentries[n]);
+            link.allow_rerequest = 1'b1;
+            link.requested = 1'b1;
+            wait_ack(1'b0, 200, "re-request exit");
+            link.allow_rerequest = 1'b0;
+            core_wait(2);
+            valid_high = link.valid_fall_cycle - link.valid_rise_cycle;
+            if (link.valid_rise_cycle - f != exit_cycles)
+                fail($sformatf("re-request at exit cycle %0d: exit took %0d cycles, %0d without it",
+                               reentries[n], link.valid_rise_cycle - f, exit_cycles));
+            if (valid_high != 1)
+                fail($sformatf("re-request at exit cycle %0d: link_valid high for %0d cycles", reentries[n],
+                               valid_high));
+            if (link.ack_fall_cycle != link.valid_rise_cycle)
+                fail($sformatf("re-request at exit cycle %0d: acknowledge fell in %0d, link_valid rose in %0d",
+                               reentries[n], link.ack_fall_cycle, link.valid_rise_cycle));
+            wait_ack(1'b1, 200, "re-entry");
+            link.requested = 1'b0;
+            core_wait(2);
+            wait_valid(200, "after re-entry");
+        end
+        core_wait(60);
+        expect_counts_zero("re-requests");
+
+        // Accesses issued in each cycle of entry and exit
+        for (int phase = 0; phase < 18; phase++)
+            standby_access_stream(phase);
+        note($sformatf("accesses during entry and exit: %0d lane and tile accesses answered ERROR, at most %0d wait states",
+                       error_responses, ahb.max_error_waits));
+        core_wait(60);
+        expect_counts_zero("standby with accesses");
+    endtask
+
+    task automatic capture_in_standby();
+        logic [31:0] count_before;
+        read_value(CAPTURE_ADDRESS, count_before, "CAPTURE done");
+        link.requested = 1'b1;
+        core_wait(2);
+        wait_ack(1'b1, 200, "capture in standby");
+        expect_error(1'b1, CAPTURE_ADDRESS, 3'd2, "CAPTURE command in standby");
+        expect_read(CAPTURE_ADDRESS, count_before, 32'hFF, "CAPTURE done in standby");
+        expect_error(1'b0, lane_address(3, 'h24), 3'd2, "unmapped lane offset in standby");
+        expect_read(32'h0110, 32'h0, 32'hFFFF_FFFF, "unmapped global offset in standby");
+        link.requested = 1'b0;
+        core_wait(2);
+        wait_valid(200, "capture in standby");
+        expect_read(CAPTURE_ADDRESS, count_before, 32'hFF, "CAPTURE done after standby");
+    endtask
+
+    task automatic ahb_idle();
+        while (!ahb.idle())
+            fabric_wait(1);
+    endtask
+
+    task automatic check_power_trace();
+        int intermediate = 0;
+        for (int n = 0; n < power_samples; n++)
+            if (power_value[n][20:16] > 0 && power_value[n][20:16] < 16)
+                intermediate++;
+        note($sformatf("POWER sampled %0d times, %0d with some lanes stopped", power_samples, intermediate));
+        if (intermediate == 0)
+            fail("POWER never showed a partly enabled strip during entry or exit");
+    endtask
+
+
+    task automatic standby_access_stream(input int phase);
+        int ids [64];
+        int target [64];
+        logic [5:0] written [64];
+        int issued = 0;
+        int writes = 0;
+        int request_cycle;
+        int seen_cycle;
+        int exit_cycle;
+        bit stop_issue = 1'b0;
+        logic [13:0] expected_value [6];
+        logic [31:0] value;
+
+        for (int n = 0; n < 6; n++) begin
+            read_value(stream_target(n), value, "stream target");
+            expected_value[n] = value[13:0];
+        end
+        wait_valid(300, "access stream");
+        core_wait(16);
+        request_cycle = core_cycle;
+        fork
+            begin
+                link.requested = 1'b1;
+                core_wait(2);
+                wait_ack(1'b1, 300, "access stream entry");
+                core_wait(4);
+                link.requested = 1'b0;
+                core_wait(2);
+                wait_valid(300, "access stream exit");
+                core_wait(6);
+                stop_issue = 1'b1;
+            end
+            begin
+                core_wait_until(request_cycle + phase - 4);
+                while (!stop_issue && issued < 64) begin
+                    case (issued % 5)
+                        0, 3: begin
+                            target[issued] = writes % 6;
+                            written[issued] = 6'(phase * 7 + writes);
+                            ahb.issue(1'b1, stream_target(target[issued]), 32'(written[issued]), 3'd2, 2'b10, 1'b1,
+                                      ids[issued]);
+                            writes++;
+                        end
+                        1: begin
+                            target[issued] = -1;
+                            ahb.issue(1'b0, lane_address(4, DESKEW_OFFSET), 32'h0, 3'd2, 2'b10, 1'b1, ids[issued]);
+                        end
+                        2: begin
+                            target[issued] = -2;
+                            ahb.issue(1'b0, coef_address(15, COEF_F + 1), 32'h0, 3'd2, 2'b10, 1'b1, ids[issued]);
+                        end
+                        default: begin
+                            target[issued] = -3;
+                            ahb.issue(1'b0, ADAPT_ADDRESS, 32'h0, 3'd2, 2'b10, 1'b1, ids[issued]);
+                        end
+                    endcase
+                    ahb.wait_done(ids[issued]);
+                    issued++;
+                end
+            end
+        join
+        seen_cycle = link.req_rise_cycle + 1;
+        exit_cycle = link.valid_rise_cycle;
+        for (int n = 0; n < issued; n++) begin
+            int id = ids[n];
+            int response = ahb.response_of(id);
+            bit in_standby = ahb.accept_cycle_of(id) >= seen_cycle && ahb.done_cycle_of(id) < exit_cycle;
+            if (target[n] == -3) begin
+                if (response != OKAY || (ahb.rdata_of(id) & 32'h1FF) != ADAPT_RESET)
+                    fail($sformatf("stream %0d: ADAPT read during standby, response %0d data 0x%08h", phase,
+                                   response, ahb.rdata_of(id)));
+                continue;
+            end
+            if (response != OKAY && response != ERROR)
+                fail($sformatf("stream %0d: access %0d response %0d", phase, n, response));
+            if (in_standby && response != ERROR)
+                fail($sformatf("stream %0d: access %0d to 0x%04h accepted in cycle %0d, done in %0d, standby from %0d to %0d, response %0d",
+                               phase, n, ahb.transfer_addr[id % ahb.SLOTS], ahb.accept_cycle_of(id), ahb.done_cycle_of(id),
+                               seen_cycle, exit_cycle, response));
+            if (response == ERROR && ahb.waits_of(id) > error_wait_limit)
+                fail($sformatf("stream %0d: ERROR after %0d wait states", phase, ahb.waits_of(id)));
+            if (response == ERROR)
+                error_responses++;
+            if (response == OKAY && target[n] == -1 && (ahb.rdata_of(id) & 32'h37) != deskew_field(9))
+                fail($sformatf("stream %0d: DESKEW 4 read 0x%08h", phase, ahb.rdata_of(id)));
+            if (response == OKAY && target[n] == -2 && (ahb.rdata_of(id) & 32'h3FFF) != 32'h1080)
+                fail($sformatf("stream %0d: tile 15 main tap read 0x%08h", phase, ahb.rdata_of(id)));
+            if (response == OKAY && target[n] >= 0)
+                expected_value[target[n]] = {written[n], 8'h80};
+        end
+        for (int n = 0; n < 6; n++) begin
+            read_value(stream_target(n), value, "stream target");
+            if (value[13:0] != expected_value[n])
+                fail($sformatf("stream %0d: 0x%04h = 0x%04h, expected 0x%04h from the OKAY writes",
+                               phase, stream_target(n), value[13:0], expected_value[n]));
+        end
+    endtask
+
+    function automatic logic [31:0] stream_target(int n);
+        return coef_address(n < 3 ? 15 : 0, COEF_T + n % 3);
+    endfunction
+
+    // STANDBY REQUEST DURING AN ACCESS
+    task automatic test_standby_access();
+        int duration;
+        int id;
+        int response;
+        int first_okay;
+        logic [31:0] data;
+        logic [31:0] address;
+        int value;
+        int request_cycle;
+
+        for (int kind = 0; kind < 4; kind++) begin
+            int tile = kind % 2 == 0 ? 0 : 15;
+            bit write = kind < 2;
+            address = coef_address(tile, COEF_T + 1);
+            wait_valid(300, "access timing");
+            ahb.issue(write, address, 32'h5, 3'd2, 2'b10, 1'b1, id);
+            ahb.wait_done(id);
+            duration = ahb.done_cycle_of(id) - ahb.accept_cycle_of(id);
+            note($sformatf("tile %0d %s takes %0d core cycles from address phase to response", tile,
+                           write ? "write" : "read", duration));
+            first_okay = 1000;
+            outcomes = "";
+            for (int offset = -3; offset <= duration + 3; offset++) begin
+                value = (offset + 8) % 50 + 6;
+                wait_valid(300, "request during access");
+                core_wait(16);
+                if (offset < 0) begin
+                    link.requested = 1'b1;
+                    core_wait(-offset);
+                    ahb.issue(write, address, 32'(value), 3'd2, 2'b10, 1'b1, id);
+                    ahb.wait_done(id);
+                end else begin
+                    ahb.issue(write, address, 32'(value), 3'd2, 2'b10, 1'b1, id);
+                    fork
+                        ahb.wait_done(id);
+                        begin
+                            while (ahb.accept_cycle_of(id) < 0)
+                                core_wait(1);
+                            core_wait_until(ahb.accept_cycle_of(id) + offset);
+                            link.requested = 1'b1;
+                        end
+                    join
+                end
+                wait_ack(1'b1, 300, "request during access");
+                core_wait(1);
+                request_cycle = link.req_rise_cycle;
+                response = ahb.response_of(id);
+                outcomes = {outcomes, letter(response)};
+                if (response == OKAY && link.ack_rise_cycle <= ahb.done_cycle_of(id))
+                    fail($sformatf("tile %0d offset %0d: acknowledge in cycle %0d before the access ended in %0d",
+                                   tile, offset, link.ack_rise_cycle, ahb.done_cycle_of(id)));
+                if (response == ERROR && ahb.waits_of(id) > error_wait_limit)
+                    fail($sformatf("tile %0d offset %0d: ERROR after %0d wait states", tile, offset,
+                                   ahb.waits_of(id)));
+                if (offset <= 0 && response != ERROR)
+                    fail($sformatf("tile %0d offset %0d: request before the access, response %0d", tile, offset,
+                                   response));
+                if (response == OKAY && first_okay == 1000)
+                    first_okay = offset;
+                if (response == ERROR && first_okay != 1000)
+                    fail($sformatf("tile %0d offset %0d: ERROR after OKAY at offset %0d", tile, offset, first_okay));
+                if (!write && response == OKAY && (ahb.rdata_of(id) & 32'h3FFF) != 32'h0580)
+                    fail($sformatf("tile %0d offset %0d: read 0x%08h", tile, offset, ahb.rdata_of(id)));
+                if (response != OKAY && response != ERROR)
+                    fail($sformatf("tile %0d offset %0d: response %0d", tile, offset, response));
+                core_wait(4);
+                link.requested = 1'b0;
+                core_wait(2);
+                wait_valid(300, "after request during access");
+                read_value(address, data, "target after standby");
+                if (write && response == OKAY && data[13:0] != {6'(value), 8'h80})
+                    fail($sformatf("tile %0d offset %0d: OKAY write of %0d reads back 0x%04h", tile, offset, value,
+                                   data[13:0]));
+                if (write && response == ERROR && data[13:0] != 14'h0580 && data[13:0] != 14'h0580)
+                    fail($sformatf("tile %0d offset %0d: refused write of %0d reads back 0x%04h", tile, offset,
+                                   value, data[13:0]));
+                if (write)
+                    expect_write(address, 32'h5, "target restore");
+            end
+            note($sformatf("tile %0d %s: responses for requests from 3 cycles before the address phase: %s", tile,
+                           write ? "write" : "read", outcomes));
+            if (first_okay == 1000)
+                fail($sformatf("tile %0d %s: no access completed before standby", tile, write ? "write" : "read"));
+        end
+    endtask
+
+    // CORE RESET TEST
+    // The lane registers clear once the synchronized reset arrives, after link_valid has fallen
+    task automatic assert_core_reset(input int cycles);
+        #0.13 rst_core_n = 1'b0;
+        core_wait(12);
+        for (int l = 0; l < LANES; l++)
+            link.deskew[l] = 0;
+        core_wait(cycles - 12);
+        #0.13 rst_core_n = 1'b1;
+    endtask
+
+    task automatic test_core_reset();
+        int id;
+        int follow_id;
+        int after_id;
+        int duration;
+        int response;
+        int release_cycle;
+        logic [31:0] data;
+        logic [31:0] address;
+        int limit;
+
+        // ERROR without wait states while held in reset, and the status
+        expect_write(ADAPT_ADDRESS, 32'h1F3, "ADAPT");
+        fork
+            assert_core_reset(60);
+            begin
+                core_wait(20);
+                expect_read(STATUS_ADDRESS, 32'h2, 32'h3, "STATUS in core reset");
+                ahb.issue(1'b0, ADAPT_ADDRESS, 32'h0, 3'd2, 2'b10, 1'b1, id);
+                ahb.wait_done(id);
+                if (ahb.response_of(id) != ERROR || ahb.waits_of(id) != 0)
+                    fail($sformatf("ADAPT read in core reset: response %0d after %0d wait states",
+                                   ahb.response_of(id), ahb.waits_of(id)));
+                expect_error(1'b1, coef_address(0, COEF_T), 3'd2, "tile write in core reset");
+                expect_read(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, "ID in core reset");
+            end
+        join
+        release_cycle = core_cycle;
+        wait_valid(100, "after core reset");
+        note($sformatf("link_valid %0d cycles after core reset ended", link.valid_rise_cycle - release_cycle));
+        if (link.valid_rise_cycle - release_cycle < 32)
+            fail($sformatf("link_valid %0d cycles after core reset, before REFILL", link.valid_rise_cycle - release_cycle));
+        wait_core_ready(100);
+        expect_read(ADAPT_ADDRESS, ADAPT_RESET, 32'h1FF, "ADAPT after core reset");
+        expect_read(coef_address(0, COEF_T), 32'h0480, 32'h3FFF, "tile 0 T[0] after core reset");
+
+        // Reset in every phase of a tile write, a tile read and a lane read
+        for (int kind = 0; kind < 3; kind++) begin
+            address = kind == 2 ? lane_address(0, DESKEW_OFFSET) : coef_address(0, COEF_T);
+            wait_valid(300, "core reset sweep");
+            if (kind == 2)
+                set_deskew(0, 21);
+            ahb.issue(kind == 0, address, 32'h7, 3'd2, 2'b10, 1'b1, id);
+            ahb.wait_done(id);
+            duration = ahb.done_cycle_of(id) - ahb.accept_cycle_of(id);
+            outcomes = "";
+            for (int offset = 0; offset <= duration + 2; offset++) begin
+                wait_valid(300, "core reset sweep");
+                expect_write(ADAPT_ADDRESS, 32'h1F3, "ADAPT");
+                if (kind == 2)
+                    set_deskew(0, 21);
+                else
+                    expect_write(coef_address(0, COEF_T), 32'h3, "tile 0 T[0]");
+                core_wait(10);
+                ahb.issue(kind == 0, address, 32'h9, 3'd2, 2'b10, 1'b1, id);
+                ahb.issue(1'b0, ADAPT_ADDRESS, 32'h0, 3'd2, 2'b10, 1'b1, follow_id);
+                fork
+                    ahb.wait_done(follow_id);
+                    begin
+                        while (ahb.accept_cycle_of(id) < 0)
+                            core_wait(1);
+                        core_wait_until(ahb.accept_cycle_of(id) + offset);
+                        assert_core_reset(34);
+                        release_cycle = core_cycle;
+                        core_wait(2);
+                        @(posedge clk_fabric);
+                        #0.1;
+                        ahb.issue(1'b0, ADAPT_ADDRESS, 32'h0, 3'd2, 2'b10, 1'b1, after_id);
+                    end
+                join
+                ahb.wait_done(after_id);
+                response = ahb.response_of(id);
+                outcomes = {outcomes, letter(response), letter(ahb.response_of(follow_id)), " "};
+                if (ahb.response_of(follow_id) == OKAY && (ahb.rdata_of(follow_id) & 32'h1FF) != 32'h1F3 &&
+                    (ahb.rdata_of(follow_id) & 32'h1FF) != ADAPT_RESET)
+                    fail($sformatf("core reset kind %0d offset %0d: pipelined ADAPT read 0x%08h", kind, offset,
+                                   ahb.rdata_of(follow_id)));
+                if (ahb.response_of(follow_id) != OKAY && ahb.response_of(follow_id) != ERROR)
+                    fail($sformatf("core reset kind %0d offset %0d: pipelined access response %0d", kind, offset,
+                                   ahb.response_of(follow_id)));
+                if (response != OKAY && response != ERROR)
+                    fail($sformatf("core reset kind %0d offset %0d: response %0d", kind, offset, response));
+                if (kind == 1 && response == OKAY && (ahb.rdata_of(id) & 32'h3FFF) != 32'h0380)
+                    fail($sformatf("core reset offset %0d: tile read 0x%08h", offset, ahb.rdata_of(id)));
+                if (kind == 2 && response == OKAY && (ahb.rdata_of(id) & 32'h37) != deskew_field(21))
+                    fail($sformatf("core reset offset %0d: lane read 0x%08h", offset, ahb.rdata_of(id)));
+                if (ahb.response_of(after_id) == OKAY && (ahb.rdata_of(after_id) & 32'h1FF) != ADAPT_RESET)
+                    fail($sformatf("core reset kind %0d offset %0d: first access after reset read ADAPT 0x%08h",
+                                   kind, offset, ahb.rdata_of(after_id)));
+                if (ahb.response_of(after_id) != OKAY && ahb.response_of(after_id) != ERROR)
+                    fail($sformatf("core reset kind %0d offset %0d: first access after reset response %0d",
+                                   kind, offset, ahb.response_of(after_id)));
+                wait_valid(100, "after core reset in an access");
+                if (link.valid_rise_cycle - release_cycle < 32)
+                    fail($sformatf("core reset kind %0d offset %0d: link_valid %0d cycles after reset", kind, offset,
+                                   link.valid_rise_cycle - release_cycle));
+                expect_read(ADAPT_ADDRESS, ADAPT_RESET, 32'h1FF, "ADAPT after core reset");
+                if (kind == 2) begin
+                    set_deskew(2, 13);
+                    set_deskew(0, 6);
+                    expect_read(lane_address(2, DESKEW_OFFSET), deskew_field(13), 32'h37, "lane 2 after core reset");
+                    expect_read(lane_address(0, DESKEW_OFFSET), deskew_field(6), 32'h37, "lane 0 after core reset");
+                    set_deskew(2, 0);
+                    set_deskew(0, 0);
+                end else begin
+                    expect_read(coef_address(0, COEF_T), 32'h0480, 32'h3FFF, "tile 0 T[0] after core reset");
+                end
+            end
+            note($sformatf("core reset in each cycle of a %s, responses by offset: %s",
+                           kind == 0 ? "tile write" : kind == 1 ? "tile read" : "lane read", outcomes));
+        end
+
+        // Core reset in standby, with the request still high
+        wait_valid(300, "core reset in standby");
+        core_wait(16);
+        link.track_reset();
+        link.track_on = 1'b1;
+        link.requested = 1'b1;
+        core_wait(2);
+        wait_ack(1'b1, 200, "standby before core reset");
+        core_wait(20);
+        check_order("entry before core reset", 1'b0, 1'b0, 16);
+        fork
+            assert_core_reset(40);
+            begin
+                core_wait(4);
+                wait_ack(1'b0, 30, "core reset in standby drops the acknowledge");
+            end
+        join
+        release_cycle = core_cycle;
+        check_order("core reset in standby", 1'b1, 1'b0, 16);
+        link.track_reset();
+        limit = link.valid_rises;
+        wait_ack(1'b1, 200, "standby entered again after core reset");
+        core_wait(2);
+        if (link.valid_rises != limit)
+            fail("link_valid rose after core reset with the request high");
+        if (link.ack_rise_cycle - release_cycle > 60)
+            fail($sformatf("standby entered again %0d cycles after core reset", link.ack_rise_cycle - release_cycle));
+        check_order_by_change("entry after core reset", release_cycle);
+        wait_core_ready(100);
+        expect_read(POWER_ADDRESS, 32'h0000_0005, 32'h001F_0007, "POWER in standby after core reset");
+        link.track_on = 1'b0;
+        link.requested = 1'b0;
+        core_wait(2);
+        wait_valid(200, "exit after core reset in standby");
+
+        // Core reset alone in traffic, and an access in the first fabric cycle after it ends
+        link.expect_valid_steady = 1'b0;
+        core_wait(50);
+        assert_core_reset(32);
+        core_wait(2);
+        @(posedge clk_fabric);
+        #0.1;
+        ahb.issue(1'b0, coef_address(15, COEF_F + 1), 32'h0, 3'd2, 2'b10, 1'b1, id);
+        ahb.wait_done(id);
+        if (ahb.response_of(id) == OKAY && (ahb.rdata_of(id) & 32'h3FFF) != 32'h1080)
+            fail($sformatf("tile read in the first cycle after core reset: 0x%08h", ahb.rdata_of(id)));
+        wait_valid(100, "after short core reset");
+        core_wait(40);
+    endtask
+
+    // FABRIC RESET TEST
+    task automatic assert_fabric_reset(input int cycles);
+        #0.2 rst_fabric_n = 1'b0;
+        fabric_wait(cycles);
+        #0.2 rst_fabric_n = 1'b1;
+    endtask
+
+    task automatic test_fabric_reset();
+        int id;
+        int after_id;
+        int duration;
+        logic [31:0] data;
+        logic [31:0] address;
+        logic [31:0] other;
+
+        expect_write(ADAPT_ADDRESS, 32'h1F3, "ADAPT");
+        expect_write(coef_address(15, COEF_T + 1), 32'h21, "tile 15 T[1]");
+        link.expect_valid_steady = 1'b1;
+        for (int kind = 0; kind < 2; kind++) begin
+            address = coef_address(0, COEF_T + 2);
+            other = coef_address(15, COEF_T + 1);
+            ahb.issue(kind == 0, address, 32'h7, 3'd2, 2'b10, 1'b1, id);
+            ahb.wait_done(id);
+            duration = (ahb.done_cycle_of(id) - ahb.accept_cycle_of(id)) * core_period_ns / fabric_period_ns + 1;
+            outcomes = "";
+            for (int offset = 0; offset <= duration + 1; offset++) begin
+                expect_write(address, 32'h3, "tile 0 T[2]");
+                fabric_wait(2);
+                ahb.issue(kind == 0, address, 32'h9, 3'd2, 2'b10, 1'b1, id);
+                fork
+                    ahb.wait_done(id);
+                    begin
+                        while (ahb.accept_cycle_of(id) < 0)
+                            fabric_wait(1);
+                        fabric_wait(offset);
+                        assert_fabric_reset(5);
+                        fabric_wait(after_reset_delay);
+                        ahb.issue(1'b0, other, 32'h0, 3'd2, 2'b10, 1'b1, after_id);
+                    end
+                join
+                ahb.wait_done(after_id);
+                read_value(address, data, "tile 0 T[2] after fabric reset");
+                outcomes = {outcomes, letter(ahb.response_of(id)), kind == 0 && data[13:0] == 14'h0980 ? "+" : " "};
+                if (ahb.response_of(after_id) != OKAY || (ahb.rdata_of(after_id) & 32'h3FFF) != 32'h2180)
+                    fail($sformatf("fabric reset kind %0d offset %0d: read of tile 15 T[1] in the first cycle after reset: response %0d data 0x%08h",
+                                   kind, offset, ahb.response_of(after_id), ahb.rdata_of(after_id)));
+                if (ahb.response_of(id) == ERROR)
+                    fail($sformatf("fabric reset kind %0d offset %0d: ERROR for the access in flight", kind, offset));
+                if (kind == 1 && ahb.response_of(id) == OKAY && (ahb.rdata_of(id) & 32'h3FFF) != 32'h0380)
+                    fail($sformatf("fabric reset offset %0d: tile read 0x%08h", offset, ahb.rdata_of(id)));
+                if (data[13:0] != 14'h0380 && !(kind == 0 && data[13:0] == 14'h0980))
+                    fail($sformatf("fabric reset kind %0d offset %0d: tile 0 T[2] = 0x%04h", kind, offset, data[13:0]));
+                if (kind == 0 && ahb.response_of(id) == OKAY && data[13:0] != 14'h0980)
+                    fail($sformatf("fabric reset offset %0d: OKAY write did not land", offset));
+                expect_read(ADAPT_ADDRESS, 32'h1F3, 32'h1FF, "ADAPT kept through fabric reset");
+            end
+            note($sformatf("fabric reset in each cycle of a tile %s, responses by offset (+ landed): %s",
+                           kind == 0 ? "write" : "read", outcomes));
+        end
+
+        // Status after reset, and the slave's outputs while it is held
+        assert_fabric_reset(20);
+        ahb.issue(1'b0, STATUS_ADDRESS, 32'h0, 3'd2, 2'b10, 1'b1, id);
+        ahb.wait_done(id);
+        if (ahb.response_of(id) != OKAY || ahb.rdata_of(id)[1])
+            fail($sformatf("STATUS in the first cycle after fabric reset: response %0d data 0x%08h",
+                           ahb.response_of(id), ahb.rdata_of(id)));
+        wait_core_ready(100);
+        expect_read(coef_address(8, COEF_T), 32'h0480, 32'h3FFF, "tile 8 T[0] after fabric reset");
+
+        // An access that waits for the core side to finish a withdrawn access is ended with
+        // ERROR by a core reset; it may also have started before the reset came
+        outcomes = "";
+        for (int offset = 2; offset <= 6; offset++) begin
+            wait_valid(300, "withdrawn access");
+            wait_core_ready(100);
+            ahb.issue(1'b0, coef_address(0, COEF_T), 32'h0, 3'd2, 2'b10, 1'b1, id);
+            while (ahb.accept_cycle_of(id) < 0)
+                fabric_wait(1);
+            fabric_wait(offset);
+            assert_fabric_reset(4);
+            fabric_wait(after_reset_delay);
+            ahb.issue(1'b0, coef_address(15, COEF_T + 1), 32'h0, 3'd2, 2'b10, 1'b1, after_id);
+            link.expect_valid_steady = 1'b0;
+            fabric_wait(1);
+            assert_core_reset(34);
+            ahb.wait_done(after_id);
+            outcomes = {outcomes, letter(ahb.response_of(after_id))};
+            if (ahb.response_of(after_id) == OKAY && (ahb.rdata_of(after_id) & 32'h3FFF) != 32'h2180)
+                fail($sformatf("access after a withdrawn one read 0x%08h", ahb.rdata_of(after_id)));
+            if (ahb.response_of(after_id) != OKAY && ahb.response_of(after_id) != ERROR)
+                fail($sformatf("access after a withdrawn one: response %0d", ahb.response_of(after_id)));
+            wait_valid(100, "after core reset");
+            wait_core_ready(100);
+            expect_write(coef_address(15, COEF_T + 1), 32'h21, "tile 15 T[1]");
+        end
+        note($sformatf("core reset while an access waits behind a withdrawn one, responses by offset: %s", outcomes));
+        wait_valid(100, "after core reset");
+        wait_core_ready(100);
+        expect_read(ADAPT_ADDRESS, ADAPT_RESET, 32'h1FF, "ADAPT after core reset");
+        core_wait(40);
+    endtask
+
+    // WORKLOAD
+    task automatic test_workload();
+        int window = 2000;
+        realtime full_start;
+        realtime full_end;
+        realtime standby_start;
+        realtime standby_end;
+        int bits_per_cycle;
+
+        align_by_capture();
+        prbs_control_all(32'h5);
+        expect_write(ADAPT_ADDRESS, 32'h7, "ADAPT slow adaptation");
+        core_wait(60);
+
+        link.window_cycles = 0;
+        link.window_bits = 0;
+        link.count_window = 1'b1;
+        full_start = $realtime;
+        core_wait(window);
+        full_end = $realtime;
+        link.count_window = 1'b0;
+        bits_per_cycle = int'(link.window_bits / link.window_cycles);
+        expect_counts_zero("full load");
+
+        link.requested = 1'b1;
+        core_wait(2);
+        wait_ack(1'b1, 200, "workload standby");
+        core_wait(10);
+        standby_start = $realtime;
+        core_wait(window);
+        standby_end = $realtime;
+        link.requested = 1'b0;
+        core_wait(2);
+        wait_valid(200, "workload exit");
+        core_wait(200);
+        expect_counts_zero("workload standby");
+        expect_write(ADAPT_ADDRESS, ADAPT_RESET, "ADAPT frozen");
+
+        $display("FIGURE bits_per_cycle %0d", bits_per_cycle);
+        $display("FIGURE full_load_start_ns %0d", int'(full_start));
+        $display("FIGURE full_load_end_ns %0d", int'(full_end));
+        $display("FIGURE standby_start_ns %0d", int'(standby_start));
+        $display("FIGURE standby_end_ns %0d", int'(standby_end));
+        if (bits_per_cycle < 192)
+            fail($sformatf("throughput %0d bits per cycle", bits_per_cycle));
+    endtask
+
+    // CLOCK GENERATION
+    task automatic core_clock();
+        real high = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
+        real low = core_period_ns - high;
+        forever begin
+            #(low) clk_core = 1'b1;
+            #(high) clk_core = 1'b0;
+        end
+    endtask
+
+    task automatic fabric_clock();
+        real high = $floor(fabric_period_ns * 500.0 + 0.5) / 1000.0;
+        real low = fabric_period_ns - high;
+        #(fabric_offset_ns);
+        forever begin
+            #(low) clk_fabric = 1'b1;
+            #(high) clk_fabric = 1'b0;
+        end
+    endtask
+
+    task automatic watchdog();
+        #(timeout_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, timeout_us));
+        finish();
+    endtask
+
+    // MAIN
+    initial begin
+        int noise = 1;
+        int isi = 1;
+        $timeformat(-9, 3, " ns", 0);
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("period_ns=%f", core_period_ns));
+        void'($value$plusargs("fabric_ns=%f", fabric_period_ns));
+        void'($value$plusargs("fabric_offset_ns=%f", fabric_offset_ns));
+        void'($value$plusargs("noise=%d", noise));
+        void'($value$plusargs("isi=%d", isi));
+        void'($value$plusargs("after_reset_delay=%d", after_reset_delay));
+        ahb.trace = $test$plusargs("trace");
+        trace_order = $test$plusargs("trace");
+        case (test_name)
+            "regs": timeout_us = 60.0;
+            "prbs": timeout_us = 50.0;
+            "adapt": timeout_us = 40.0;
+            "standby": timeout_us = 120.0;
+            "standby_access": timeout_us = 200.0;
+            "core_reset": timeout_us = 200.0;
+            "fabric_reset": timeout_us = 60.0;
+            "equalizer": timeout_us = 30.0;
+            default: timeout_us = 40.0;
+        endcase
+        void'($value$plusargs("timeout_us=%f", timeout_us));
+        $display("test %s, clk_core %0.3f ns, clk_fabric %0.3f ns", test_name, core_period_ns, fabric_period_ns);
+
+        link.noise = test_name == "adapt" ? 0 : noise;
+        link.isi = test_name == "adapt" ? 0 : isi;
+        set_skews(test_name == "workload" || test_name == "prbs" || test_name == "standby" ||
+                  test_name == "core_reset");
+        link.model_on = 1'b1;
+
+        fork
+            core_clock();
+            fabric_clock();
+            watchdog();
+        join_none
+
+        bring_up();
+        case (test_name)
+            "regs": test_regs();
+            "prbs": test_prbs();
+            "adapt": test_adapt();
+            "standby": test_standby();
+            "standby_access": test_standby_access();
+            "core_reset": test_core_reset();
+            "fabric_reset": test_fabric_reset();
+            "workload": test_workload();
+            "equalizer": test_equalizer();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        ahb_idle();
+        core_wait(20);
+        if (link.mismatch_count != 0)
+            fail($sformatf("%0d link_data words differed from the transmitted bits", link.mismatch_count));
+        $display("core cycles %0d, AHB transfers %0d", core_cycle, ahb.transfers_done);
+        $display("FIGURE cycles %0d", core_cycle);
+        finish();
+    end
+
+endmodule
