@@ -190,6 +190,8 @@ clear are legal. Any other transfer gets an ERROR response. Each transfer
 takes at least one wait state for a core register. Reads of unmapped
 addresses return 0 with OKAY, and writes to them or to read-only registers
 are ignored with OKAY. An ERROR response takes the usual two cycles.
+``ahb_hrdata`` changes only in a cycle in which a read is answered, and it
+holds its value through writes and idle cycles.
 
 Addresses 0x0100 to 0x01FF, 0x1000 to 0x1FFF and 0x8000 to 0x8FFF are core
 addresses and cross to ``clk_core``, including their unmapped offsets. Every

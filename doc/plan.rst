@@ -147,6 +147,10 @@ For each subchannel ``s`` and symbol ``k``:
 9. Error: ``e[s][n] = z[s][n] - 16*T[s]*D[s][n]``. The error bit is 1 when
    ``e < 0``.
 
+Every threshold that ``y`` meets in steps 6 to 9 is a multiple of 16, so
+only ``y >> 4`` decides anything, and the RTL keeps just those six bits from
+stage 5 on.
+
 Each stage uses the coefficient values held in the cycle in which it
 computes, so a change is seen by later stages of a block already in flight.
 The model follows the RTL cycle by cycle.

@@ -45,3 +45,7 @@ scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "asynchronous resets, each synchronized in its own domain"
+
+[[mutants.keep]]
+module = "rxdsp_tile"
+reason = "the tile is a hardened block with its own testbench, coverage and mutants at its own level"

@@ -47,6 +47,8 @@ module rxdsp_top_ahb_master (
     bit previous_ready = 1'b1;
     bit previous_resp = 1'b0;
     logic [31:0] previous_rdata = '0;
+    logic [31:0] held_rdata = '0;
+    int hrdata_changes = 0;
 
     bit hold_ready_low = 1'b0;
     int reset_cycles = 0;
@@ -136,6 +138,7 @@ module rxdsp_top_ahb_master (
             error_first_seen = 1'b0;
             drive_address(-1);
             previous_ready = 1'b1;
+            held_rdata = hrdata;
             reset_cycles++;
             if (reset_cycles > 3 && (hreadyout !== 1'b1 || hresp !== 1'b0))
                 fail($sformatf("hreadyout %b hresp %b during fabric reset", hreadyout, hresp));
@@ -186,6 +189,15 @@ module rxdsp_top_ahb_master (
             end else if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
                 fail($sformatf("idle bus but hreadyout %b hresp %b", hreadyout, hresp));
             end
+            // HRDATA changes only in a cycle in which a read is answered
+            if (hrdata !== held_rdata) begin
+                if (data_id < 0 || transfer_write[data_id % SLOTS])
+                    fail($sformatf("hrdata changed from 0x%08h to 0x%08h in a cycle without a read answered (%s)",
+                                   held_rdata, hrdata, data_id < 0 ? "idle" : "write"));
+                hrdata_changes++;
+            end
+            held_rdata = hrdata;
+
             previous_ready = hready;
             previous_resp = hresp;
             previous_rdata = hrdata;

@@ -409,6 +409,9 @@ module rxdsp_top_tb;
         end
         note($sformatf("capture command accepted in cycle %0d, histories of cycle %0d, response in cycle %0d",
                        ahb.accept_cycle_of(id), common, ahb.done_cycle_of(id)));
+        if (common >= 0 && ahb.done_cycle_of(id) <= common + 1)
+            fail($sformatf("capture command answered in cycle %0d, before the copy at the end of cycle %0d",
+                           ahb.done_cycle_of(id), common + 1));
 
         // Each lane's newest captured bit is PRBS bit position[l] of subchannel 0
         newest = 4 * core_cycle;
@@ -508,6 +511,16 @@ module rxdsp_top_tb;
         for (int l = 0; l < LANES; l++)
             expect_read(lane_address(l, DESKEW_OFFSET), deskew_field((7 * l + 3) % 32), 32'h37,
                         $sformatf("DESKEW %0d", l));
+
+        // Writes to other lane offsets leave PRBS_CTRL as it was
+        for (int l = 0; l < LANES; l++) begin
+            expect_write(lane_address(l, PRBS_COUNT_OFFSET + 4 * (l % 3)), 32'hFF, $sformatf("PRBS_COUNT %0d", l));
+            expect_write(lane_address(l, LANE_CAPTURE_OFFSET), 32'hFF, $sformatf("CAPTURE %0d", l));
+            expect_write(lane_address(l, 'h90), 32'hFF, $sformatf("unused offset of lane %0d", l));
+        end
+        for (int l = 0; l < LANES; l++)
+            expect_read(lane_address(l, PRBS_CTRL_OFFSET), 32'h0, 32'h7, $sformatf("PRBS_CTRL %0d after other writes", l));
+
         link.hold_until[6] = 32'h7FFF_FFFF;
         expect_write(lane_address(6, DESKEW_OFFSET), 32'hFFFF_FFFF, "DESKEW 6 all ones");
         link.deskew[6] = 31;
@@ -769,6 +782,7 @@ module rxdsp_top_tb;
                 fail($sformatf("re-enabled checker 11.%0d counted %0d on clean data", s, count));
         end
         check_alignment(32);
+        every_checker();
 
         // A dead subchannel counts four errors a cycle and saturates after 16384 cycles
         link.stuck_value[7][0] = 1'b0;
@@ -786,6 +800,87 @@ module rxdsp_top_tb;
         if (count != 16'hFFFF)
             fail($sformatf("saturated counter moved to %0d", count));
         link.stuck[7][0] = 1'b0;
+    endtask
+
+    // EVERY CHECKER
+    task automatic every_checker();
+        int model_before [LANES][3];
+        int flips;
+
+        prbs_control_all(32'h5);
+        core_wait(20);
+        for (int l = 0; l < LANES; l++)
+            for (int s = 0; s < 3; s++)
+                saved_counts[l][s] = 0;
+
+        // One to three bit errors in every subchannel
+        snapshot_model(model_before);
+        for (int round = 0; round < 3; round++) begin
+            for (int l = 0; l < LANES; l++)
+                for (int s = 0; s < 3; s++)
+                    if (round < 1 + (l + 2 * s) % 3)
+                        link.flip_next[l][s] = 4'(1 << ((l + s + round) % 4));
+            core_wait(20);
+        end
+        core_wait(40);
+        for (int l = 0; l < LANES; l++)
+            for (int s = 0; s < 3; s++) begin
+                flips = 1 + (l + 2 * s) % 3;
+                if (link.model_count[l][s] - model_before[l][s] != 3 * flips)
+                    fail($sformatf("bench PRBS model counted %0d for %0d bit errors in lane %0d subchannel %0d",
+                                   link.model_count[l][s] - model_before[l][s], flips, l, s));
+            end
+        compare_counts(model_before, "bit errors in every subchannel");
+
+        // Dead subchannels at zero with plain checkers
+        dead_window(1'b0, "every subchannel dead at zero");
+
+        // Dead subchannels at one with inverting checkers on inverted data
+        for (int l = 0; l < LANES; l++) begin
+            link.invert_tx[l] = 1'b1;
+            link.model_invert[l] = 1'b1;
+        end
+        core_wait(30);
+        prbs_control_all(32'h7);
+        core_wait(20);
+        for (int l = 0; l < LANES; l++)
+            for (int s = 0; s < 3; s++)
+                saved_counts[l][s] = 0;
+        dead_window(1'b1, "every subchannel dead at one, inverting checkers");
+
+        // Unused offsets next to the counters read 0
+        for (int l = 0; l < LANES; l++)
+            for (int n = 0; n < 3; n++)
+                expect_read(lane_address(l, 4 * ((2 + n) | (8 << n))), 32'h0, 32'hFFFF_FFFF,
+                            $sformatf("unused offset beside PRBS_COUNT %0d.%0d", l, n));
+
+        for (int l = 0; l < LANES; l++) begin
+            link.invert_tx[l] = 1'b0;
+            link.model_invert[l] = 1'b0;
+        end
+        core_wait(30);
+        prbs_control_all(32'h5);
+        core_wait(20);
+        expect_counts_zero("inversion removed");
+        for (int l = 0; l < LANES; l++)
+            for (int s = 0; s < 3; s++)
+                saved_counts[l][s] = 0;
+    endtask
+
+    task automatic dead_window(input bit value, input string what);
+        int model_before [LANES][3];
+        snapshot_model(model_before);
+        for (int l = 0; l < LANES; l++)
+            for (int s = 0; s < 3; s++) begin
+                link.stuck_value[l][s] = value;
+                link.stuck[l][s] = 1'b1;
+            end
+        core_wait(30);
+        for (int l = 0; l < LANES; l++)
+            for (int s = 0; s < 3; s++)
+                link.stuck[l][s] = 1'b0;
+        core_wait(40);
+        compare_counts(model_before, what);
     endtask
 
     // ADAPTATION TEST
@@ -1529,6 +1624,118 @@ module rxdsp_top_tb;
             if (first_okay == 1000)
                 fail($sformatf("tile %0d %s: no access completed before standby", tile, write ? "write" : "read"));
         end
+        capture_request_sweep();
+    endtask
+
+    // STANDBY REQUEST DURING A CAPTURE COMMAND
+    // The copies hold the link words up to cycle c + 7 of a command that leaves in cycle c. A request
+    // seen from edge c on finds it in flight, and DRAIN then lasts until its completion at edge c + 9.
+    task automatic capture_request_sweep();
+        int sampled [LANES];
+        logic [30:0] last_captured [LANES];
+        logic [30:0] captured [LANES];
+        logic [31:0] data;
+        logic [7:0] count;
+        int id;
+        int response;
+        int common;
+        int found;
+        int departure;
+        int seen_edge;
+        int expected_ack;
+        int held = 0;
+
+        for (int l = 0; l < LANES; l++)
+            sampled[l] = l;
+        prbs_control_all(32'h1);
+        core_wait(60);
+        read_value(CAPTURE_ADDRESS, data, "CAPTURE done");
+        count = data[7:0];
+        foreach (sampled[n]) begin
+            read_value(lane_address(sampled[n], LANE_CAPTURE_OFFSET), data, "CAPTURE");
+            last_captured[sampled[n]] = data[30:0];
+        end
+        outcomes = "";
+        for (int offset = 0; offset <= 12; offset++) begin
+            wait_valid(300, "capture sweep");
+            core_wait(16);
+            ahb.issue(1'b1, CAPTURE_ADDRESS, 32'h0, 3'd2, 2'b10, 1'b1, id);
+            fork
+                ahb.wait_done(id);
+                begin
+                    while (ahb.accept_cycle_of(id) < 0)
+                        core_wait(1);
+                    core_wait_until(ahb.accept_cycle_of(id) + offset);
+                    link.requested = 1'b1;
+                end
+            join
+            wait_ack(1'b1, 300, "request during a capture");
+            core_wait(1);
+            seen_edge = link.req_rise_cycle + 1;
+            response = ahb.response_of(id);
+            outcomes = {outcomes, letter(response)};
+            link.requested = 1'b0;
+            core_wait(2);
+            wait_valid(300, "after request during a capture");
+
+            read_value(CAPTURE_ADDRESS, data, "CAPTURE done");
+            if (data[7:0] != count + (response == OKAY ? 8'd1 : 8'd0))
+                fail($sformatf("capture offset %0d: response %0d, CAPTURE done %0d after %0d", offset, response,
+                               data[7:0], count));
+            count = data[7:0];
+            foreach (sampled[n]) begin
+                read_value(lane_address(sampled[n], LANE_CAPTURE_OFFSET), data, "CAPTURE");
+                captured[sampled[n]] = data[30:0];
+            end
+
+            if (response == ERROR) begin
+                foreach (sampled[n])
+                    if (captured[sampled[n]] != last_captured[sampled[n]])
+                        fail($sformatf("capture offset %0d: refused command changed lane %0d CAPTURE", offset,
+                                       sampled[n]));
+                if (link.ack_rise_cycle != seen_edge + 16)
+                    fail($sformatf("capture offset %0d: refused command, acknowledge %0d cycles after the request",
+                                   offset, link.ack_rise_cycle - link.req_rise_cycle));
+                continue;
+            end
+            if (response != OKAY) begin
+                fail($sformatf("capture offset %0d: response %0d", offset, response));
+                continue;
+            end
+
+            common = -1;
+            foreach (sampled[n]) begin
+                found = -1;
+                for (int t = ahb.accept_cycle_of(id); t <= ahb.done_cycle_of(id); t++)
+                    if (link.observed_history(sampled[n], t) == captured[sampled[n]])
+                        found = t;
+                if (found < 0)
+                    fail($sformatf("capture offset %0d: lane %0d CAPTURE 0x%08h is no history seen while the command ran",
+                                   offset, sampled[n], captured[sampled[n]]));
+                else if (common >= 0 && found != common)
+                    fail($sformatf("capture offset %0d: lane %0d copied its history of cycle %0d, lanes before it of cycle %0d",
+                                   offset, sampled[n], found, common));
+                else if (common < 0)
+                    common = found;
+                last_captured[sampled[n]] = captured[sampled[n]];
+            end
+            if (common < 0)
+                continue;
+            departure = common - 7;
+            if (seen_edge < departure)
+                fail($sformatf("capture offset %0d: request seen at edge %0d, command leaving in cycle %0d answered OKAY",
+                               offset, seen_edge, departure));
+            expected_ack = seen_edge + 16 > departure + 25 ? seen_edge + 16 : departure + 25;
+            if (expected_ack > seen_edge + 16)
+                held++;
+            if (link.ack_rise_cycle != expected_ack)
+                fail($sformatf("capture offset %0d: command leaving in cycle %0d, request seen at edge %0d, acknowledge in cycle %0d, expected %0d",
+                               offset, departure, seen_edge, link.ack_rise_cycle, expected_ack));
+        end
+        note($sformatf("standby request during a capture command, responses by offset: %s, %0d held DRAIN",
+                       outcomes, held));
+        if (held == 0)
+            fail("no capture command was in flight when the standby request came");
     endtask
 
     // CORE RESET TEST
@@ -1937,7 +2144,8 @@ module rxdsp_top_tb;
         core_wait(20);
         if (link.mismatch_count != 0)
             fail($sformatf("%0d link_data words differed from the transmitted bits", link.mismatch_count));
-        $display("core cycles %0d, AHB transfers %0d", core_cycle, ahb.transfers_done);
+        $display("core cycles %0d, AHB transfers %0d, hrdata changes %0d", core_cycle, ahb.transfers_done,
+                 ahb.hrdata_changes);
         $display("FIGURE cycles %0d", core_cycle);
         finish();
     end

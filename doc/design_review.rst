@@ -1,0 +1,148 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work,
+each time by reviewers who had no part in it and worked concrete cases
+through it. The table keeps each fault that held for the plan, its
+severity (S serious, m minor), the fix, and the test or run that covers it.
+Test names are the runs of the tile testbench (``+case=...``) and the top
+testbench (``+test=...``), and the model tests in ``model/``.
+
+First round
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 5 32 27
+
+   * - Id
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - R1
+     - With the bus stages behind the lane gates, a write issued as standby
+       entry starts is caught in a stopped lane and answered OKAY before it
+       lands, and a read during exit returns stale data.
+     - S
+     - Bus stages on the trunk leaf with their own activity gate. Accesses
+       complete on the returned valid. From the request until the exit
+       completes, lane and tile accesses get ERROR at issue, and entry waits
+       for the bus to drain.
+     - top ``+test=standby``, ``+test=standby_access``
+   * - R2
+     - A slot that advances every cycle aliases with the update rate, so at
+       rate 2 and above only one symbol phase trains the shared weights.
+     - S
+     - The slot advances at each update.
+     - tile ``+case=rates``, ``+case=convergence``, ``+case=adapt``
+   * - R3
+     - After a fabric reset during a tile read, the stale acknowledge
+       completes the next access with the wrong data, and a short core reset
+       can run again a write that was answered ERROR.
+     - S
+     - One-bit transfer tag echoed in the acknowledge. The core never
+       acknowledges a withdrawn access and takes no request after its reset
+       until it has seen the request low. The fabric raises no request until
+       the core side is ready.
+     - top ``+test=fabric_reset``, ``+test=core_reset``
+   * - R4
+     - Per-lane registers held at the centre bring about 457 wires across
+       the cut west of the centre, against about 364 free tracks.
+     - S
+     - Every per-lane register sits in its own lane on the configuration
+       bus. About 60 wires cross any cut.
+     - top global route congestion (not run yet)
+   * - R5
+     - Counted from the clock port, the trunk and lane gate leave the link
+       output budget about 134 ps short.
+     - S
+     - Not adopted. Port budgets count from the mean clock arrival at the
+       port registers, which assumes a chip tree balanced to them. The link
+       output registers of all lanes stay within 30 ps of the mean, and the
+       integration notes give the insertion delay per corner.
+     - top sign-off port skew and output timing, flat timing (not run yet)
+   * - R6
+     - Symbol 0 needs the previous block's symbol 3 after it has left stage
+       3, and the error slicer needs the FFE sum two cycles later.
+     - m
+     - Stage 3 keeps the previous block's last outputs, and delay lines
+       carry the regressors and sums to the error slicer.
+     - tile ``+case=basic``, ``+case=datapath``
+   * - R7
+     - A written coefficient with zero fraction bits reads one lower after a
+       single down step.
+     - m
+     - A write sets the fraction bits to 1000_0000. Reads return all 14 bits.
+     - tile ``+case=access``, ``+case=registers``, top ``+test=adapt``
+   * - R8
+     - Checkers that keep their history across standby count 15 to 30 false
+       errors per subchannel after exit.
+     - m
+     - Each checker reloads its history after a restart before it counts.
+     - top ``+test=standby``
+   * - R9
+     - A core reset in standby turned on all 16 lane clocks in one cycle.
+     - m
+     - Reset enables the lanes one per cycle, with a minimum reset width of
+       32 core cycles. The interface states the acknowledge outcome.
+     - top ``+test=core_reset``
+   * - R10
+     - A request withdrawn during entry still raised an acknowledge.
+     - m
+     - No acknowledge. The stopped lanes are enabled again one per cycle.
+     - top ``+test=standby``
+
+Second round
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 5 32 27
+
+   * - Id
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - R11
+     - A core reset cannot clear a bus stage whose activity gate is closed,
+       so a response valid left in a lane survives reset and completes a
+       later read with the old data.
+     - S
+     - Each bus stage's activity gate is also open while the lane's reset
+       stage is asserted.
+     - top ``+test=core_reset``
+   * - R12
+     - Adapting the target level and the main taps together lets the
+       signal level decay when a few symbols have a comparator sign that
+       disagrees with the decision.
+     - S
+     - Register-set floors (FLOOR) that adaptation cannot cross for the
+       target levels and the main FFE taps.
+     - tile ``+case=floors``, ``+case=adapt``, model
+       ``test_long_run_floors_hold_target_and_main_tap``
+   * - R13
+     - A dead subchannel fills the PRBS31 history with zeros, which the
+       recurrence predicts, so it reports no errors.
+     - S
+     - A locked history (all zeros, or all ones when inverted) counts every
+       bit as an error.
+     - top ``+test=prbs``, model ``test_constant_subchannel_is_locked``
+   * - R14
+     - No register shows the lane skew that the deskew settings must
+       correct.
+     - S
+     - A capture command copies every lane's PRBS history at one common
+       cycle into readable registers. With equal transmit seeds the skew
+       follows.
+     - top ``+test=prbs``, ``+test=workload``, which finds the lane skews
+       from the captures
+   * - R15
+     - A standby request raised again during exit had no defined outcome.
+     - m
+     - The request must stay low until the acknowledge falls, checked by an
+       assertion in the testbench's link-layer model. A request raised early
+       is seen after the exit completes, and standby is entered again.
+     - top ``+test=standby``
