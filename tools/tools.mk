@@ -28,6 +28,9 @@ define run_layout
   || { tail -30 $(2); exit 1; }
 endef
 
+# Timing repair on extracted wires after detailed routing, sourced by the layout scripts.
+export ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
+
 # SIMULATION
 # Arguments: file list, top module, seed.
 define run_simulation
@@ -65,3 +68,8 @@ comma := ,
 space := $(empty) $(empty)
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# OWN CHECKS
+# Four-state simulation with the kit's cell models and no timing, for the scan shift and reset checks. The
+# check scripts fill in the file list, the top module, a work folder and the plusargs.
+CHECK_SIMULATION = poppy sim -nospecify --threads $(THREADS) -f {files} --top {top} {args}
