@@ -37,13 +37,14 @@ endef
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
-.PHONY: ci ci-function ci-early ci-tests ci-flow all tile top tile-synth tile-floorplan tile-global tile-place tile-views tile-chains tile-equivalence \
-  top-synth top-floorplan top-global top-place top-chains ci-flow clean-tile clean-top FORCE
+.PHONY: ci ci-function ci-early ci-tests ci-flow all tile top tile-synth tile-floorplan tile-global tile-place tile-cts tile-grt \
+  tile-route tile-final tile-gds tile-views tile-chains tile-equivalence \
+  top-synth top-floorplan top-global top-place top-cts top-grt top-route top-final top-gds top-chains ci-flow clean-tile clean-top FORCE
 FORCE:
 
 all: tile top
-tile: tile-views
-top: top-place
+tile: tile-gds tile-views
+top: top-gds
 
 # TILE
 TILE := $(BUILD)/tile
@@ -88,24 +89,78 @@ $(TILE)/place.stamp: $(TILE)/global.odb $(TILE_SDC) flow/tile/setup.tcl flow/til
 $(TILE)/place.odb: $(TILE)/place.stamp
 	$(call run_layout,flow/tile/place.tcl,$(TILE)/place.log,FLOW_DB=$(TILE)/global.odb FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(TILE)/place)
 
+# CLOCK TREE, ROUTING AND FILL
+# Each stage starts from the database of the one before, so a change redoes only the stages after it.
+TILE_STAGE_SCRIPTS := flow/tile/setup.tcl flow/tile/report.tcl $(FLOW_LIB)
+
+tile-cts: $(TILE)/cts.odb
+tile-grt: $(TILE)/grt.odb
+tile-route: $(TILE)/route.odb
+tile-final: $(TILE)/final.odb
+tile-gds: $(TILE)/final.gds
+
+$(TILE)/cts.stamp: $(TILE)/place.odb $(TILE_SDC) flow/tile/cts.tcl $(TILE_STAGE_SCRIPTS) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
+
+$(TILE)/cts.odb: $(TILE)/cts.stamp
+	$(call run_layout,flow/tile/cts.tcl,$(TILE)/cts.log,FLOW_DB=$(TILE)/place.odb FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(TILE)/cts)
+
+$(TILE)/grt.stamp: $(TILE)/cts.odb $(TILE_SDC) flow/tile/grt.tcl $(TILE_STAGE_SCRIPTS) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
+
+$(TILE)/grt.odb: $(TILE)/grt.stamp
+	$(call run_layout,flow/tile/grt.tcl,$(TILE)/grt.log,FLOW_DB=$(TILE)/cts.odb FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(TILE)/grt)
+
+$(TILE)/route.stamp: $(TILE)/grt.odb $(TILE_SDC) flow/tile/route.tcl $(ROUTED_REPAIR_HOOK) $(TILE_STAGE_SCRIPTS) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
+
+$(TILE)/route.odb: $(TILE)/route.stamp
+	$(call run_layout,flow/tile/route.tcl,$(TILE)/route.log,FLOW_DB=$(TILE)/grt.odb FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(TILE)/route)
+
+$(TILE)/final.stamp: $(TILE)/route.odb $(TILE_SDC) flow/tile/final.tcl $(TILE_STAGE_SCRIPTS) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
+
+$(TILE)/final.odb $(TILE)/final.def &: $(TILE)/final.stamp
+	$(call run_layout,flow/tile/final.tcl,$(TILE)/final.log,FLOW_DB=$(TILE)/route.odb FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(TILE)/final)
+
+# GDS
+# Streamed from the DEF with the platform's layer map. LEF paths are given in full, since the platform's
+# technology file counts them from the DEF's folder.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+define stream_gds
+@echo 'stream $(2)'
+@klayout -zz -r flow/lib/stream.py -rd def_file=$(1) -rd out=$(2) -rd top=$(3) -rd tech=$(KLAYOUT_TECH) \
+  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(4)" -rd cells="$(CELL_GDS)" -rd blocks="$(5)" > $(2:.gds=.stream.log) 2>&1 \
+  || { tail -20 $(2:.gds=.stream.log); rm -f $(2); exit 1; }
+endef
+
+$(TILE)/gds.stamp: $(TILE)/final.def flow/lib/stream.py FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(CELL_GDS) $(KLAYOUT_TECH))
+
+$(TILE)/final.gds: $(TILE)/gds.stamp
+	$(call stream_gds,$(TILE)/final.def,$@,rxdsp_tile,,)
+
 # VIEWS
 # One session for each corner, so that each view holds its own corner's delays. The constraints leave out
 # the clock's driver under TIMING_VIEW, since the model would count it into every arc.
 TILE_VIEW_DIR := $(TILE)/views
 export TILE_LEF := $(TILE_VIEW_DIR)/rxdsp_tile.lef
 export TILE_LIB := $(TILE_VIEW_DIR)/rxdsp_tile_slow.lib
+export TILE_LIB_FAST := $(TILE_VIEW_DIR)/rxdsp_tile_fast.lib
 TILE_VIEWS := $(TILE_LEF) $(foreach corner,slow typical fast,$(TILE_VIEW_DIR)/rxdsp_tile_$(corner).lib)
 
 tile-views: $(TILE_VIEWS)
 
-$(TILE)/views.stamp: $(TILE)/place.odb $(TILE_SDC) flow/tile/views.tcl flow/lib/checks.tcl FORCE
+$(TILE)/views.stamp: $(TILE)/final.odb $(TILE_SDC) flow/tile/views.tcl flow/lib/checks.tcl FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),)
 
 $(TILE_VIEWS) &: $(TILE)/views.stamp
 	@mkdir -p $(TILE_VIEW_DIR)
-	$(call run_layout,flow/tile/views.tcl,$(TILE_VIEW_DIR)/slow.log,FLOW_DB=$(TILE)/place.odb FLOW_SDC=$(TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=slow FLOW_LIBS="$(LIBS_SS)" FLOW_OUT=$(TILE_VIEW_DIR)/rxdsp_tile)
-	$(call run_layout,flow/tile/views.tcl,$(TILE_VIEW_DIR)/typical.log,FLOW_DB=$(TILE)/place.odb FLOW_SDC=$(TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=typical FLOW_LIBS="$(LIBS_TT)" FLOW_OUT=$(TILE_VIEW_DIR)/rxdsp_tile)
-	$(call run_layout,flow/tile/views.tcl,$(TILE_VIEW_DIR)/fast.log,FLOW_DB=$(TILE)/place.odb FLOW_SDC=$(TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=fast FLOW_LIBS="$(LIBS_FF)" FLOW_OUT=$(TILE_VIEW_DIR)/rxdsp_tile)
+	$(call run_layout,flow/tile/views.tcl,$(TILE_VIEW_DIR)/slow.log,FLOW_DB=$(TILE)/final.odb FLOW_SDC=$(TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=slow FLOW_LIBS="$(LIBS_SS)" FLOW_OUT=$(TILE_VIEW_DIR)/rxdsp_tile)
+	$(call run_layout,flow/tile/views.tcl,$(TILE_VIEW_DIR)/typical.log,FLOW_DB=$(TILE)/final.odb FLOW_SDC=$(TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=typical FLOW_LIBS="$(LIBS_TT)" FLOW_OUT=$(TILE_VIEW_DIR)/rxdsp_tile)
+	$(call run_layout,flow/tile/views.tcl,$(TILE_VIEW_DIR)/fast.log,FLOW_DB=$(TILE)/final.odb FLOW_SDC=$(TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=fast FLOW_LIBS="$(LIBS_FF)" FLOW_OUT=$(TILE_VIEW_DIR)/rxdsp_tile)
 
 # Each chain traced from its scan input through the placed database and checked.
 tile-chains: $(TILE)/place.odb
@@ -157,6 +212,46 @@ $(TOP)/place.stamp: $(TOP)/global.odb $(TOP_SDC) $(TILE_LIB) flow/top/setup.tcl 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_layout,flow/top/place.tcl,$(TOP)/place.log,FLOW_DB=$(TOP)/global.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(TOP)/place)
 
+# CLOCK TREE, ROUTING AND FILL
+TOP_STAGE_SCRIPTS := flow/top/setup.tcl flow/top/report.tcl $(FLOW_LIB)
+
+top-cts: $(TOP)/cts.odb
+top-grt: $(TOP)/grt.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+
+$(TOP)/cts.stamp: $(TOP)/place.odb $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/cts.tcl $(TOP_STAGE_SCRIPTS) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call run_layout,flow/top/cts.tcl,$(TOP)/cts.log,FLOW_DB=$(TOP)/place.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(TOP)/cts)
+
+$(TOP)/grt.stamp: $(TOP)/cts.odb $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/grt.tcl $(TOP_STAGE_SCRIPTS) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
+
+$(TOP)/grt.odb: $(TOP)/grt.stamp
+	$(call run_layout,flow/top/grt.tcl,$(TOP)/grt.log,FLOW_DB=$(TOP)/cts.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(TOP)/grt)
+
+$(TOP)/route.stamp: $(TOP)/grt.odb $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/route.tcl $(ROUTED_REPAIR_HOOK) $(TOP_STAGE_SCRIPTS) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call run_layout,flow/top/route.tcl,$(TOP)/route.log,FLOW_DB=$(TOP)/grt.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(TOP)/route)
+
+$(TOP)/final.stamp: $(TOP)/route.odb $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/final.tcl $(TOP_STAGE_SCRIPTS) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
+
+$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.stamp
+	$(call run_layout,flow/top/final.tcl,$(TOP)/final.log,FLOW_DB=$(TOP)/route.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(TOP)/final)
+
+# The tiles take their own routed GDS in place of their abstract.
+$(TOP)/gds.stamp: $(TOP)/final.def $(TILE)/final.gds $(TILE_LEF) flow/lib/stream.py FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(CELL_GDS) $(KLAYOUT_TECH))
+
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	$(call stream_gds,$(TOP)/final.def,$@,rxdsp_top,$(TILE_LEF),$(TILE)/final.gds)
+
 top-chains: $(TOP)/place.odb
 	$(call run_layout,flow/top/chains.tcl,$(TOP)/chains.log,FLOW_DB=$(TOP)/place.odb FLOW_SDC=$(TOP_SDC))
 	@grep '^Chain' $(TOP)/chains.log
@@ -179,8 +274,8 @@ ci-flow: $(TILE)/global.odb
 SIGNOFF_CI := $(BUILD)/signoff-ci
 
 ci-function:
-	signoff run signoff/rxdsp_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/tile-function
-	signoff run signoff/rxdsp_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/top-function
+	signoff run signoff/rxdsp_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/tile-function
+	signoff run signoff/rxdsp_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/top-function
 
 ci-early: tile-place top-place
 	signoff run signoff/rxdsp_tile.toml --early $(TILE)/place.def --out $(SIGNOFF_CI)/tile-early
@@ -198,3 +293,30 @@ pictures: tile-place top-place
 	  PICTURE_OUT=doc/images/rxdsp_tile.png openroad -no_init -exit scripts/layout_picture.tcl > $(TILE)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_LEF)" PICTURE_DEF=$(TOP)/place.def PICTURE_RESOLUTION=0.6 \
 	  PICTURE_OUT=doc/images/rxdsp_top.png openroad -no_init -exit scripts/layout_picture.tcl > $(TOP)/picture.log 2>&1
+
+# OWN CHECKS
+# Scan shift through every chain of the placed tile and top, and the reset check of the RTL in four states.
+OWN_CHECKS := $(BUILD)/ownchecks
+
+.PHONY: scan-shift xstate
+
+scan-shift: tile-place top-place
+	python3 scripts/scan_shift.py --simulator '$(CHECK_SIMULATION)' --out $(OWN_CHECKS)/scan
+
+xstate:
+	python3 scripts/xstate_reset.py --simulator '$(CHECK_SIMULATION)' --out $(OWN_CHECKS)/xstate
+
+# Flat timing of the top with its sixteen tiles, the standby-to-full-load power ratio from the workload, and
+# the figures of each level, all on the routed layouts with parasitics extracted from them.
+ROUTED_CHECKS := $(BUILD)/ownchecks2
+
+.PHONY: flat-timing idle-power level-report
+
+flat-timing: tile-final top-final
+	python3 scripts/flat_timing.py --out $(ROUTED_CHECKS)/flat_timing --sessions $(THREADS)
+
+idle-power: tile-final top-final
+	python3 scripts/idle_power.py --simulator '$(CHECK_SIMULATION)' --out $(ROUTED_CHECKS)/idle_power --sessions $(THREADS)
+
+level-report: tile-final top-final
+	python3 scripts/level_report.py --out $(ROUTED_CHECKS)/level_report --sessions $(THREADS)

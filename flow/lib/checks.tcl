@@ -5,6 +5,9 @@ proc read_constraints {file} {
     read_sdc $file
     set messages [utl::teeStringEnd]
     set warnings [regexp -all -inline -line {^(?:\[WARNING|Warning:).*$} $messages]
+    # The fast libraries lack a few arcs of the slow ones (STA-1122), which the timer reports when the
+    # constraints first time the design with both corners loaded.
+    set warnings [lsearch -all -inline -not $warnings {*STA-1122*}]
     if {[llength $warnings] > 0} {
         error "[llength $warnings] warnings while reading $file, the first: [lindex $warnings 0]"
     }

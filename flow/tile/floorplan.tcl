@@ -22,7 +22,6 @@ puts [format "Outline: cells %.1f um2 after the scan swap, %d rows of %d sites" 
 # A margin of two rows keeps the straps' ends clear of the edge pins.
 initialize_floorplan -rows $rows -sites $sites -core_space $margin -site [$site getName]
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-align_tracks
 
 # SCAN FLOPS
 swap_scan_flops scan_en

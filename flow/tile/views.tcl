@@ -5,9 +5,9 @@ foreach lib $env(FLOW_LIBS) {
     read_liberty $lib
 }
 read_db $env(FLOW_DB)
+set ::clock_tree_built 1
 read_constraints $env(FLOW_SDC)
-source $env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 
 set corner $env(FLOW_CORNER)
 write_timing_model -library_name rxdsp_tile_$corner -cell_name rxdsp_tile $env(FLOW_OUT)_$corner.lib

@@ -20,13 +20,16 @@ set strap_pitch $env(STRAP_PITCH)
 set strap_offset [expr {fmod($channel + [tcl::mathfunc::min {*}$tile_straps], $strap_pitch)}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
+# M2 rails over the M1 rails give every via from a rail a full end cap on M2.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
-add_pdn_connect -grid top -layers {M1 M5}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # The kit's deck wants wider cut spacing than the grid's default via arrays give on V6 and V8.

@@ -3,16 +3,28 @@ foreach script [glob flow/lib/*.tcl] {
 }
 
 # LIBRARIES
-foreach lib [concat $env(LIBS_SS) $env(TILE_LIB)] {
-    read_liberty $lib
+# From the clock tree on, setup is repaired at the slow corner and hold at the fast one, each with the
+# tile's own view of that corner.
+if {[info exists ::both_corners]} {
+    define_corners slow fast
+    foreach lib [concat $env(LIBS_SS) $env(TILE_LIB)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $env(LIBS_FF) $env(TILE_LIB_FAST)] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib [concat $env(LIBS_SS) $env(TILE_LIB)] {
+        read_liberty $lib
+    }
 }
 
 # DESIGN
 if {[info exists env(FLOW_DB)]} {
     read_db $env(FLOW_DB)
 
-    # Signals route on M2 to M7, and over the tiles on M6 and M7 alone.
-    set_routing_layers -signal M2-M7 -clock M2-M7
+    # Signals route on M2 to M7, and over the tiles on M6 and M7 alone. The clock keeps to M4 to M7.
+    set_routing_layers -signal M2-M7 -clock M4-M7
 } else {
     read_lef $env(TECH_LEF)
     foreach lef $env(CELL_LEFS) {
@@ -32,3 +44,6 @@ set_dont_use $env(DONT_USE)
 # extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Estimates follow the extraction rules, so that they foretell the routed wires.
+set_extraction_rules_file $env(PLATFORM_DIR)/rcx_patterns.rules

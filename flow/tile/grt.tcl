@@ -1,0 +1,29 @@
+set ::both_corners 1
+set ::clock_tree_built 1
+source flow/tile/setup.tcl
+unset_case_analysis [get_ports scan_en]
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment M2-M5 0.20
+global_route -verbose -congestion_iterations 100 -congestion_report_file $env(FLOW_OUT)_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $env(FLOW_OUT)_congestion.rpt
+check_placement
+
+# REPORTS
+estimate_parasitics -global_routing
+source flow/tile/report.tcl
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# RESULTS
+write_db $env(FLOW_OUT).odb

@@ -1,0 +1,66 @@
+set ::both_corners 1
+set ::clock_tree_built 1
+source flow/top/setup.tcl
+
+# DETAILED ROUTE
+# Signals keep to M2 to M7, and the router reaches the cells' M1 pins from M2.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $env(FLOW_OUT)_drc.rpt
+
+# BALANCE ON EXTRACTED WIRES
+# The estimates price the clock wires far above extraction, and the lane trees, which are mostly wire,
+# gain most from that, so the padding that the clock tree stage set from estimates is trimmed here on
+# extracted wires, and the design is routed again. The latest lane without its padding sets the target.
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+report_port_registers
+set block [ord::get_db_block]
+set lane_drivers {}
+set other_drivers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match *u_lane_gate.u_icg $name]} {
+        lappend lane_drivers [$inst findITerm GCLK]
+    } elseif {[string match *u_bus_gate.u_icg $name]} {
+        lappend other_drivers [$inst findITerm GCLK]
+    } elseif {$name eq "clock_central" || ([string match clock_free_* $name] && ![string match *_delay_* $name])} {
+        lappend other_drivers [$inst findITerm Y]
+    }
+}
+set target 0.0
+foreach driver $lane_drivers {
+    lassign [branch_timing $driver] arrival step count
+    set target [expr {max($target, $arrival - $step * $count)}]
+}
+puts [format "Clock: target %.1f ps on extracted wires" $target]
+set changes {}
+foreach driver [concat $lane_drivers $other_drivers] {
+    lappend changes [trim_branch $driver $target BUFx4f_ASAP7_75t_L]
+}
+puts "Clock: padding buffers taken out of each branch: $changes"
+
+regroup_by_location
+detailed_placement
+check_placement
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set_global_routing_layer_adjustment M2-M7 0.15
+global_route -congestion_iterations 100
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $env(FLOW_OUT)_drc.rpt
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+report_port_registers
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON EXTRACTED WIRES
+# The estimates price the clock wires far above extraction, so the padded bus stages and free lane
+# registers come out later than the lane registers on the routed wires, and some shift paths then miss
+# hold. The repair extracts, repairs and routes again.
+unset_case_analysis [get_ports scan_en]
+set routed_hold_margin 4
+set routed_layers {M2 M7}
+source $env(ROUTED_REPAIR_HOOK)
+
+# RESULTS
+write_db $env(FLOW_OUT).odb
