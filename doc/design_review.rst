@@ -53,7 +53,8 @@ First round
      - S
      - Every per-lane register sits in its own lane on the configuration
        bus. About 60 wires cross any cut.
-     - top global route congestion (not run yet)
+     - top global route of run 16: no overflow. A congestion map picture
+       is not committed yet.
    * - R5
      - Counted from the clock port, the trunk and lane gate leave the link
        output budget about 134 ps short.
@@ -62,7 +63,9 @@ First round
        port registers, which assumes a chip tree balanced to them. The link
        output registers of all lanes stay within 30 ps of the mean, and the
        integration notes give the insertion delay per corner.
-     - top sign-off port skew and output timing, flat timing (not run yet)
+     - top sign-off clocks and slack checks of run 16 (port registers
+       within 37.1 ps of the mean, link output registers within -7.7 to
+       +12.4 ps), and the flat timing script
    * - R6
      - Symbol 0 needs the previous block's symbol 3 after it has left stage
        3, and the error slicer needs the FFE sum two cycles later.

@@ -455,6 +455,134 @@ the enable and restarts two edges after it sets it.
 Datapath registers carry no reset. Control registers, valids, counters and
 coefficients do, so that no control output is unknown after reset.
 
+Floorplan
+=========
+
+The block is a strip of about 12:1 with the sixteen tiles in one row, in
+lane order from west to east, all R0. Each lane's ``adc_data`` pins sit on
+the south edge under its tile, and its ``link_data`` pins on the north edge
+above it.
+
+Tile outline
+------------
+
+The tile synthesizes to 20,138 cells and 2,819 um2, and 3,027 um2 once every
+flop is a scan flop. At the starting utilization of 60% this needs a core of
+5,045 um2. With the width 0.77 of the height, so that the strip comes to
+12:1, and a core margin of 0.54 um, the tile is 63.072 x 82.620 um (5,211 um2
+of die, 5,055 um2 of core, 302 rows of 1,148 sites). The width is also a
+multiple of the M5 strap pitch of 4.752 um, so that the straps of tile and
+top line up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile pins
+     - Edge
+     - Layer
+   * - ``adc_data``, in wire order
+     - south
+     - M5
+   * - ``rx_*``, ``cfg_*``, ``rst_n``, ``scan_en``, ``clk_core`` at the centre
+     - north
+     - M5
+   * - ``scan_in``
+     - west
+     - M4
+   * - ``scan_out``
+     - east
+     - M4
+
+The tile routes on M1 to M5 and its supply pins are its M5 straps.
+
+Strip
+-----
+
+Channels of 8.208 um (at most 10) separate the tiles, so the tile pitch is
+71.280 um, and one channel stands at the west end. The south band of 4.32 um
+holds the ADC port buffers and the north band of 9.99 um holds the lane
+logic, each lane fenced above its own tile, with the central units above
+tiles 7 and 8 and the top three rows left free for repeaters and port
+buffers. The die is therefore 8.208 + 16 x 71.280 = 1,148.688 um wide and
+4.32 + 82.62 + 9.99 = 96.93 um high, 11.85:1 and 111,342 um2. The top routes
+M2 to M7, and over the tiles only M6 and M7, which routing blockages on M2 to
+M5 enforce. M8 and M9 carry power alone.
+
+Clocking
+========
+
+``clk_core`` enters at the middle of the north edge and drives a balanced
+binary trunk along the north band to sixteen leaves. Each leaf feeds its
+lane's standby clock gate, which drives the tile's clock pin and the lane's
+own registers, and the activity gate of the lane's configuration-bus stage.
+The gates are the first cells after the trunk, so in standby only the trunk,
+the central units and a few lane control registers toggle. Inside the tile,
+the tree starts at its north-edge clock pin. The top's tree is balanced to
+the insertion delay of the tile's timing views, and the link output
+registers of all lanes stay within 30 ps of their mean arrival at every
+corner. ``clk_fabric`` drives only the AHB slave and the fabric side of the
+handshake, at the centre.
+
+Port budgets count from the mean clock arrival at the port registers. The
+top's budgets are the specification's. The tile's are derived from them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - Budget
+     - Derivation
+   * - ``adc_data`` inputs
+     - 0.40 ns
+     - the top's 355 ps plus the south-band port buffer and about 5 um of wire
+   * - ``cfg_*`` and ``rst_n`` inputs, ``rx_*`` and ``cfg_*`` outputs
+     - 0.30 ns
+     - each crosses only to or from a lane register in the north band just
+       above the tile, a third of the period
+   * - all ports in ``shift``
+     - 2.5 ns
+     - a quarter of the 10 ns shift period, as at the top
+
+Power
+=====
+
+The tile grid has M1 and M2 rails, joined along their length, and M4 and M5
+straps, and its supply pins are the M5 straps. The M2 rails avoid the short
+M2 pads that via stacks from M1 alone leave, which break the V1 spacing rule. The top adds M5 straps in the bands and channels in line with the
+tiles', M6 and M7 straps over the tiles, and an M8 and M9 mesh. The static
+drop of at most 3% per rail is shared out as 1% inside the tile and 2% at the
+top, since the drops of the two levels add. The top's analysis is fed at an
+assumed power-bump array of 40 um pitch over the whole block.
+
+SLVT cells are at most 32% of the cells at each level, and LVT is
+unrestricted. Synthesis and repair choose each cell's flavour by its slack,
+so most cells end up RVT, which leaks least, and SLVT stays on the paths
+that need it.
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that declares it in the README. Both
+testbenches pass on it with full coverage and their mutant bars met, and
+both levels close placement, routing and the sign-off's timing checks. The
+outlines derived under "Floorplan" follow from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Die area (um2)
+   * - ``rxdsp_tile``
+     - 63.072 x 82.620
+     - 5,211
+   * - ``rxdsp_top``
+     - 1,148.688 x 96.930
+     - 111,342
+
+After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test, and goes into runs/ with that reason.
+
 Verification
 ============
 

@@ -87,3 +87,113 @@ only once the level is routed. Area is the standard-cell area.
      - 31,710
      - 4,618
      - placement.rst
+   * - 07
+     - tile
+     - GDS, M1 rails only
+     - +18.6
+     - 0
+     - +4.5
+     - 0
+     - 54 (V1.S.3 in the deck)
+     - 21,632
+     - 3,172
+     - backend.rst
+   * - 08
+     - tile
+     - GDS, M1 and M2 rails
+     - +27.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 22,132
+     - 3,211
+     - backend.rst
+   * - 09
+     - tile
+     - GDS, estimates from the extraction rules
+     - +14.3 (sign-off)
+     - 0
+     - +17.7 (sign-off)
+     - 0
+     - 0
+     - about 21,866
+     - about 3,176
+     - backend.rst
+   * - 10
+     - tile
+     - GDS and routed views, sign-off
+     - +13.8 (sign-off)
+     - 0
+     - +18.6 (sign-off)
+     - 0
+     - 0
+     - 21,874
+     - 3,180
+     - backend.rst
+   * - 11
+     - top
+     - clock tree, 75 um trunk pieces, stopped
+     - -99 (scan_out)
+     - not recorded
+     - not run
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - backend.rst
+   * - 12
+     - top
+     - GDS, 150 um trunk pieces
+     - +36.5
+     - 0
+     - -17.3 (132 ends)
+     - 0
+     - 0
+     - 36,500
+     - not recorded
+     - backend.rst
+   * - 13
+     - top
+     - GDS, lane padding trimmed on extracted wires
+     - +37.7
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 36,613
+     - not recorded
+     - backend.rst
+   * - 14
+     - top
+     - GDS, sign-off slack
+     - +8.2 (sign-off)
+     - 0
+     - -3.3 (sign-off)
+     - 0
+     - 0
+     - about 36,300
+     - not recorded
+     - backend.rst
+   * - 15
+     - top
+     - GDS, global-route adjustment 0.25
+     - +21.1
+     - 0
+     - +6.0
+     - 1
+     - 0
+     - about 36,300
+     - not recorded
+     - backend.rst
+   * - 16
+     - top
+     - GDS, sign-off
+     - +15.9 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - 0
+     - 0
+     - 36,589
+     - 5,006
+     - backend.rst

@@ -1,0 +1,88 @@
+======================================
+Clock tree and routing (runs 07 to 16)
+======================================
+
+Both levels were taken from placement to GDS with 8 threads. Slack figures
+marked "sign-off" come from the sign-off command's own extraction and timer,
+the others from the flow's extraction.
+
+Tile
+====
+
+Run 07 routed cleanly but the GDS broke one rule of the kit's deck:
+
+::
+
+   fail rule/V1.S.3: 54 of 'Min. corner-to-corner spacing between two V1
+   instances, both without a 5 nm M2 end-cap : 30nm' ... stock blocks have none
+
+The grid's via stacks from the M1 rails up to M5 left short M2 pads. Run 08
+put the rails on M1 and M2, joined along their length as the kit's own grid
+does, and the deck found nothing. Runs 09 and 10 set the flow's estimates
+from the kit's extraction rules and repaired setup once more after routing.
+Run 10 is the tile of record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, SS
+     - +13.8 ps
+   * - Hold slack, FF
+     - +18.6 ps
+   * - Clock latency and skew
+     - 129 ps, 11.3 ps
+   * - Port-register skew
+     - 7 ps
+   * - Power, IR drop
+     - 14.13 mW, 0.31% (limit 1%)
+   * - Cells, utilization
+     - 21,874, 63.4%
+   * - Router violations, deck markers judged
+     - 0, 0
+
+Every clock gate of the tile has a tree of its own, with latencies of 136 to
+147 ps. The tile's timing views for the top come from this routed tile.
+
+Top
+===
+
+Run 11 cut the clock trunk into 75 um pieces, which left the scan outputs
+99 ps short and called for 3,384 hold buffers, so it was stopped at the
+clock tree. Run 12 used 150 um pieces of BUFx16f on the free top rows. Its
+hold missed at 132 ends, because the flow's estimates put the trunk at about
+250 ps against 129 ps once extracted. The padding between each lane's gate
+and its registers is therefore set from estimates and then trimmed on
+extracted wires (run 13).
+
+Run 14 met setup but missed hold at FF by 3.3 ps in the sign-off, on scan
+hops between lanes that the sign-off's extraction reads up to 9 ps worse than
+the flow's:
+
+::
+
+   fail hold/func/FF: -0.003259 ns (at least 0),
+   lane[7].u_lane.u_bus_stage.request[2]$_DFF_P_/QN to
+   lane[8].u_lane.u_deskew.window[6][0]$_DFF_P_/SI; 2 of 15381 endpoints miss
+
+The chain-end lockup latches also sat on the trunk leaves, 150 ps from the
+mean of the port registers:
+
+::
+
+   fail port_skew/func/SS/clk_core: 0.14961 ns (at most 0.04445),
+   scan_lockup_7/CLK at 0.3023, mean 0.4519; 8 of 229 port registers over
+
+The final stage now buffers every register pin with under 12 ps of hold on a
+fresh full extraction, and the lockup latches are fast latches clocked one
+level up their own tree. Run 15 ended global routing one track over the
+derated capacity. Run 16 lowered the top's layer adjustment to 0.15, routed
+with no overflow, and passed the sign-off's placement, routing, slack,
+clocks, electrical, parasitics and corners checks: setup +15.9 ps, hold
++2.5 ps, clock latency 452 ps, port-register skew 37.1 ps (limit 44.45 ps).
+The sixteen trunk leaves land within 5.7 ps of each other, and the link
+output registers within -7.7 to +12.4 ps of their mean.
+
+Not run in these records: the top's drc, lvs, grid, ir and power checks on
+the merged GDS, which the full sign-off run covers.
