@@ -287,11 +287,11 @@ ci-tests: tile-place top-place
 ci: ci-function ci-flow ci-early ci-tests
 
 # PICTURES
-# The committed pictures in doc/images are made by this target from the placed or routed DEF.
-pictures: tile-place top-place
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="" PICTURE_DEF=$(TILE)/place.def PICTURE_RESOLUTION=0.1 \
+# The committed pictures in doc/images are made by this target from the routed DEF.
+pictures: tile-final top-final
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="" PICTURE_DEF=$(TILE)/final.def PICTURE_RESOLUTION=0.12 \
 	  PICTURE_OUT=doc/images/rxdsp_tile.png openroad -no_init -exit scripts/layout_picture.tcl > $(TILE)/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_LEF)" PICTURE_DEF=$(TOP)/place.def PICTURE_RESOLUTION=0.6 \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_LEF)" PICTURE_DEF=$(TOP)/final.def PICTURE_RESOLUTION=0.6 \
 	  PICTURE_OUT=doc/images/rxdsp_top.png openroad -no_init -exit scripts/layout_picture.tcl > $(TOP)/picture.log 2>&1
 
 # OWN CHECKS
@@ -320,3 +320,26 @@ idle-power: tile-final top-final
 
 level-report: tile-final top-final
 	python3 scripts/level_report.py --out $(ROUTED_CHECKS)/level_report --sessions $(THREADS)
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, tile first since the top's levels check
+# reads the tile's run, and the project's own checks.
+.PHONY: signoff handoff
+
+signoff: tile top
+	signoff run signoff/rxdsp_tile.toml
+	signoff run signoff/rxdsp_top.toml
+	$(MAKE) scan-shift xstate flat-timing level-report idle-power
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, gathered from the routed builds and the own
+# checks' extraction.
+HANDOFF := $(BUILD)/handoff
+
+handoff: tile top level-report
+	@mkdir -p $(HANDOFF)/rxdsp_tile $(HANDOFF)/rxdsp_top
+	cp $(TILE)/final.gds $(TILE)/final.v $(TILE_VIEW_DIR)/rxdsp_tile.lef $(TILE_VIEW_DIR)/rxdsp_tile_*.lib \
+	  constraints/rxdsp_tile.*.sdc $(HANDOFF)/rxdsp_tile/
+	cp $(TOP)/final.gds $(TOP)/final.v constraints/rxdsp_top.*.sdc $(HANDOFF)/rxdsp_top/
+	cp $(ROUTED_CHECKS)/level_report/tile/parasitics.spef $(HANDOFF)/rxdsp_tile/rxdsp_tile.spef
+	cp $(ROUTED_CHECKS)/level_report/top/parasitics.spef $(HANDOFF)/rxdsp_top/rxdsp_top.spef
