@@ -30,15 +30,35 @@ input_ns = [0.0, 0.30]
 output_ns = [0.0, 0.30]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "scan_in*" = 0, "lane[0].u_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after the floorplan"
+reason = "scan flops and chains are inserted after the floorplan, and the top's own flops now lead each chain into tile 0, so the chain inputs are compared in functional mode"
 
 [[allow]]
 what = "latch"
 names = ["*lockup*"]
 reason = "each scan chain ends in a lockup latch"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave takes SEQ and NONSEQ alike, and no register field lies above bit 13 of a write"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.ready", "u_cdc.in_reset"]
+reason = "handshake request, acknowledge and core status flags, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.request_address", "u_cdc.request_write", "u_cdc.request_wdata", "u_cdc.request_tag"]
+reason = "request held stable while the request is high, and taken in the core domain only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.response_rdata", "u_cdc.response_error", "u_cdc.acknowledge_tag"]
+reason = "response held stable while the acknowledge is high, and taken in the fabric domain only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
