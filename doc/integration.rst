@@ -28,8 +28,28 @@ Clocks
   forwarded inside the block, and it enters at the middle of the north edge.
 - Port budgets count from the mean clock arrival at the port registers. The
   chip's clock tree must therefore be balanced to the block's port registers,
-  and the block's insertion delay per corner is given here once the tree is
-  built (open).
+  whose mean insertion delay from the clock pins is below. The figures come
+  from the level report on run 16's top with run 10's tiles, timed flat.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock
+       - SS (ns)
+       - TT (ns)
+       - FF (ns)
+     * - ``clk_core``, 1,758 port registers
+       - 0.469
+       - 0.360
+       - 0.299
+     * - ``clk_fabric``, 67 port registers
+       - 0.084
+       - 0.062
+       - 0.049
+
+- The link output registers of the sixteen lanes spread 34.5 ps from their
+  mean at SS, against the plan's 30 ps, and 22.6 ps at TT and 16.3 ps at FF.
+  This is open.
 - ``clk_fabric`` is asynchronous to ``clk_core``. All crossings go through
   the AHB handshake.
 
@@ -48,10 +68,13 @@ Power
 =====
 
 - The IR-drop budget of 3% per rail is shared out as 1% inside each tile and
-  2% at the top, so the chip grid must feed the block's M9 mesh from bumps at
-  about a 40 um pitch.
+  2% at the top. The tile's own drop is 0.31%. The top's analysis so far
+  feeds each rail over its 58 M9 pin shapes, not at the 40 um bump array that
+  the plan assumes, so the chip grid must feed every M9 strap.
 - In link standby the lane clocks stop at gates next to each tile, so only the
-  clock trunk, the central units and a few lane control registers toggle.
+  clock trunk, the central units and a few lane control registers toggle. On
+  the testbench's workload at TT the block draws 181.2 mW at full load and
+  7.1 mW in standby, 3.9% (idle power check on the routed netlists).
 
 Test
 ====

@@ -84,5 +84,50 @@ clocks, electrical, parasitics and corners checks: setup +15.9 ps, hold
 The sixteen trunk leaves land within 5.7 ps of each other, and the link
 output registers within -7.7 to +12.4 ps of their mean.
 
-Not run in these records: the top's drc, lvs, grid, ir and power checks on
-the merged GDS, which the full sign-off run covers.
+Run 17: IR drop
+===============
+
+The first whole sign-off run of the top, on run 16, failed only its ir check
+among the layout checks:
+
+::
+
+   fail drop/VSS: 2.0574 % (at most 2), 14.4 mV at lane[6].u_tile (465.948, 45.63)
+
+The analysis takes each tile's current into its M5 supply pins at the middle
+of each pin, and the nearest M6 VSS strap stood 1.43 um from that point, so
+about 1.26 mA per pin ran along 12 squares of the 0.12 um pin, about 7 mV.
+The M6 straps keep their width and 5.4 um pitch, and their offset now follows
+from the tile's pin box so that one VDD and VSS pair straddles the pins'
+middle. Most of the gain corrects for the analysis lumping each pin's current
+at one point; in the tile the current enters along the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Run 17
+   * - IR drop, VSS
+     - 2.06%
+     - 1.50%
+   * - IR drop, VDD
+     - about 1.7%
+     - 1.12%
+   * - Setup, func SS (sign-off)
+     - +15.9 ps
+     - +3.1 ps
+   * - Hold, func FF (sign-off)
+     - +2.5 ps
+     - +1.5 ps
+   * - Port-register skew, clk_core
+     - 37.1 ps
+     - 21.2 ps
+   * - Clock latency
+     - 452 ps
+     - 463 ps
+
+The worst setup path is the same in both runs, ``link_standby_req`` to
+``u_standby.standby_ack``. Its loss of 12.8 ps comes with the full re-place
+and re-route that the grid change brings, and is not shown to come from the
+straps themselves.

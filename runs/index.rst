@@ -197,3 +197,14 @@ only once the level is routed. Area is the standard-cell area.
      - 36,589
      - 5,006
      - backend.rst
+   * - 17
+     - top
+     - GDS, M6 pairs over the tiles' pin middles, sign-off
+     - +3.1 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - 4,950
+     - backend.rst

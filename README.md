@@ -20,35 +20,50 @@ integration in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The RTL is frozen (see the plan's "RTL freeze"). Both levels are routed to
-GDS at full size with scan. The tile is signed off: the whole sign-off run
-of `rxdsp_tile` on run 10's layout ends in SIGNOFF PASS (excerpt in
-[runs/signoff_rxdsp_tile.rst](runs/signoff_rxdsp_tile.rst)). The top is not
-signed off yet: its own whole run is listed below as it stands, and the
-items that are still open are in `signoff/pending`.
+GDS at full size with scan, and the sign-off command's whole run ends in
+SIGNOFF PASS at each level: `rxdsp_tile` on run 10 and `rxdsp_top` on run 17,
+with run 10's tile as its hardened block (excerpts in
+[runs/signoff_rxdsp_tile.rst](runs/signoff_rxdsp_tile.rst) and
+[runs/signoff_rxdsp_top.rst](runs/signoff_rxdsp_top.rst)).
+
+The design is not signed off yet, because two of the project's own checks
+miss and `make signoff` has not yet been run from a clean checkout. These
+open items stand in `signoff/pending`:
+
+- Flat timing across both levels misses setup by 17.3 ps at SS, on
+  `link_standby_req` into the standby sequencer, and hold by 9.5 ps at FF, on
+  the ADC inputs of lane 8's tile. Both come from the spread of clock arrival
+  between the central units, the lanes and the tiles' registers, which the
+  top's tree does not yet balance when both levels are timed together.
+- The link output registers of the sixteen lanes spread 34.5 ps from their
+  mean at SS, against the plan's 30 ps.
 
 Figures come from the runs named, which are recorded in
-[runs/](runs/index.rst), on the layouts of this commit.
+[runs/](runs/index.rst), on the flow of this commit.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 889 ps | tile +13.8 ps, top +15.9 ps (sign-off) | 10, 16 | met at each level |
-| Hold at FF, 8 ps uncertainty | no negative slack | tile +18.6 ps, top +2.5 ps (sign-off) | 10, 16 | met at each level |
+| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 889 ps | tile +13.8 ps, top +3.1 ps (sign-off); flat -17.3 ps | 10, 17 | met at each level, missed flat |
+| Hold at FF, 8 ps uncertainty | no negative slack | tile +18.6 ps, top +1.5 ps (sign-off); flat -9.5 ps | 10, 17 | met at each level, missed flat |
+| Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode at both levels (sign-off) | 10, 17 | met |
 | Throughput | at least 192 bits per cycle | 192 (top testbench workload) | bench | met |
 | Latency, tile port to tile port | at most 10 cycles | 8 cycles (tile testbench) | bench | met |
-| DFE loop setup slack at SS | one cycle, no exception | +495 ps in the tile alone | 10 | see flat timing |
-| SLVT share | at most 32% of cells | see the level report | | open |
-| Tile utilization | 60% at the start | 60% floorplan, 63.4% routed | 10 | met |
-| Channels between tiles | at most 10 um | 8.208 um | 16 | met |
-| Static IR drop | 1% tile, 2% top | tile 0.31% | 10 | tile met, top open |
-| Idle power | at most 15% of full load | see the idle power check | | open |
+| DFE loop setup slack at SS, every tile | one cycle, no exception | +454.2 ps in each of the 16 tiles (flat timing) | 17 | met |
+| SLVT share | at most 32% of cells | tile 12.3%, top 3.2% (level report) | 10, 16 | met |
+| Tile utilization | 60% at the start | 60% at the floorplan, 63.4% routed | 10 | met |
+| Channels between tiles | at most 10 um | 8.208 um | 17 | met |
+| Static IR drop | 1% tile, 2% top | tile 0.31%, top 1.50% VSS and 1.12% VDD (sign-off) | 10, 17 | met |
+| Idle power | standby at most 15% of full load | 7.10 mW against 181.2 mW at TT, 3.9% (idle power check) | top before 16 | met |
+| Link output registers | within 30 ps of their mean | 34.5 ps at SS, 22.6 ps at TT, 16.3 ps at FF | 16 | missed at SS |
 | Tile cells | about 24,000 | 20,138 synthesized, 21,874 routed | 10 | see below |
-| Top cells | about 14,000 | 23,560 synthesized, 36,589 routed | 16 | see below |
+| Top cells | about 14,000 | 23,553 synthesized | 17 | see below |
 
 The tile is about 4,000 cells short of its estimate with the FFE at its
 largest setting of 4 taps, and the top's own logic is larger than its
 estimate, mostly in the lane registers, PRBS checkers and deskew buffers that
-the requirements name, plus port buffers, clock tree and hold repair. Neither
-was changed to meet an estimate.
+the requirements name. Neither was changed to meet an estimate. The locked
+limits plan 48,000 cells for the tile and 28,000 for the top, twice the
+requirements' estimates.
 
 ## Running it
 
@@ -56,13 +71,17 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's function checks on both levels, takes the
-tile through synthesis, floorplan and global placement with scan and proves
-that netlist equal to the RTL, places the top, runs the early sign-off of
-both placed levels, and runs the project's own tests (the models and the
-floorplan and scan check). `make tile-place top-place` builds both levels
-through placement, and `make pictures` draws the layout pictures in
-`doc/images`.
+It runs the sign-off command's function checks on both levels (design,
+testbench, coverage and mutants), takes the tile through synthesis, floorplan
+and global placement with scan and proves that netlist equal to the RTL,
+places the top, runs the early sign-off of both placed levels, and runs the
+project's own tests (the models and the floorplan and scan check).
+
+`make tile top` builds both levels to GDS, `make signoff` runs the sign-off
+command on each level and then the project's own checks (`scan-shift`,
+`xstate`, `flat-timing`, `level-report` and `idle-power`, which together take
+about an hour and a half), `make handoff` gathers the hand-off views, and
+`make pictures` draws the layout pictures in `doc/images`.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform of OpenROAD-flow-scripts under `/opt/orfs`, OpenROAD and
