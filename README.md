@@ -38,6 +38,10 @@ open items stand in `signoff/pending`:
 - The link output registers of the sixteen lanes spread 34.5 ps from their
   mean at SS, against the plan's 30 ps.
 
+The top's IR analysis feeds each rail over its M9 pins rather than at the
+plan's 40 um bump array, and the idle power ratio was measured on a top
+layout from before run 16. Both are listed in `signoff/pending` too.
+
 Figures come from the runs named, which are recorded in
 [runs/](runs/index.rst), on the flow of this commit.
 
@@ -104,3 +108,15 @@ versions and calls are kept.
 | `designs/` | the design descriptions that the sign-off reads |
 | `scripts/` | the project's own checks and the picture script |
 | `runs/` | the table of runs and a record of each run that decided something |
+
+## Known weaknesses
+
+- The AHB master must not start a transfer in the two fabric cycles after
+  `rst_fabric_n` rises. The slave is still in reset then, as its resets are
+  synchronized, and answers such a transfer OKAY without performing it.
+- Four of the top's 30 drawn mutants survive its testbench: two forward a
+  request past its lane, one holds a bus activity gate open, and one sets a
+  lane's tile access flag in every cycle. Each changes only the bus stages'
+  clock activity, and no test at the ports can observe it. The top's mutant
+  draw leaves out the tile, which is tested at its own level, where no mutant
+  survives.
