@@ -29,7 +29,7 @@ Clocks
 - Port budgets count from the mean clock arrival at the port registers. The
   chip's clock tree must therefore be balanced to the block's port registers,
   whose mean insertion delay from the clock pins is below. The figures come
-  from the level report on run 16's top with run 10's tiles, timed flat.
+  from the level report on run 17's top with run 10's tiles, timed flat.
 
   .. list-table::
      :header-rows: 1
@@ -39,17 +39,16 @@ Clocks
        - TT (ns)
        - FF (ns)
      * - ``clk_core``, 1,758 port registers
-       - 0.469
-       - 0.360
-       - 0.299
+       - 0.479
+       - 0.369
+       - 0.306
      * - ``clk_fabric``, 67 port registers
-       - 0.084
-       - 0.062
-       - 0.049
+       - 0.092
+       - 0.067
+       - 0.053
 
-- The link output registers of the sixteen lanes spread 34.5 ps from their
-  mean at SS, against the plan's 30 ps, and 22.6 ps at TT and 16.3 ps at FF.
-  This is open.
+- The link output registers of the sixteen lanes lie within 17.3 ps of their
+  mean at SS, 14.3 ps at TT and 12.6 ps at FF, against the plan's 30 ps.
 - ``clk_fabric`` is asynchronous to ``clk_core``. All crossings go through
   the AHB handshake.
 

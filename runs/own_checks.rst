@@ -46,10 +46,32 @@ are one register, so the lane's clock arrival cancels out.
 Level figures and idle power
 ============================
 
-From the level report on run 16: SLVT is 12.3% of the tile's cells and 3.2%
-of the top's, the tile's utilization is 63.4%, and the link output registers
-spread 34.5 ps from their mean at SS (22.6 ps at TT, 16.3 ps at FF) against
-the plan's 30 ps.
+On run 16 the level report found the link output registers 34.5 ps from
+their mean at SS, against the plan's 30 ps. Run 17's re-place and re-route
+moved them, and the report on run 17 passes:
+
+::
+
+   level  cells   LVT     RVT    SLVT   SLVT share
+   tile   21874   6125  13063   2686    12.28%  PASS against the specification's 32%
+   top    35745   2695  31844   1206     3.37%  PASS against the specification's 32%
+
+   tile utilization 63.44% (3206.8 um2 of cells and taps in 5054.8 um2 of rows)
+
+   top SS: 192 registers, mean 0.4650 ns, from 0.4544 to 0.4823 ns, most off the mean 17.3 ps: PASS
+   top TT: 192 registers, mean 0.3578 ns, from 0.3499 to 0.3721 ns, most off the mean 14.3 ps: PASS
+   top FF: 192 registers, mean 0.2964 ns, from 0.2902 to 0.3090 ns, most off the mean 12.6 ps: PASS
+
+The link registers' margin comes from a re-route rather than a change aimed
+at them, so it is watched in every later run.
+
+Reproducibility
+===============
+
+A clean clone's ``make tile top THREADS=8`` rebuilt both levels from their
+sources, and both final DEFs were byte-identical to those of runs 10 and 17
+(SHA-256 ``4c1fe794108edf2e...`` for the tile and ``1ec6584a8aa2a8c9...`` for
+the top).
 
 The idle power check simulated the top testbench's workload run on the
 routed netlists of both levels and timed its two 2,000-cycle windows at TT:

@@ -26,17 +26,17 @@ with run 10's tile as its hardened block (excerpts in
 [runs/signoff_rxdsp_tile.rst](runs/signoff_rxdsp_tile.rst) and
 [runs/signoff_rxdsp_top.rst](runs/signoff_rxdsp_top.rst)).
 
-The design is not signed off yet, because two of the project's own checks
-miss and `make signoff` has not yet been run from a clean checkout. These
-open items stand in `signoff/pending`:
+The design is not signed off yet, because the project's flat timing check
+misses and `make signoff` has not yet been run as one command from a clean
+checkout. A clean checkout's `make tile top` gives final DEFs identical to
+those that the sign-off runs judged. These open items stand in
+`signoff/pending`:
 
 - Flat timing across both levels misses setup by 17.3 ps at SS, on
   `link_standby_req` into the standby sequencer, and hold by 9.5 ps at FF, on
   the ADC inputs of lane 8's tile. Both come from the spread of clock arrival
   between the central units, the lanes and the tiles' registers, which the
   top's tree does not yet balance when both levels are timed together.
-- The link output registers of the sixteen lanes spread 34.5 ps from their
-  mean at SS, against the plan's 30 ps.
 
 The top's IR analysis feeds each rail over its M9 pins rather than at the
 plan's 40 um bump array, and the idle power ratio was measured on a top
@@ -53,12 +53,12 @@ Figures come from the runs named, which are recorded in
 | Throughput | at least 192 bits per cycle | 192 (top testbench workload) | bench | met |
 | Latency, tile port to tile port | at most 10 cycles | 8 cycles (tile testbench) | bench | met |
 | DFE loop setup slack at SS, every tile | one cycle, no exception | +454.2 ps in each of the 16 tiles (flat timing) | 17 | met |
-| SLVT share | at most 32% of cells | tile 12.3%, top 3.2% (level report) | 10, 16 | met |
+| SLVT share | at most 32% of cells | tile 12.3%, top 3.4% (level report) | 10, 17 | met |
 | Tile utilization | 60% at the start | 60% at the floorplan, 63.4% routed | 10 | met |
 | Channels between tiles | at most 10 um | 8.208 um | 17 | met |
 | Static IR drop | 1% tile, 2% top | tile 0.31%, top 1.50% VSS and 1.12% VDD (sign-off) | 10, 17 | met |
 | Idle power | standby at most 15% of full load | 7.10 mW against 181.2 mW at TT, 3.9% (idle power check) | top before 16 | met |
-| Link output registers | within 30 ps of their mean | 34.5 ps at SS, 22.6 ps at TT, 16.3 ps at FF | 16 | missed at SS |
+| Link output registers | within 30 ps of their mean | 17.3 ps at SS, 14.3 ps at TT, 12.6 ps at FF (level report) | 17 | met |
 | Tile cells | about 24,000 | 20,138 synthesized, 21,874 routed | 10 | see below |
 | Top cells | about 14,000 | 23,553 synthesized | 17 | see below |
 
