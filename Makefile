@@ -149,11 +149,14 @@ TILE_VIEW_DIR := $(TILE)/views
 export TILE_LEF := $(TILE_VIEW_DIR)/rxdsp_tile.lef
 export TILE_LIB := $(TILE_VIEW_DIR)/rxdsp_tile_slow.lib
 export TILE_LIB_FAST := $(TILE_VIEW_DIR)/rxdsp_tile_fast.lib
-TILE_VIEWS := $(TILE_LEF) $(foreach corner,slow typical fast,$(TILE_VIEW_DIR)/rxdsp_tile_$(corner).lib)
+# The mean clock latency of the tile's registers at the slow corner, to which the top balances its tree.
+export TILE_LATENCY := $(TILE_VIEW_DIR)/rxdsp_tile_slow.latency
+TILE_VIEWS := $(TILE_LEF) $(foreach corner,slow typical fast,$(TILE_VIEW_DIR)/rxdsp_tile_$(corner).lib \
+  $(TILE_VIEW_DIR)/rxdsp_tile_$(corner).latency)
 
 tile-views: $(TILE_VIEWS)
 
-$(TILE)/views.stamp: $(TILE)/final.odb $(TILE_SDC) flow/tile/views.tcl flow/lib/checks.tcl FORCE
+$(TILE)/views.stamp: $(TILE)/final.odb $(TILE_SDC) flow/tile/views.tcl flow/lib/checks.tcl flow/lib/parasitics.tcl FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),)
 
 $(TILE_VIEWS) &: $(TILE)/views.stamp
@@ -221,25 +224,25 @@ top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
-$(TOP)/cts.stamp: $(TOP)/place.odb $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/cts.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/cts.stamp: $(TILE_LATENCY) $(TOP)/place.odb $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/cts.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_layout,flow/top/cts.tcl,$(TOP)/cts.log,FLOW_DB=$(TOP)/place.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(TOP)/cts)
 
-$(TOP)/grt.stamp: $(TOP)/cts.odb $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/grt.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/grt.stamp: $(TILE_LATENCY) $(TOP)/cts.odb $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/grt.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
 
 $(TOP)/grt.odb: $(TOP)/grt.stamp
 	$(call run_layout,flow/top/grt.tcl,$(TOP)/grt.log,FLOW_DB=$(TOP)/cts.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(TOP)/grt)
 
-$(TOP)/route.stamp: $(TOP)/grt.odb $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/route.tcl $(ROUTED_REPAIR_HOOK) $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/route.stamp: $(TILE_LATENCY) $(TOP)/grt.odb $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/route.tcl $(ROUTED_REPAIR_HOOK) $(TOP_STAGE_SCRIPTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
 
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run_layout,flow/top/route.tcl,$(TOP)/route.log,FLOW_DB=$(TOP)/grt.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(TOP)/route)
 
-$(TOP)/final.stamp: $(TOP)/route.odb $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/final.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/final.stamp: $(TILE_LATENCY) $(TOP)/route.odb $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/final.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
 
 $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.stamp

@@ -81,24 +81,30 @@ proc tree_sinks {net} {
     return $sinks
 }
 
-# Mean late arrival of the clock at the given register pins, leaving out hardened blocks.
+# Mean late arrival of the clock at the given register pins. A hardened block's clock pin counts with the
+# mean latency of its registers (::block_latency) added, and is left out where that is not known.
 proc mean_arrival {iterms} {
     set total 0.0
     set count 0
     foreach iterm $iterms {
-        if {[[[$iterm getInst] getMaster] isBlock]} continue
         set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            if {![info exists ::block_latency]} continue
+            set arrival [expr {$arrival + $::block_latency}]
+        }
+        set total [expr {$total + $arrival}]
         incr count
     }
     expr {$count ? $total / $count : 0.0}
 }
 
 # Delays the branch that a net drives with buffers after its driver, one at a time, until its registers'
-# mean arrival is within half a buffer of the target.
+# mean arrival is within half a buffer of the target. Until the first buffer shows its own delay, a buffer
+# counts as 15 ps, about that of the padding buffer at the slow corner.
 proc pad_branch {net target buffer name} {
     set arrival [mean_arrival [tree_sinks $net]]
-    set step 0.0
+    set step 15.0
     set added 0
     while {$added < 40 && $target - $arrival > $step / 2} {
         insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name ${name}_$added -net_name ${name}_net_$added
@@ -118,8 +124,8 @@ proc report_buffer_arrivals {label names} {
         [tcl::mathfunc::max {*}$arrivals] [join [lmap arrival $arrivals { format %.1f $arrival }]]]
 }
 
-# Spread of the clock's late arrival at the registers that drive or take the strip's link ports.
-proc report_port_registers {} {
+# Clock pins of the registers that drive or take the strip's link ports.
+proc port_register_pins {} {
     set iterms {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
@@ -128,6 +134,12 @@ proc report_port_registers {} {
             lappend iterms [$inst findITerm CLK]
         }
     }
+    return $iterms
+}
+
+# Spread of the clock's late arrival at the registers that drive or take the strip's link ports.
+proc report_port_registers {} {
+    set iterms [port_register_pins]
     set mean [mean_arrival $iterms]
     set low 1e9
     set high -1e9
@@ -195,4 +207,37 @@ proc trim_branch {driver target buffer} {
         insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name clock_${name}_$i -net_name clock_${name}_net_$i
     }
     return $change
+}
+
+# Mean late arrival of each tile's registers, as its clock pin's arrival plus the tile's latency, against the
+# mean of the top's own registers.
+proc report_tile_registers {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "rxdsp_tile"} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set mean [expr {$total / $count}]
+    set tiles {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend tiles [$inst findITerm clk_core]
+        }
+    }
+    set offsets [lmap iterm $tiles { expr {[mean_arrival [list $iterm]] - $mean} }]
+    puts [format "Tile registers: %d tiles, %.1f to %+.1f ps from the mean of the top's %d registers (%.1f ps)" \
+        [llength $tiles] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $count $mean]
+}
+
+# The mean clock latency of a hardened block's registers, in ps, from the file that its timing views come with.
+proc read_block_latency {file} {
+    set handle [open $file]
+    set text [string trim [read $handle]]
+    close $handle
+    if {![string is double -strict $text] || $text <= 0} {
+        error "Clock: no latency in $file: '$text'"
+    }
+    return $text
 }

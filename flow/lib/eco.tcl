@@ -23,10 +23,14 @@ proc route_again {layers} {
 }
 
 # Puts a buffer ahead of each register pin that misses hold on extracted wires, then legalizes and routes
-# again, for a few rounds until none misses.
-proc mend_hold {margin buffer layers} {
+# again, for a few rounds until none misses. The ports named in free are left without case analysis.
+proc mend_hold {margin buffer layers {free {}}} {
     for {set round 1} {$round <= 3} {incr round} {
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        extract_wires
+        reread_budgets extracted
+        foreach port $free {
+            unset_case_analysis [get_ports $port]
+        }
         set pins [hold_misses $margin 50.0]
         puts "Hold: round $round, [llength $pins] register pins under $margin ps"
         if {[llength $pins] == 0} break

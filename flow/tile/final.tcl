@@ -7,7 +7,7 @@ source flow/tile/setup.tcl
 # still find a few scan shift paths a few picoseconds short. A buffer goes ahead of each such pin.
 unset_case_analysis [get_ports scan_en]
 set_global_routing_layer_adjustment M2-M5 0.20
-mend_hold 3.0 BUFx2_ASAP7_75t_L {M2 M5}
+mend_hold 3.0 BUFx2_ASAP7_75t_L {M2 M5} scan_en
 set_case_analysis 0 [get_ports scan_en]
 
 # FILL
@@ -26,7 +26,8 @@ write_def $env(FLOW_OUT).def
 write_verilog $env(FLOW_OUT).v
 
 # REPORTS
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+extract_wires
+reread_budgets extracted
 source flow/tile/report.tcl
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -5,11 +5,11 @@ source flow/top/setup.tcl
 # HOLD ON EXTRACTED WIRES
 # The repair of the route stage reads hold in its own way, and a fresh session on full extraction can
 # still find a few scan shift paths a few picoseconds short. A buffer goes ahead of each such pin. The
-# margin covers what the sign-off's extraction reads below this one on the scan hops between lanes
-# (up to 9 ps).
+# margin of 12 ps is kept above the route stage's 4 ps, since a buffer goes only where setup has 50 ps to
+# spare, and the sign-off picks its own reference register for the port budgets.
 unset_case_analysis [get_ports scan_en]
 set_global_routing_layer_adjustment M2-M7 0.15
-mend_hold 12.0 BUFx2_ASAP7_75t_L {M2 M7}
+mend_hold 12.0 BUFx2_ASAP7_75t_L {M2 M7} scan_en
 set_case_analysis 0 [get_ports scan_en]
 
 # FILL
@@ -28,8 +28,11 @@ write_def $env(FLOW_OUT).def
 write_verilog $env(FLOW_OUT).v
 
 # REPORTS
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+extract_wires
+reread_budgets extracted
 source flow/top/report.tcl
 report_worst_slack -min
 report_port_registers
+set ::block_latency [read_block_latency $env(TILE_LATENCY)]
+report_tile_registers
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -7,6 +7,8 @@ unset_case_analysis [get_ports scan_en]
 set_global_routing_layer_adjustment M2-M7 0.15
 global_route -verbose -congestion_iterations 100 -congestion_report_file $env(FLOW_OUT)_congestion.rpt
 estimate_parasitics -global_routing
+reread_budgets global_routing
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
 report_port_registers
@@ -22,7 +24,7 @@ global_route -end_incremental -congestion_report_file $env(FLOW_OUT)_congestion.
 check_placement
 
 # REPORTS
-estimate_parasitics -global_routing
+reread_budgets global_routing
 source flow/top/report.tcl
 report_worst_slack -min
 report_port_registers

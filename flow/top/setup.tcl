@@ -47,3 +47,22 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Estimates follow the extraction rules, so that they foretell the routed wires.
 set_extraction_rules_file $env(PLATFORM_DIR)/rcx_patterns.rules
+
+# LOCKUP LATCHES
+# The target of the lockup latches' branch, for the rising arrival that the padding procedures read: the
+# latches open on the falling edge, which comes later through the branch's buffers than the rising one,
+# and their falling edge is to come 30 ps before the given target.
+proc lockup_target {target} {
+    set half [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+    set lag 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^scan_lockup_(\d+)$} [$inst getName] -> chain] || $chain >= 8} continue
+        set pin [get_pins [$inst getName]/CLK]
+        set lag [expr {$lag + [get_property $pin arrival_max_fall] - $half - [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set lag [expr {$lag / $count}]
+    puts [format "Clock: the lockup latches' falling edge comes %.1f ps after their rising one" $lag]
+    expr {$target - 30.0 - $lag}
+}
