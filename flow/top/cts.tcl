@@ -206,6 +206,7 @@ report_tile_registers
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin 4 -hold_missed_only
+mend_port_buffers
 regroup_by_location
 detailed_placement
 check_placement

@@ -12,6 +12,12 @@ set_global_routing_layer_adjustment M2-M7 0.15
 mend_hold 12.0 BUFx2_ASAP7_75t_L {M2 M7} scan_en
 set_case_analysis 0 [get_ports scan_en]
 
+# PORT BUFFERS
+# The routed repair may have taken out a port's buffer, which the layout can no longer take back here.
+if {[llength [unbuffered_ports]] > 0} {
+    error "Ports: [llength [unbuffered_ports]] meet logic with no buffer: [lmap bterm [unbuffered_ports] { $bterm getName }]"
+}
+
 # FILL
 # Plain fillers, since decap cells put in after routing can crowd the wires. Each gap takes the fillers of
 # its neighbours' threshold flavour.

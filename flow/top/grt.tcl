@@ -18,6 +18,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 4 -hold_missed_only
+mend_port_buffers
 regroup_by_location
 detailed_placement
 global_route -end_incremental -congestion_report_file $env(FLOW_OUT)_congestion.rpt

@@ -14,6 +14,7 @@ improve_placement
 # REPAIR AFTER LEGALIZATION
 estimate_parasitics -placement
 repair_timing -setup
+mend_port_buffers
 regroup_by_location
 detailed_placement
 check_placement

@@ -66,3 +66,35 @@ proc lockup_target {target} {
     puts [format "Clock: the lockup latches' falling edge comes %.1f ps after their rising one" $lag]
     expr {$target - 30.0 - $lag}
 }
+
+# PORT BUFFERS
+# Ports whose net reaches a cell other than a buffer. Setup repair may take out a port's buffer, and each
+# port that switches is to meet a buffer first.
+proc unbuffered_ports {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$bterm getName] in {clk_core clk_fabric}} continue
+        foreach iterm [$net getITerms] {
+            if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                lappend ports $bterm
+                break
+            }
+        }
+    }
+    return $ports
+}
+
+# Gives a buffer back to each such port, next to the port.
+proc mend_port_buffers {} {
+    set mended {}
+    foreach bterm [unbuffered_ports] {
+        set name [$bterm getName]
+        set cell [string map {[ _ ] _} $name]
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_${cell} \
+            -net_name port_${cell}_net
+        lappend mended $name
+    }
+    puts "Ports: [llength $mended] given their buffer back: $mended"
+}
