@@ -334,6 +334,13 @@ signoff: tile top
 	signoff run signoff/rxdsp_top.toml
 	$(MAKE) scan-shift xstate flat-timing level-report idle-power
 
+# The top's IR feed points at the plan's power-bump array, from the M9 straps of the routed top. The file
+# is committed, since the sign-off configuration includes it.
+.PHONY: bump-sources
+
+bump-sources: top-final
+	python3 scripts/bump_sources.py --def $(TOP)/final.def --out signoff/rxdsp_top.bumps.toml
+
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, gathered from the routed builds and the own
 # checks' extraction.

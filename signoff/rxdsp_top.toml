@@ -1,4 +1,4 @@
-include = "signoff/rxdsp_top.limits.toml"
+include = ["signoff/rxdsp_top.limits.toml", "signoff/rxdsp_top.bumps.toml"]
 design = "designs/rxdsp_top.json"
 patience = 3
 

@@ -32,8 +32,12 @@ set pin_middle [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) /
 set pair_offset [expr {fmod($pin_middle - (0.288 + 0.096) / 2, 5.4)}]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $pair_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+# M8 and M9 carry power alone, and the block is fed from power bumps at a 40 um pitch over it. M9 takes
+# straps of the widest width that the grid allows (2 um) at the least spacing for that width, so that a
+# bump's 16 um pad covers two or three straps of its net; M8 spreads the current along the height at half
+# that density.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 12.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -41,7 +45,7 @@ add_pdn_connect -grid top -layers {M5 M6}
 # The kit's deck wants wider cut spacing than the grid's default via arrays give on V6 and V8.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 
 # TILES
 # Each tile's M5 supply pins meet the M6 straps that cross it.

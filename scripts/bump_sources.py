@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+"""Feed points of the top's static IR analysis at the plan's power-bump array.
+
+The plan (doc/plan.rst, Power) assumes power bumps at a 40 um pitch over the
+whole block. The array here is a checkerboard of VDD and VSS bumps at that
+pitch. Each bump is a 16 um pad centred between the two straps of one M9 pair
+(the layout's power grid puts the VSS strap west of the centre and the VDD
+strap east of it), on rows spread evenly over the block's height. A pad feeds
+its own net's M9 straps where it covers them, at points 2 um apart. Sites
+whose centre falls outside the die are left out.
+
+The output is a configuration part for the sign-off command, included by
+signoff/rxdsp_top.toml. It is generated: run this script on the routed top's
+DEF to write it again (make bump-sources).
+"""
+
+
+import argparse
+import re
+import sys
+
+PITCH = 40.0
+PAD = 16.0
+STEP = 2.0
+
+
+def read_def(path):
+    """Die box and the centre x of each M9 stripe, by net, in um."""
+    units = None
+    die = None
+    straps = {}
+    net = None
+    in_special = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+                die = numbers
+            elif line.startswith("SPECIALNETS"):
+                in_special = True
+            elif line.startswith("END SPECIALNETS"):
+                in_special = False
+            elif in_special:
+                match = re.match(r"\s*- (\S+)", line)
+                if match:
+                    net = match.group(1)
+                match = re.search(r" M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    x0, y0, x1, y1 = (int(match.group(i)) for i in range(2, 6))
+                    if x0 != x1:
+                        sys.exit(f"bump_sources: an M9 stripe of {net} is not upright: {line.strip()}")
+                    straps.setdefault(net, []).append((x0, int(match.group(1))))
+    if units is None or die is None or len(die) != 4:
+        sys.exit(f"bump_sources: no UNITS or DIEAREA in {path}")
+    for name in ("VDD", "VSS"):
+        if not straps.get(name):
+            sys.exit(f"bump_sources: no M9 stripes of {name} in {path}")
+    box = [value / units for value in die]
+    return box, {name: sorted((x / units, width / units) for x, width in shapes) for name, shapes in straps.items()}
+
+
+def spread(low, high):
+    """Points about STEP apart from low to high, ends included; the middle alone for a short span."""
+    if high - low < STEP:
+        return [(low + high) / 2]
+    count = int(round((high - low) / STEP))
+    return [low + (high - low) * index / count for index in range(count + 1)]
+
+
+def sources(box, straps):
+    x_low, y_low, x_high, y_high = box
+    height = y_high - y_low
+    # Columns midway between a VSS strap and the VDD strap east of it, from the first pair on.
+    vss_first = straps["VSS"][0][0]
+    vdd_next = min(x for x, _ in straps["VDD"] if x > vss_first)
+    first = (vss_first + vdd_next) / 2
+    columns = []
+    x = first
+    while x <= x_high:
+        columns.append(x)
+        x += PITCH
+    # Rows spread evenly about the block's middle.
+    rows_count = int(height // PITCH) + 1
+    middle = y_low + height / 2
+    rows = [middle + (index - (rows_count - 1) / 2) * PITCH for index in range(rows_count)]
+    rows = [y for y in rows if y_low <= y <= y_high]
+    points = {"VDD": [], "VSS": []}
+    bumps = {"VDD": 0, "VSS": 0}
+    for column, x in enumerate(columns):
+        for row, y in enumerate(rows):
+            net = "VDD" if (column + row) % 2 == 0 else "VSS"
+            covered = []
+            for centre, width in straps[net]:
+                low = max(x - PAD / 2, centre - width / 2)
+                high = min(x + PAD / 2, centre + width / 2)
+                if high - low >= 0.5:
+                    covered.append((low + 0.25, high - 0.25))
+            if not covered:
+                sys.exit(f"bump_sources: the pad at ({x:.3f}, {y:.3f}) covers no {net} strap")
+            bumps[net] += 1
+            ys = spread(max(y_low + 0.25, y - PAD / 2), min(y_high - 0.25, y + PAD / 2))
+            for low, high in covered:
+                for px in spread(low, high):
+                    for py in ys:
+                        points[net].append((px, py))
+    return columns, rows, bumps, points
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_path", required=True, help="the routed top's DEF")
+    parser.add_argument("--out", required=True, help="the configuration part to write")
+    args = parser.parse_args()
+    box, straps = read_def(args.def_path)
+    columns, rows, bumps, points = sources(box, straps)
+    lines = [
+        "# Generated by scripts/bump_sources.py from the routed top's DEF; do not edit.",
+        f"# Power bumps at a {PITCH:g} um pitch in a checkerboard of VDD and VSS: {len(columns)} columns,",
+        f"# {len(rows)} rows, {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps, each a {PAD:g} um pad that feeds",
+        f"# its net's M9 straps where it covers them, at points about {STEP:g} um apart.",
+        "[power]",
+    ]
+    for net in ("VDD", "VSS"):
+        body = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points[net])
+        lines.append(f"sources.{net} = [{body}]")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"bump_sources: {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps, "
+          f"{len(points['VDD'])} and {len(points['VSS'])} feed points, written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()
