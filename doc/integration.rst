@@ -67,9 +67,12 @@ Power
 =====
 
 - The IR-drop budget of 3% per rail is shared out as 1% inside each tile and
-  2% at the top. The tile's own drop is 0.31%. The top's analysis so far
-  feeds each rail over its 58 M9 pin shapes, not at the 40 um bump array that
-  the plan assumes, so the chip grid must feed every M9 strap.
+  2% at the top. The top's analysis is fed at a checkerboard of VDD and VSS
+  bumps at a 40 um pitch, each a 16 um pad on the M9 straps of its net, with
+  the bump columns midway between a VSS strap and the VDD strap east of it
+  (signoff/rxdsp_top.bumps.toml, written by scripts/bump_sources.py). The
+  chip's bumps should be at least as dense; a sparser array needs the
+  analysis repeated.
 - In link standby the lane clocks stop at gates next to each tile, so only the
   clock trunk, the central units and a few lane control registers toggle. On
   the testbench's workload at TT the block draws 181.2 mW at full load and

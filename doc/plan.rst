@@ -549,10 +549,14 @@ Power
 The tile grid has M1 and M2 rails, joined along their length, and M4 and M5
 straps, and its supply pins are the M5 straps. The M2 rails avoid the short
 M2 pads that via stacks from M1 alone leave, which break the V1 spacing rule. The top adds M5 straps in the bands and channels in line with the
-tiles', M6 and M7 straps over the tiles, and an M8 and M9 mesh. The static
-drop of at most 3% per rail is shared out as 1% inside the tile and 2% at the
-top, since the drops of the two levels add. The top's analysis is fed at an
-assumed power-bump array of 40 um pitch over the whole block.
+tiles', M6 and M7 straps over the tiles, and an M8 and M9 mesh. M8 and M9
+carry power alone, so their straps take the grid's widest width of 2 um at
+the least spacing for it: a VDD and VSS pair every 6 um on M9 and every 12 um
+on M8. The static drop of at most 3% per rail is shared out as 1% inside the
+tile and 2% at the top, since the drops of the two levels add. The top's
+analysis is fed at an assumed power-bump array of 40 um pitch over the whole
+block: a checkerboard of VDD and VSS bumps, each a 16 um pad on its net's M9
+straps.
 
 SLVT cells are at most 32% of the cells at each level, and LVT is
 unrestricted. Synthesis and repair choose each cell's flavour by its slack,

@@ -131,3 +131,78 @@ The worst setup path is the same in both runs, ``link_standby_req`` to
 ``u_standby.standby_ack``. Its loss of 12.8 ps comes with the full re-place
 and re-route that the grid change brings, and is not shown to come from the
 straps themselves.
+
+Runs 18 to 21: wires in the flow's timer, the tiles' latency, the bump array
+=============================================================================
+
+Flat timing on run 17 missed setup by 17.3 ps and hold by 9.5 ps, with the
+tiles' registers clocked 31 to 78 ps after the top's. Reading the flat paths
+against the tile's timing views showed why: the flow's own timer had never
+seen the extracted wires. The extraction reaches the timer only through a
+SPEF file, and the flow had extracted without writing and reading one, so
+the timing that the flow's scripts read after an extraction in runs 07 to 17
+had no wires: the final reports, the hold mending of the final stage and the
+trimming of the lane padding. (The route stage's repair extracts on its own
+and is not affected.) The tile's views of runs 10 to 17 were written that way too:
+their mean register latency at SS was 83.5 ps, against 115.3 ps with the
+wires, so the top balanced its lanes against a tile that was 32 ps faster
+than its layout. The sign-off extracts on its own and was not affected; the
+statements above that the estimates priced the clock wires "far above
+extraction" (runs 12 and 13) compared estimates with wire-free timing.
+
+Run 18 (tile) and run 19 (top) made these changes:
+
+- A procedure writes and reads the SPEF after each extraction, and the views
+  take the kit's via resistances, as the sign-off's extraction does. The
+  flow's mean register latency of the tile then comes within 0.6 ps of the
+  figure on the sign-off's own parasitics (115.3 and 114.8 ps).
+- The port budgets are read again once the timer has wires, since the
+  constraints pick the reference register nearest the mean arrival when they
+  are read. On run 19's first attempt the route stage's repair had put four
+  hold buffers (76 to 110 ps) on ``link_standby_req``'s paths while these had
+  44 ps of hold to spare on the wires.
+- The views stage writes the tile's mean register latency beside each
+  Liberty file. Each tile's clock pin leaves its lane's tree for a branch of
+  its own from the lane gate, padded so that the pin's arrival plus that
+  latency meets the top registers' mean; the routed stage trims it with the
+  rest.
+- The lockup latches of the eight core chains take a branch of their own from
+  the east trunk leaf. They open on the falling edge, which comes about 29 ps
+  later than the rising one through that branch's buffers, and the branch is
+  set so that the falling edge comes 30 ps before the top registers' mean:
+  the scan outputs' functional budget then holds, and the latches stay inside
+  the port registers' skew limit of 44.45 ps.
+
+The tile's layout changed only in its repairs; its whole sign-off passed
+(setup +15.6 ps, hold +18.3 ps). On run 19 the top's whole sign-off passed
+every check but one:
+
+::
+
+   FAIL  electrical   12 of 13 items passed, 397 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_fabric_n
+
+with setup +30.1 ps and hold +9.5 ps, and the project's flat timing passed
+for the first time (setup +15.6 ps at SS, hold +9.5 ps at FF). The placement
+stage's setup repair had taken out ``rst_fabric_n``'s port buffer. Run 20
+gives a buffer back to any port that lost it, after each stage's repair, and
+the final stage stops if one is missing; its timing checks passed (setup
++14.7 ps, hold +8.9 ps). That stop was seen once on a bad input: with
+``rst_fabric_n``'s buffer taken out of a copy of run 21's database, the same
+test ended with "Ports: 1 meet logic with no buffer: rst_fabric_n".
+
+Run 20 was also the first fed at the plan's bump array instead of at every M9
+strap: a checkerboard of VDD and VSS bumps at a 40 um pitch, each a 16 um pad
+on its net's M9 straps (``scripts/bump_sources.py``). The grid of runs 16 to
+20 had 1.6 um straps at a 20 um pair pitch on M8 and M9:
+
+::
+
+   fail drop/VDD: 2.2317 % (at most 2), 15.6 mV at lane[13].u_tile (965.1, 45.63)
+   fail drop/VSS: 2.4577 % (at most 2), 17.2 mV at lane[1].u_tile (109.548, 45.63)
+
+M8 and M9 carry power alone. Run 21 gives them 2 um straps, the widest that
+the grid builder allows, at the least spacing for that width: a pair every
+6 um on M9 and every 12 um on M8, with via arrays of at most 4 by 4 cuts
+between them. The drop fell to 1.57% on VDD and 1.58% on VSS, and the drc,
+lvs, grid and routing checks passed on it.

@@ -1,33 +1,33 @@
 name,figure,value
 rxdsp_tile,bench_latency_cycles,8
-rxdsp_tile,cell_area_um2,3180.32
+rxdsp_tile,cell_area_um2,3180.18
 rxdsp_tile,core_area_um2,5054.83
 rxdsp_tile,die_area_um2,5211.01
 rxdsp_tile,excepted_endpoints,0
 rxdsp_tile,exceptions,2
-rxdsp_tile,hold_slack_ns,0.018567
+rxdsp_tile,hold_slack_ns,0.0183
 rxdsp_tile,period_ns,0.889
-rxdsp_tile,power_mw,14.1316
-rxdsp_tile,setup_slack_ns,0.013782
+rxdsp_tile,power_mw,14.1332
+rxdsp_tile,setup_slack_ns,0.015596
 rxdsp_tile,synth_cells,20138
 rxdsp_tile,timed_endpoints,11570
-rxdsp_tile,wire_length_um,95506.5
+rxdsp_tile,wire_length_um,95813.5
 rxdsp_top,bench_bits_per_cycle,192
 rxdsp_top,bench_cycles,9963
 rxdsp_top,bench_full_load_end_ns,3990
 rxdsp_top,bench_full_load_start_ns,2212
 rxdsp_top,bench_standby_end_ns,7200
 rxdsp_top,bench_standby_start_ns,5422
-rxdsp_top,cell_area_um2,4950.07
+rxdsp_top,cell_area_um2,5274.62
 rxdsp_top,core_area_um2,111342
 rxdsp_top,die_area_um2,111342
 rxdsp_top,excepted_endpoints,292
 rxdsp_top,exceptions,14
-rxdsp_top,hold_slack_ns,0.001498
+rxdsp_top,hold_slack_ns,0.010232
 rxdsp_top,max_delays_ns,13.389
 rxdsp_top,period_ns,0.889
-rxdsp_top,power_mw,242.77
-rxdsp_top,setup_slack_ns,0.003063
-rxdsp_top,synth_cells,23553
+rxdsp_top,power_mw,244.35
+rxdsp_top,setup_slack_ns,0.028316
+rxdsp_top,synth_cells,23546
 rxdsp_top,timed_endpoints,31248
-rxdsp_top,wire_length_um,213938
+rxdsp_top,wire_length_um,228232
