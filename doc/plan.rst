@@ -517,10 +517,16 @@ lane's standby clock gate, which drives the tile's clock pin and the lane's
 own registers, and the activity gate of the lane's configuration-bus stage.
 The gates are the first cells after the trunk, so in standby only the trunk,
 the central units and a few lane control registers toggle. Inside the tile,
-the tree starts at its north-edge clock pin. The top's tree is balanced to
-the insertion delay of the tile's timing views, and the link output
-registers of all lanes stay within 30 ps of their mean arrival at every
-corner. ``clk_fabric`` drives only the AHB slave and the fabric side of the
+the tree starts at its north-edge clock pin. Below each lane gate, the
+tile's clock pin and the lane's registers take separate branches. The tile's
+timing views come with the mean clock latency of its registers, and the
+tile's branch is delayed so that the pin's arrival plus that latency meets
+the mean arrival of the top's registers; the tiles' registers and the top's
+then share one mean when both levels are timed flat, which is where the port
+budgets count from. The lockup latches at the ends of the core chains open on
+the falling edge and take a branch of their own, set 30 ps before the
+registers' mean. The link output registers of all lanes stay within 30 ps of
+their mean arrival at every corner. ``clk_fabric`` drives only the AHB slave and the fabric side of the
 handshake, at the centre.
 
 Port budgets count from the mean clock arrival at the port registers. The

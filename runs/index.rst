@@ -208,3 +208,47 @@ only once the level is routed. Area is the standard-cell area.
      - not recorded
      - 4,950
      - backend.rst
+   * - 18
+     - tile
+     - GDS, timer on extracted wires, budgets read again, sign-off
+     - +15.6 (sign-off)
+     - 0
+     - +18.3 (sign-off)
+     - 0
+     - 0
+     - 21,841
+     - 3,180
+     - backend.rst
+   * - 19
+     - top
+     - GDS, tile and lockup branches, sign-off
+     - +30.1 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - 5,266
+     - backend.rst
+   * - 20
+     - top
+     - GDS, port buffers given back, sign-off timing
+     - +14.7 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - backend.rst
+   * - 21
+     - top
+     - GDS, 2 um M8 and M9 straps, bump feed, sign-off
+     - +28.3 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 39,029
+     - 5,275
+     - backend.rst

@@ -18,52 +18,56 @@ minimum widths, and found no unknown control output in the 1,500 core cycles
 after reset. Both checks were seen to fail on a cut chain and on a removed
 reset.
 
-Flat timing (run 17 with run 10's tiles)
+Flat timing (run 21 with run 18's tiles)
 ========================================
 
 ::
 
-   mode   corner  setup WNS (ns)  setup TNS (ns)  hold WNS (ns)  hold TNS (ns)
-   func   SS             -0.0173         -0.0173         0.0262         0.0000
-   func   FF              0.0767          0.0000        -0.0095        -0.8482
-   shift  SS              2.3925          0.0000         0.0316         0.0000
-   shift  FF              2.4264          0.0000         0.0086         0.0000
+   mode   corner  setup WNS (ns)  setup TNS (ns)  hold WNS (ns)  hold TNS (ns)  minutes
+   func   SS              0.0118          0.0000         0.0319         0.0000      9.4
+   func   FF              0.0873          0.0000         0.0102         0.0000      9.2
+   shift  SS              2.4003          0.0000         0.0355         0.0000      6.9
+   shift  FF              2.4373          0.0000         0.0128         0.0000      6.7
+   FLAT TIMING PASS
 
-The setup miss is ``link_standby_req`` to ``u_standby.standby_ack``. Timed flat,
-the mean clock arrival of the port registers includes the tiles' input
-registers, about 0.47 ns at SS, while the central units are clocked about
-80 ps earlier, so the 445 ps input budget leaves less time than the top
-alone shows (+3.1 ps there). The hold misses are ``adc_data`` into the input
-registers of lane 8's tile, whose lane clock arrives later than the mean.
-Both need the top's tree balanced against the tiles' registers when both
-levels are timed together, which is the next work. On run 16 the same check
-read -7.8 ps and -3.0 ps.
+The DFE loop's setup slack at SS is +455.1 ps in each of the sixteen tiles,
+on subchannel 0. Launch and capture are one register, so the lane's clock
+arrival cancels out.
 
-The DFE loop's setup slack at SS is +454.2 ps in each of the sixteen tiles,
-on subchannel 0 (subchannels 1 and 2: +488 and +474 ps). Launch and capture
-are one register, so the lane's clock arrival cancels out.
+On run 17 with run 10's tiles the same check missed: setup -17.3 ps at SS on
+``link_standby_req`` into ``u_standby.standby_ack``, and hold -9.5 ps at FF
+(TNS -0.85 ns) on ``adc_data`` into lane 8's tile input registers. The
+tiles' registers were clocked 31 to 78 ps after the top's, since the tile's
+views had been written without wires (mean register latency 83.5 ps against
+115.3 ps) and the top's tree was balanced to them; the port budgets, which
+count from the mean arrival of all registers, then moved with the tiles'
+registers. Runs 18 to 21 (see the record of the clock tree and routing runs)
+time the wires in the flow, give each tile's clock pin a branch of its own
+that sets the tile's registers on the top registers' mean, and read the port
+budgets again on the wires. On run 19 the check gave +15.6 ps and +9.5 ps.
 
 Level figures and idle power
 ============================
 
-On run 16 the level report found the link output registers 34.5 ps from
-their mean at SS, against the plan's 30 ps. Run 17's re-place and re-route
-moved them, and the report on run 17 passes:
+The level report on run 21 with run 18's tiles:
 
 ::
 
    level  cells   LVT     RVT    SLVT   SLVT share
-   tile   21874   6125  13063   2686    12.28%  PASS against the specification's 32%
-   top    35745   2695  31844   1206     3.37%  PASS against the specification's 32%
+   tile   21841   6165  13012   2664    12.20%  PASS against the specification's 32%
+   top    39029   2953  34566   1510     3.87%  PASS against the specification's 32%
 
-   tile utilization 63.44% (3206.8 um2 of cells and taps in 5054.8 um2 of rows)
+   tile utilization 63.44% (3206.7 um2 of cells and taps in 5054.8 um2 of rows)
 
-   top SS: 192 registers, mean 0.4650 ns, from 0.4544 to 0.4823 ns, most off the mean 17.3 ps: PASS
-   top TT: 192 registers, mean 0.3578 ns, from 0.3499 to 0.3721 ns, most off the mean 14.3 ps: PASS
-   top FF: 192 registers, mean 0.2964 ns, from 0.2902 to 0.3090 ns, most off the mean 12.6 ps: PASS
+   top SS: 192 registers, mean 0.4745 ns, from 0.4612 to 0.4817 ns, most off the mean 13.2 ps: PASS
+   top TT: 192 registers, mean 0.3603 ns, from 0.3489 to 0.3664 ns, most off the mean 11.4 ps: PASS
+   top FF: 192 registers, mean 0.2955 ns, from 0.2855 to 0.3013 ns, most off the mean 10.0 ps: PASS
 
-The link registers' margin comes from a re-route rather than a change aimed
-at them, so it is watched in every later run.
+Timed flat, the mean clock insertion of the port registers of both levels is
+489 ps at SS, 373 ps at TT and 307 ps at FF; the tile alone has 131 ps at SS
+from its clock pin.
+
+The link registers have stayed within the limit in every run since run 17.
 
 Reproducibility
 ===============
