@@ -39,7 +39,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 .PHONY: ci ci-function ci-early ci-tests ci-flow all tile top tile-synth tile-floorplan tile-global tile-place tile-cts tile-grt \
   tile-route tile-final tile-gds tile-views tile-chains tile-equivalence \
-  top-synth top-floorplan top-global top-place top-cts top-grt top-route top-final top-gds top-chains ci-flow clean-tile clean-top FORCE
+  top-synth top-floorplan top-global top-place top-cts top-grt top-route top-final top-gds top-views top-chains ci-flow clean-tile clean-top FORCE
 FORCE:
 
 all: tile top
@@ -255,6 +255,23 @@ $(TOP)/gds.stamp: $(TOP)/final.def $(TILE)/final.gds $(TILE_LEF) flow/lib/stream
 $(TOP)/final.gds: $(TOP)/gds.stamp
 	$(call stream_gds,$(TOP)/final.def,$@,rxdsp_top,$(TILE_LEF),$(TILE)/final.gds)
 
+# VIEWS
+# The top's own views for the chip, one session for each corner with the tile's view of that corner, from
+# the constraints without the clocks' driver.
+TOP_VIEW_DIR := $(TOP)/views
+TOP_VIEWS := $(TOP_VIEW_DIR)/rxdsp_top.lef $(foreach corner,slow typical fast,$(TOP_VIEW_DIR)/rxdsp_top_$(corner).lib)
+
+top-views: $(TOP_VIEWS)
+
+$(TOP)/views.stamp: $(TOP)/final.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/views.tcl flow/lib/checks.tcl flow/lib/parasitics.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(TOP_VIEWS) &: $(TOP)/views.stamp
+	@mkdir -p $(TOP_VIEW_DIR)
+	$(call run_layout,flow/top/views.tcl,$(TOP_VIEW_DIR)/slow.log,FLOW_DB=$(TOP)/final.odb FLOW_SDC=$(TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=slow FLOW_LIBS="$(LIBS_SS) $(TILE_LIB)" FLOW_OUT=$(TOP_VIEW_DIR)/rxdsp_top)
+	$(call run_layout,flow/top/views.tcl,$(TOP_VIEW_DIR)/typical.log,FLOW_DB=$(TOP)/final.odb FLOW_SDC=$(TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=typical FLOW_LIBS="$(LIBS_TT) $(TILE_VIEW_DIR)/rxdsp_tile_typical.lib" FLOW_OUT=$(TOP_VIEW_DIR)/rxdsp_top)
+	$(call run_layout,flow/top/views.tcl,$(TOP_VIEW_DIR)/fast.log,FLOW_DB=$(TOP)/final.odb FLOW_SDC=$(TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=fast FLOW_LIBS="$(LIBS_FF) $(TILE_LIB_FAST)" FLOW_OUT=$(TOP_VIEW_DIR)/rxdsp_top)
+
 top-chains: $(TOP)/place.odb
 	$(call run_layout,flow/top/chains.tcl,$(TOP)/chains.log,FLOW_DB=$(TOP)/place.odb FLOW_SDC=$(TOP_SDC))
 	@grep '^Chain' $(TOP)/chains.log
@@ -346,10 +363,10 @@ bump-sources: top-final
 # checks' extraction.
 HANDOFF := $(BUILD)/handoff
 
-handoff: tile top level-report
+handoff: tile top top-views level-report
 	@mkdir -p $(HANDOFF)/rxdsp_tile $(HANDOFF)/rxdsp_top
 	cp $(TILE)/final.gds $(TILE)/final.v $(TILE_VIEW_DIR)/rxdsp_tile.lef $(TILE_VIEW_DIR)/rxdsp_tile_*.lib \
 	  constraints/rxdsp_tile.*.sdc $(HANDOFF)/rxdsp_tile/
-	cp $(TOP)/final.gds $(TOP)/final.v constraints/rxdsp_top.*.sdc $(HANDOFF)/rxdsp_top/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP_VIEWS) constraints/rxdsp_top.*.sdc $(HANDOFF)/rxdsp_top/
 	cp $(ROUTED_CHECKS)/level_report/tile/parasitics.spef $(HANDOFF)/rxdsp_tile/rxdsp_tile.spef
 	cp $(ROUTED_CHECKS)/level_report/top/parasitics.spef $(HANDOFF)/rxdsp_top/rxdsp_top.spef
