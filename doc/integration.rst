@@ -75,8 +75,9 @@ Power
   analysis repeated.
 - In link standby the lane clocks stop at gates next to each tile, so only the
   clock trunk, the central units and a few lane control registers toggle. On
-  the testbench's workload at TT the block draws 181.2 mW at full load and
-  7.1 mW in standby, 3.9% (idle power check on the routed netlists).
+  the testbench's workload at TT the block draws 182.2 mW at full load and
+  8.53 mW in standby, 4.68% (idle power check on the routed netlists of
+  run 21).
 
 Test
 ====

@@ -69,15 +69,26 @@ from its clock pin.
 
 The link registers have stayed within the limit in every run since run 17.
 
-Reproducibility
-===============
+Reproducibility and idle power
+==============================
 
-A clean clone's ``make tile top THREADS=8`` rebuilt both levels from their
-sources, and both final DEFs were byte-identical to those of runs 10 and 17
-(SHA-256 ``4c1fe794108edf2e...`` for the tile and ``1ec6584a8aa2a8c9...`` for
-the top).
+``make signoff`` from a clean checkout of commit 3477d85 rebuilt both levels
+to final DEFs byte-identical to those of runs 18 and 21, and every sign-off
+figure equal to the record (see the record of that run).
 
 The idle power check simulated the top testbench's workload run on the
-routed netlists of both levels and timed its two 2,000-cycle windows at TT:
-181.2 mW at full load and 7.1 mW in standby, 3.9% against the 15% limit. It
-ran on a top layout from before runs 16 and 17 and took 56 minutes.
+routed netlists of both levels (run 21 with run 18's tiles) and timed its two
+2,000-cycle windows at TT:
+
+::
+
+   window   corner  internal (mW)  switching (mW)  leakage (mW)  total (mW)  no activity  minutes
+   full     TT            113.873          67.789         0.585     182.247        0.00%     28.7
+   standby  TT              5.952           1.835         0.745       8.531        0.00%     19.1
+
+   TT: full load 182.247 mW, standby 8.531 mW, ratio 4.68% against the specification's 15%: PASS
+
+It took 47.5 minutes in the clean run. On a top layout from before run 16 the
+same check had read 3.9% (7.1 mW in standby). The rise was not broken down
+by cell; among the changes since then, the lockup latches' branch (a buffer
+and its padding off the east trunk leaf, ahead of any gate) runs in standby.

@@ -21,46 +21,42 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 The RTL is frozen (see the plan's "RTL freeze"). Both levels are routed to
 GDS at full size with scan, and the sign-off command's whole run ends in
-SIGNOFF PASS at each level: `rxdsp_tile` on run 10 and `rxdsp_top` on run 17,
-with run 10's tile as its hardened block (excerpts in
+SIGNOFF PASS at each level: `rxdsp_tile` on run 18 and `rxdsp_top` on run 21,
+with run 18's tile as its hardened block and the top's IR analysis fed at the
+plan's 40 um power-bump array (excerpts in
 [runs/signoff_rxdsp_tile.rst](runs/signoff_rxdsp_tile.rst) and
-[runs/signoff_rxdsp_top.rst](runs/signoff_rxdsp_top.rst)).
+[runs/signoff_rxdsp_top.rst](runs/signoff_rxdsp_top.rst)). The project's own
+checks pass on the same layouts: flat timing across both levels, the level
+report, the idle power ratio, scan shift through every chain and the
+four-state reset check. `make signoff` ran as one command from a clean
+checkout of commit 3477d85, rebuilt both levels to the same DEFs, and passed
+every step in 105 minutes ([runs/make_signoff.rst](runs/make_signoff.rst)).
 
-The design is not signed off yet, because the project's flat timing check
-misses and `make signoff` has not yet been run as one command from a clean
-checkout. A clean checkout's `make tile top` gives final DEFs identical to
-those that the sign-off runs judged. These open items stand in
-`signoff/pending`:
-
-- Flat timing across both levels misses setup by 17.3 ps at SS, on
-  `link_standby_req` into the standby sequencer, and hold by 9.5 ps at FF, on
-  the ADC inputs of lane 8's tile. Both come from the spread of clock arrival
-  between the central units, the lanes and the tiles' registers, which the
-  top's tree does not yet balance when both levels are timed together.
-
-The top's IR analysis feeds each rail over its M9 pins rather than at the
-plan's 40 um bump array, and the idle power ratio was measured on a top
-layout from before run 16. Both are listed in `signoff/pending` too.
+One row stays in `signoff/pending`, since it concerns the locked limits
+rather than the design: they plan 48,000 cells for the tile and 28,000 for
+the top, twice the requirements' estimates of 24,000 and 14,000.
 
 Figures come from the runs named, which are recorded in
-[runs/](runs/index.rst), on the flow of this commit.
+[runs/](runs/index.rst), made with the flow of commit 3477d85; the later
+commits change documents and add the top's own views, and leave every stage
+that these runs built as it was.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 889 ps | tile +13.8 ps, top +3.1 ps (sign-off); flat -17.3 ps | 10, 17 | met at each level, missed flat |
-| Hold at FF, 8 ps uncertainty | no negative slack | tile +18.6 ps, top +1.5 ps (sign-off); flat -9.5 ps | 10, 17 | met at each level, missed flat |
-| Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode at both levels (sign-off) | 10, 17 | met |
+| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 889 ps | tile +15.6 ps, top +28.3 ps (sign-off); flat +11.8 ps | 18, 21 | met |
+| Hold at FF, 8 ps uncertainty | no negative slack | tile +18.3 ps, top +10.2 ps (sign-off); flat +10.2 ps | 18, 21 | met |
+| Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode at both levels (sign-off) and flat | 18, 21 | met |
 | Throughput | at least 192 bits per cycle | 192 (top testbench workload) | bench | met |
 | Latency, tile port to tile port | at most 10 cycles | 8 cycles (tile testbench) | bench | met |
-| DFE loop setup slack at SS, every tile | one cycle, no exception | +454.2 ps in each of the 16 tiles (flat timing) | 17 | met |
-| SLVT share | at most 32% of cells | tile 12.3%, top 3.4% (level report) | 10, 17 | met |
-| Tile utilization | 60% at the start | 60% at the floorplan, 63.4% routed | 10 | met |
-| Channels between tiles | at most 10 um | 8.208 um | 17 | met |
-| Static IR drop | 1% tile, 2% top | tile 0.31%, top 1.50% VSS and 1.12% VDD (sign-off) | 10, 17 | met |
-| Idle power | standby at most 15% of full load | 7.10 mW against 181.2 mW at TT, 3.9% (idle power check) | top before 16 | met |
-| Link output registers | within 30 ps of their mean | 17.3 ps at SS, 14.3 ps at TT, 12.6 ps at FF (level report) | 17 | met |
-| Tile cells | about 24,000 | 20,138 synthesized, 21,874 routed | 10 | see below |
-| Top cells | about 14,000 | 23,553 synthesized | 17 | see below |
+| DFE loop setup slack at SS, every tile | one cycle, no exception | +455.1 ps in each of the 16 tiles (flat timing) | 21 | met |
+| SLVT share | at most 32% of cells | tile 12.2%, top 3.9% (level report) | 18, 21 | met |
+| Tile utilization | 60% at the start | 60% at the floorplan, 63.4% routed | 18 | met |
+| Channels between tiles | at most 10 um | 8.208 um | 21 | met |
+| Static IR drop | 1% tile, 2% top | tile 0.31%; top 1.58% VSS and 1.57% VDD, fed at a 40 um bump array (sign-off) | 18, 21 | met |
+| Idle power | standby at most 15% of full load | 8.53 mW against 182.2 mW at TT, 4.68% (idle power check) | 21 | met |
+| Link output registers | within 30 ps of their mean | 13.2 ps at SS, 11.4 ps at TT, 10.0 ps at FF (level report) | 21 | met |
+| Tile cells | about 24,000 | 20,138 synthesized, 21,841 routed | 18 | see below |
+| Top cells | about 14,000 | 23,546 synthesized | 21 | see below |
 
 The tile is about 4,000 cells short of its estimate with the FFE at its
 largest setting of 4 taps, and the top's own logic is larger than its
@@ -81,11 +77,14 @@ and global placement with scan and proves that netlist equal to the RTL,
 places the top, runs the early sign-off of both placed levels, and runs the
 project's own tests (the models and the floorplan and scan check).
 
-`make tile top` builds both levels to GDS, `make signoff` runs the sign-off
-command on each level and then the project's own checks (`scan-shift`,
-`xstate`, `flat-timing`, `level-report` and `idle-power`, which together take
-about an hour and a half), `make handoff` gathers the hand-off views, and
-`make pictures` draws the layout pictures in `doc/images`.
+`make tile top` builds both levels to GDS, `make signoff` builds them and
+runs the sign-off command on each level and then the project's own checks
+(`scan-shift`, `xstate`, `flat-timing`, `level-report` and `idle-power`;
+105 minutes from a clean checkout with `THREADS=8`), `make top-views` writes
+the top's own LEF and Liberty views, `make handoff` gathers the hand-off
+views of both levels, `make bump-sources` writes the top's IR feed points
+from its routed DEF, and `make pictures` draws the layout pictures in
+`doc/images`.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform of OpenROAD-flow-scripts under `/opt/orfs`, OpenROAD and
@@ -110,6 +109,19 @@ versions and calls are kept.
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Known weaknesses
+
+- The top balances its tree to the tile's register latency at the slow
+  corner only; at the fast corner the tiles' registers are not aligned by
+  construction. Flat timing meets hold there by 10.2 ps on run 21, which is
+  the margin to watch after any change to either level's tree.
+- The top's IR figure rests on an assumed bump array (a checkerboard of VDD
+  and VSS bumps at a 40 um pitch, each a 16 um pad on the M9 straps of its
+  net). A chip with sparser bumps, or bumps that land elsewhere on the
+  straps, needs the analysis repeated with its own feed points.
+- The lockup latches' branch is set from the falling edge's lag behind the
+  rising one, which the route stage measures on its own extraction; the
+  sign-off found the port registers within 21.1 ps of their mean, against
+  44.45 ps.
 
 - The AHB master must not start a transfer in the two fabric cycles after
   `rst_fabric_n` rises. The slave is still in reset then, as its resets are
