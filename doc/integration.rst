@@ -29,7 +29,7 @@ Clocks
 - Port budgets count from the mean clock arrival at the port registers. The
   chip's clock tree must therefore be balanced to the block's port registers,
   whose mean insertion delay from the clock pins is below. The figures come
-  from the level report on run 17's top with run 10's tiles, timed flat.
+  from the level report on run 21's top with run 18's tiles, timed flat.
 
   .. list-table::
      :header-rows: 1
@@ -39,16 +39,16 @@ Clocks
        - TT (ns)
        - FF (ns)
      * - ``clk_core``, 1,758 port registers
-       - 0.479
-       - 0.369
-       - 0.306
+       - 0.489
+       - 0.373
+       - 0.307
      * - ``clk_fabric``, 67 port registers
-       - 0.092
-       - 0.067
-       - 0.053
+       - 0.086
+       - 0.062
+       - 0.049
 
-- The link output registers of the sixteen lanes lie within 17.3 ps of their
-  mean at SS, 14.3 ps at TT and 12.6 ps at FF, against the plan's 30 ps.
+- The link output registers of the sixteen lanes lie within 13.2 ps of their
+  mean at SS, 11.4 ps at TT and 10.0 ps at FF, against the plan's 30 ps.
 - ``clk_fabric`` is asynchronous to ``clk_core``. All crossings go through
   the AHB handshake.
 
