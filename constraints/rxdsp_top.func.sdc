@@ -49,6 +49,12 @@ set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_output_delay {*}$fabric -max 1100 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
+# Fabric reset
+# The bus's reset is released on a clk_fabric edge by the fabric's reset controller and drives the
+# slave's synchronous resets directly, so it is timed like an AHB input.
+set_input_delay {*}$fabric -max 1100 [get_ports rst_fabric_n]
+set_input_delay {*}$fabric -min 0 [get_ports rst_fabric_n]
+
 # Scan
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core -max 300 $core_chains
@@ -70,7 +76,7 @@ set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 
-# RESETS
-# Both resets are asynchronous inputs that enter only their two-flop synchronizers.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+# CORE RESET
+# The core reset is an asynchronous input that enters only its two-flop synchronizer.
+set_max_delay 889 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]

@@ -39,7 +39,7 @@ set_output_delay {*}$core -max 2500 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # Fabric ports
-set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[8]}]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready rst_fabric_n scan_in[8]}]
 set_input_delay {*}$fabric -max 2500 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* scan_out[8]}]
@@ -55,7 +55,7 @@ set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 
-# RESETS
-# Both resets are asynchronous inputs that enter only their two-flop synchronizers.
-set_max_delay 2500 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+# CORE RESET
+# The core reset is an asynchronous input that enters only its two-flop synchronizer.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]

@@ -43,7 +43,7 @@
     {
       "port": "rst_fabric_n",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {

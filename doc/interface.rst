@@ -140,7 +140,9 @@ Top ports (``rxdsp_top``)
    * - ``rst_fabric_n``
      - in
      - 1
-     - asynchronous fabric reset, active low, at least 4 fabric cycles wide
+     - fabric reset, active low, the AHB bus's own reset: asserted at any
+       time, released after a rising edge of ``clk_fabric`` within the AHB
+       input budget, at least 4 fabric cycles wide
    * - ``adc_data``
      - in
      - 1536
@@ -358,8 +360,9 @@ Standby
   for one cycle.
 - A core reset sets every lane enable, one per cycle from lane 0, and drops
   ``link_standby_ack`` and ``link_valid``. After the reset, the sequencer
-  passes through REFILL and then RUN, or DRAIN at once if the request is
-  still high, in which case ``link_valid`` does not rise.
+  passes through REFILL and then RUN. A request seen at any edge of that
+  REFILL, whether it was held through the reset or raised in the first
+  cycle after it, moves to DRAIN at once, and ``link_valid`` does not rise.
 - After its lane clock restarts, each PRBS checker reloads its history before
   it counts, so a standby causes no errors.
 
@@ -390,10 +393,21 @@ registers, the configuration bus, every lane and every tile, and drops
 A fabric reset alone clears the AHB slave and the fabric side of the
 handshake. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the reset.
 
-Each reset takes effect two cycles of its own clock after its port falls and
-ends two cycles after the port rises, since both pass through two-flop
-synchronizers. The AHB master must therefore not start a transfer in the two
-fabric cycles after ``rst_fabric_n`` rises. The slave is still in reset then,
-so such a transfer is ignored and answered OKAY with no wait state, as AHB-Lite
-requires of a slave in reset. A lane and its tile follow the core reset ``depth(l)`` cycles
-later (1 for lanes 7 and 8, 8 for lanes 0 and 15).
+The core reset passes a two-flop synchronizer, so it takes effect two core
+cycles after ``rst_core_n`` falls and ends two cycles after it rises. A lane
+and its tile follow the core reset ``depth(l)`` cycles later (1 for lanes 7
+and 8, 8 for lanes 0 and 15). The configuration bus reaches lane l the same
+number of cycles after the centre, and lane and tile accesses are answered
+ERROR until the sequencer reaches RUN, 32 cycles after the reset at the
+earliest. A lane or tile access that completes before ``link_valid`` rises is
+therefore answered ERROR, and one whose address phase comes after
+``link_valid`` has risen runs as usual. No access reaches a lane in reset.
+
+The fabric reset is the bus's own reset, as ``HRESETn`` is in an AHB system.
+It is used without a synchronizer, so it takes effect at the first rising
+edge of ``clk_fabric`` that samples it low and ends at the first edge that
+samples it high. That edge also samples the address phase of a transfer
+that the master starts in the first cycle after the reset, and the slave
+takes it as usual: a fabric register is answered at once, and a core
+register access waits, with wait states, until the core side is ready
+(STATUS[0]) and then runs by the rules of the accesses above.

@@ -62,9 +62,9 @@ reason = "response held stable while the acknowledge is high, and taken in the f
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_fabric_n"]
+from = ["rst_core_n"]
 modes = ["func"]
-reason = "asynchronous resets, each synchronized in its own domain"
+reason = "asynchronous core reset, synchronized in the core domain; the fabric reset is the bus's own reset, released on a clk_fabric edge and timed as a fabric input"
 
 [[mutants.keep]]
 module = "rxdsp_tile"

@@ -126,7 +126,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     fence_cells lane_$lane [cells_under "lane\[$lane\].u_lane"] [list $x1 $tile_top $x2 $y2]
 }
 set central {}
-foreach unit {u_ahb u_cdc u_regs u_standby u_core_reset_sync u_fabric_reset_sync} {
+foreach unit {u_ahb u_cdc u_regs u_standby u_core_reset_sync} {
     set central [concat $central [cells_under $unit]]
 }
 set x1 [expr {$channel / 2 + ($lanes / 2 - 1) * $tile_pitch}]

@@ -34,7 +34,6 @@ module rxdsp_top
 
     logic           core_reset_n;
     logic           core_reset;
-    logic           fabric_reset_n;
     logic           fabric_reset;
 
     logic           transfer_start;
@@ -75,21 +74,18 @@ module rxdsp_top
     logic [31:0]    lane_response_data [16];
     logic [7:0]     scan_chain [17];
 
-    // RESET SYNCHRONIZERS
+    // RESETS
     synchronizer u_core_reset_sync (
         .clk (clk_core),
         .d   (rst_core_n),
         .q   (core_reset_n)
     );
 
-    synchronizer u_fabric_reset_sync (
-        .clk (clk_fabric),
-        .d   (rst_fabric_n),
-        .q   (fabric_reset_n)
-    );
-
     assign core_reset = ~core_reset_n;
-    assign fabric_reset = ~fabric_reset_n;
+
+    // The fabric reset is the bus's own reset and is released on a clk_fabric edge, so it is used
+    // without a synchronizer. A master may then start a transfer in the first cycle after it rises.
+    assign fabric_reset = ~rst_fabric_n;
 
     // AHB SLAVE
     top_ahb u_ahb (

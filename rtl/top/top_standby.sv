@@ -29,7 +29,7 @@ module top_standby (
     state_t      state_for [2];
     logic [15:0] enable_for [2];
     logic [4:0]  refill_count;
-    logic        after_reset;
+    logic        after_reset;   // REFILL that follows a core reset
     logic [4:0]  enabled_count;
 
     // NEXT STATE FOR EITHER REQUEST
@@ -106,7 +106,7 @@ module top_standby (
         end else begin
             state <= state_next;
             lane_enable <= enable_next;
-            after_reset <= 1'b0;
+            after_reset <= after_reset & (state_next == REFILL);
             link_valid <= state_next == RUN;
             standby_ack <= (state_next == STANDBY) | (standby_ack & ((state_next == START) | (state_next == REFILL)));
             if (state == REFILL) begin
