@@ -63,3 +63,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_bits_per_cycle"
 min = 192
+
+[[goal]]
+figure = "die_area_um2"
+max = 111343
