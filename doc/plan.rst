@@ -27,11 +27,17 @@ Levels
    * - tile
      - ``rxdsp_tile``
      - 16, all R0
-     - 24,000
+     - about 20,100 synthesized, 21,800 placed
    * - top
      - ``rxdsp_top``
      - 1
-     - 14,000 of its own
+     - about 23,500 of its own, synthesized
+
+The requirements estimated 24,000 cells for the tile and 14,000 for the top
+before the first synthesis. The planned sizes are now the measured ones, at
+the tile's largest FFE setting and with the top's lane logic as specified.
+The sign-off's size check holds synthesis to 1.5 times the cells setting of
+the limits (48,000 for the tile and 28,000 for the top).
 
 Clocks are ``clk_core`` (1.125 GHz, 889 ps) and ``clk_fabric`` (400 MHz),
 asynchronous to each other. No clock is divided inside the block. The modes
