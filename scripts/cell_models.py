@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
+import os
 import re
 import sys
 from pathlib import Path
 
-KIT = Path("/opt/orfs/flow/platforms/asap7")
 MODEL_FLAVOUR = "R"
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
@@ -23,15 +23,22 @@ TOKEN = re.compile(r"""
 
 
 # KIT FILES
+# The kit's folder comes from the Makefile, which sets it once for every step.
+def kit():
+    folder = os.environ.get("PLATFORM_DIR", "")
+    if not folder or not Path(folder).is_dir():
+        raise SystemExit(f"cell models: PLATFORM_DIR is {folder or 'not set'}; run this from make")
+    return Path(folder)
+
 
 def kit_models():
-    return sorted((KIT / "verilog" / "stdcell").glob(f"asap7sc7p5t_*_{FLAVOURS[MODEL_FLAVOUR]}_TT_*.v"))
+    return sorted((kit() / "verilog" / "stdcell").glob(f"asap7sc7p5t_*_{FLAVOURS[MODEL_FLAVOUR]}_TT_*.v"))
 
 
 def liberty_files(flavour):
     files = []
     for group in LIBRARY_GROUPS:
-        found = sorted((KIT / "lib" / "NLDM").glob(f"asap7sc7p5t_{group}_{FLAVOURS[flavour]}_TT_nldm_*.lib*"))
+        found = sorted((kit() / "lib" / "NLDM").glob(f"asap7sc7p5t_{group}_{FLAVOURS[flavour]}_TT_nldm_*.lib*"))
         if len(found) != 1:
             raise SystemExit(f"cell models: expected one {group} {FLAVOURS[flavour]} Liberty file, found {len(found)}")
         files.append(found[0])
@@ -96,7 +103,7 @@ def read_flavour(flavour):
 def physical_only_cells():
     names = []
     for flavour in FLAVOURS:
-        lef = KIT / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef"
+        lef = kit() / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef"
         for macro, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", lef.read_text(), re.S | re.M):
             signal_pins = [pin for pin, use in re.findall(r"^\s*PIN (\S+)\n(?:.*?\n)*?\s*USE (\w+)", body, re.M)
                            if use not in ("POWER", "GROUND")]

@@ -2,12 +2,11 @@
 """Hold a placed tile or top to the plan's floorplan and scan targets."""
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
 
-KIT_LEF = Path("/opt/orfs/flow/platforms/asap7/lef")
-CELL_LEFS = [KIT_LEF / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in ("L", "R", "SL")]
 BUFFERS = re.compile(r"^(BUF|INV|HB)")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL)")
@@ -257,7 +256,10 @@ def main():
     parser.add_argument("--root", default=".")
     args = parser.parse_args()
     layout = Layout(args.def_file)
-    sizes = read_sizes(CELL_LEFS + ([args.tile_lef] if args.level == "top" else []))
+    cell_lefs = os.environ.get("CELL_LEFS", "").split()
+    if not cell_lefs:
+        sys.exit("CELL_LEFS is not set; run this from make")
+    sizes = read_sizes(cell_lefs + ([args.tile_lef] if args.level == "top" else []))
     report = Report()
     (check_tile if args.level == "tile" else check_top)(report, layout, sizes, Path(args.root))
     print(f"{report.failures} failed")

@@ -1,8 +1,7 @@
 # Picture of a placed or routed level, read from its DEF.
-set platform /opt/orfs/flow/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach tag {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+read_lef $::env(TECH_LEF)
+foreach lef [split $::env(CELL_LEFS)] {
+    read_lef $lef
 }
 foreach lef [split $::env(PICTURE_LEFS)] {
     read_lef $lef
