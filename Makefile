@@ -120,7 +120,7 @@ $(TILE)/route.odb: $(TILE)/route.stamp
 $(TILE)/final.stamp: $(TILE)/route.odb $(TILE_SDC) flow/tile/final.tcl $(TILE_STAGE_SCRIPTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
 
-$(TILE)/final.odb $(TILE)/final.def &: $(TILE)/final.stamp
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/final.stamp
 	$(call run_layout,flow/tile/final.tcl,$(TILE)/final.log,FLOW_DB=$(TILE)/route.odb FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(TILE)/final)
 
 # GDS
@@ -245,7 +245,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 $(TOP)/final.stamp: $(TILE_LATENCY) $(TOP)/route.odb $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/final.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
 
-$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.stamp
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.stamp
 	$(call run_layout,flow/top/final.tcl,$(TOP)/final.log,FLOW_DB=$(TOP)/route.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(TOP)/final)
 
 # The tiles take their own routed GDS in place of their abstract.
@@ -350,6 +350,7 @@ signoff: tile top
 	signoff run signoff/rxdsp_tile.toml
 	signoff run signoff/rxdsp_top.toml
 	$(MAKE) scan-shift xstate flat-timing level-report idle-power
+	$(publish_reports)
 
 # The top's IR feed points at the plan's power-bump array, from the M9 straps of the routed top. The file
 # is committed, since the sign-off configuration includes it.
@@ -359,14 +360,25 @@ bump-sources: top-final
 	python3 scripts/bump_sources.py --def $(TOP)/final.def --out signoff/rxdsp_top.bumps.toml
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, gathered from the routed builds and the own
-# checks' extraction.
+# Database, GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of each mode for both levels, with a
+# manifest of their checksums.
 HANDOFF := $(BUILD)/handoff
 
-handoff: tile top top-views level-report
-	@mkdir -p $(HANDOFF)/rxdsp_tile $(HANDOFF)/rxdsp_top
-	cp $(TILE)/final.gds $(TILE)/final.v $(TILE_VIEW_DIR)/rxdsp_tile.lef $(TILE_VIEW_DIR)/rxdsp_tile_*.lib \
-	  constraints/rxdsp_tile.*.sdc $(HANDOFF)/rxdsp_tile/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP_VIEWS) constraints/rxdsp_top.*.sdc $(HANDOFF)/rxdsp_top/
-	cp $(ROUTED_CHECKS)/level_report/tile/parasitics.spef $(HANDOFF)/rxdsp_tile/rxdsp_tile.spef
-	cp $(ROUTED_CHECKS)/level_report/top/parasitics.spef $(HANDOFF)/rxdsp_top/rxdsp_top.spef
+handoff: $(TILE)/final.odb $(TILE)/final.v $(TILE)/final.gds $(TILE_VIEWS) \
+  $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.gds $(TOP_VIEWS)
+	python3 scripts/handoff.py --out $(HANDOFF) --work $(BUILD)/handoff_extraction --sessions $(THREADS)
+
+# REPORTS
+# The DFE loop slack of every tile and the idle power ratio, as the own checks wrote them, copied into runs/.
+.PHONY: reports
+
+REPORTS := runs/reports
+
+define publish_reports
+@mkdir -p $(REPORTS)
+cp $(ROUTED_CHECKS)/flat_timing/dfe_loop.txt $(REPORTS)/dfe_loop_slack.txt
+cp $(ROUTED_CHECKS)/idle_power/idle_ratio.txt $(REPORTS)/idle_power_ratio.txt
+endef
+
+reports: flat-timing idle-power
+	$(publish_reports)

@@ -59,12 +59,15 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     summary = out / "summary.txt"
     summary.unlink(missing_ok=True)
+    dfe_report = out / "dfe_loop.txt"
+    dfe_report.unlink(missing_ok=True)
     lines = []
     failed = False
 
     # LAYOUT
     try:
         layout = {level: extracted.extract(level, out / level, args.build.resolve()) for level in extracted.LEVELS}
+        generator = extracted.generator_line("flat_timing.py", "flat-timing", layout)
     except extracted.Failure as failure:
         print(f"flat timing: {failure}")
         print("FLAT TIMING FAIL")
@@ -97,29 +100,60 @@ def main():
         failed = failed or bool(result["faults"])
 
     # DFE LOOP
-    loops = next(result["loops"] for result in results if (result["mode"], result["corner"]) == ("func", "SS"))
+    # One row for each tile, its worst subchannel.
+    dfe = next(result for result in results if (result["mode"], result["corner"]) == ("func", "SS"))
     worst = {}
-    for tile, subchannel, slack, *arrival in loops:
-        value = number(slack)
-        if value is None:
-            lines.append(f"  DFE loop of {tile} subchannel {subchannel}: no timed path")
-            failed = True
+    misses = []
+    for words in dfe["loops"]:
+        values = [number(word) for word in words[2:5]]
+        if len(words) != 7 or None in values:
+            misses.append(f"DFE loop of {' '.join(words[:2])}: no timed path ({' '.join(words[2:])})")
             continue
-        if tile not in worst or value < worst[tile][0]:
-            worst[tile] = (value, subchannel, number(arrival[0]) if arrival else None)
+        tile, subchannel, _, _, _, start_point, end_point = words
+        slack, arrival, required = values
+        if tile not in worst or slack < worst[tile]["slack"]:
+            worst[tile] = {"tile": tile, "subchannel": subchannel, "start": start_point, "end": end_point,
+                           "arrival": arrival, "required": required, "slack": slack}
+    if len(dfe["loops"]) != TILES * SUBCHANNELS or len(worst) != TILES:
+        misses.append(f"{len(dfe['loops'])} loops found in {len(worst)} tiles, not {SUBCHANNELS} in each of {TILES}")
+
+    rows = sorted(worst.values(), key=lambda row: int("".join(filter(str.isdigit, row["tile"].split("]")[0])) or 0))
+    table = [("tile", "subchannel", "start point", "end point", "arrival (ns)", "required (ns)", "slack (ns)")]
+    table += [(row["tile"], row["subchannel"], row["start"], row["end"], f"{row['arrival']:.4f}",
+               f"{row['required']:.4f}", f"{row['slack']:.4f}") for row in rows]
+    widths = [max(len(line[column]) for line in table) for column in range(len(table[0]))]
+    report = ["DFE decision loop setup slack at SS (0.63 V, 100 C), func mode, from flat timing of rxdsp_top with "
+              f"its {TILES} tiles on extracted parasitics.",
+              f"Each row is the worst of the tile's {SUBCHANNELS} subchannel loops, each timed from its last decision "
+              "register back into the same register.",
+              ""]
+    for line in table:
+        cells = [text.ljust(width) if column in (0, 2, 3) else text.rjust(width)
+                 for column, (text, width) in enumerate(zip(line, widths))]
+        report.append("  ".join(cells).rstrip())
+    report.append("")
+    if rows:
+        low = min(rows, key=lambda row: row["slack"])
+        high = max(rows, key=lambda row: row["slack"])
+        if low["slack"] == high["slack"]:
+            report.append(f"Every tile has the same slack, {low['slack']:.4f} ns. The loop starts and ends at one "
+                          "register, so its clock latency cancels, and the tiles share one netlist and one extraction.")
+        else:
+            report.append(f"Worst slack {low['slack']:.4f} ns in {low['tile']}, best {high['slack']:.4f} ns in "
+                          f"{high['tile']}.")
+        late = [row["tile"] for row in rows if row["slack"] < 0]
+        if late:
+            report.append(f"{len(late)} of {len(rows)} tiles miss the cycle: {', '.join(late)}.")
+    report.extend(misses)
+    failed = failed or bool(misses) or any(row["slack"] < 0 for row in rows)
+
     lines.append("")
-    lines.append("DFE loop setup slack at SS, func mode, worst subchannel of each tile")
-    lines.append("tile               slack (ns)  subchannel  data arrival (ns)")
-    for tile in sorted(worst, key=lambda name: int("".join(filter(str.isdigit, name.split("]")[0])) or 0)):
-        slack, subchannel, arrival = worst[tile]
-        lines.append(f"{tile:18s} {slack:10.4f}  {subchannel:>10}  {arrival:17.4f}")
-        failed = failed or slack < 0
-    if len(worst) != TILES or len(loops) != TILES * SUBCHANNELS:
-        lines.append(f"  {len(loops)} loops found in {len(worst)} tiles, not {SUBCHANNELS} in each of {TILES}")
-        failed = True
-    elif worst:
-        lines.append(f"worst {min(value[0] for value in worst.values()):.4f} ns, "
-                     f"best {max(value[0] for value in worst.values()):.4f} ns")
+    lines.extend(report)
+
+    # A report is written only from a complete session, so that a partial table never stands for the block.
+    if not dfe["faults"] and not misses:
+        dfe_report.write_text("\n".join([generator] + report) + "\n")
+        print(f"DFE loop report {dfe_report}")
 
     lines.append("")
     lines.append(f"run time {(time.monotonic() - start) / 60:.1f} minutes")

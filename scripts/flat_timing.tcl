@@ -31,7 +31,15 @@ if {$env(FLAT_DFE)} {
             continue
         }
         set end [lindex $ends 0]
-        figure dfe_loop $tile $subchannel [seconds_to_ns [$end slack]] [seconds_to_ns [$end data_arrival_time]]
+
+        # The path's pins run from its end back through the clock tree, so the register's clock pin follows
+        # the first pin of the data path.
+        set pins [[$end path] pins]
+        set launch [lindex $pins [expr {[lsearch -exact $pins [[[$end path] start_path] pin]] + 1}]]
+        set start [string map {\\ {}} [get_full_name $launch]]
+        set finish [string map {\\ {}} [get_full_name [$end pin]]]
+        figure dfe_loop $tile $subchannel [seconds_to_ns [$end slack]] [seconds_to_ns [$end data_arrival_time]] \
+            [seconds_to_ns [$end data_required_time]] $start $finish
         incr loops
     }
     figure dfe_loops $loops

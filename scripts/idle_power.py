@@ -112,6 +112,54 @@ def split_vcd(vcd, folder):
 
 
 # POWER
+# The power report's rows by group: internal, switching, leakage and total watts. A line of the table that
+# doesn't read as a row, or a missing group, is a fault.
+GROUP_ROW = re.compile(r"^(\w+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+[\d.]+%$")
+SPLIT = {"clock": "Clock", "registers": "Sequential", "logic": "Combinational"}
+
+
+def power_groups(text):
+    lines = text.splitlines()
+    heads = [index for index, line in enumerate(lines) if re.match(r"^Group\s+Internal\s+Switching\s+Leakage", line)]
+    if len(heads) != 1:
+        return None, [f"{len(heads)} power tables were reported, not one"]
+    rules = [index for index in range(heads[0], len(lines)) if re.match(r"^-{20,}$", lines[index])]
+    if len(rules) < 2:
+        return None, ["the power table is cut short"]
+    groups = {}
+    faults = []
+    for line in lines[rules[0] + 1:rules[1]] + [lines[rules[1] + 1]]:
+        match = GROUP_ROW.match(line.strip())
+        try:
+            groups[match.group(1)] = [float(value) for value in match.groups()[1:]]
+        except (AttributeError, ValueError):
+            faults.append(f"unparsed line of the power table: {line.strip()}")
+    expected = set(SPLIT.values()) | {"Macro", "Pad", "Total"}
+    if set(groups) != expected:
+        faults.append(f"the power table has the groups {', '.join(sorted(groups))}, not {', '.join(sorted(expected))}")
+    return groups, faults
+
+
+# Dynamic power of each group is internal plus switching, and leakage is the column's sum. The block has no
+# macros or pads, so power in either is a fault rather than a part left out. The timer's total row can differ
+# from the sum of its groups by about 0.01%, so the parts are held to it within 0.1%.
+SPLIT_TOLERANCE = 1e-3
+
+
+def power_split(groups):
+    faults = []
+    split = {part: sum(groups[group][:2]) for part, group in SPLIT.items()}
+    split["leakage"] = sum(values[2] for name, values in groups.items() if name != "Total")
+    split["total"] = groups["Total"][3]
+    for group in ("Macro", "Pad"):
+        if any(groups[group]):
+            faults.append(f"the power table gives {groups[group][3]:.6e} W to the {group} group")
+    split["parts"] = sum(split[part] for part in (*SPLIT, "leakage"))
+    if abs(split["parts"] - split["total"]) > SPLIT_TOLERANCE * split["total"]:
+        faults.append(f"the groups add up to {split['parts']:.6e} W, not the total {split['total']:.6e} W")
+    return split, faults
+
+
 def power(window, corner, vcd, layout, folder, timeout):
     prefix = folder / f"{window}_{corner}"
     environment = {**extracted.design_environment(layout, corner, SDC), "POWER_SCOPE": SCOPE,
@@ -136,8 +184,47 @@ def power(window, corner, vcd, layout, folder, timeout):
     watts = [float(value) for value in total.groups()] if total else None
     if watts is None:
         faults.append("no total power was reported")
-    return {"window": window, "corner": corner, "watts": watts, "unannotated": share, "faults": faults,
-            "seconds": seconds, "log": log}
+    groups, table_faults = power_groups(text)
+    faults.extend(table_faults)
+    split = None
+    if not table_faults:
+        split, split_faults = power_split(groups)
+        faults.extend(split_faults)
+    return {"window": window, "corner": corner, "watts": watts, "split": split, "unannotated": share,
+            "faults": faults, "seconds": seconds, "log": log}
+
+
+# REPORT
+# Each window's power split into the clock network, registers, logic and leakage, and the ratio of each corner.
+WINDOW_NAMES = {"full": "full load", "standby": "standby"}
+COLUMNS = ("clock", "registers", "logic", "leakage", "total")
+
+
+def split_report(bounds, results, ratios):
+    table = [("window", "corner", "from (ns)", "to (ns)", "clock network (mW)", "registers (mW)", "logic (mW)",
+              "leakage (mW)", "total (mW)", "clock share")]
+    for result in results:
+        split = result["split"]
+        first, last = bounds[result["window"]]
+        share = split["clock"] / split["total"]
+        table.append((WINDOW_NAMES[result["window"]], result["corner"], f"{first:g}", f"{last:g}",
+                      *(f"{split[part] * 1e3:.3f}" for part in COLUMNS), f"{share * 100:.1f}%"))
+    widths = [max(len(line[column]) for line in table) for column in range(len(table[0]))]
+    report = [f"Standard-cell power of rxdsp_top with its {TILES} tiles, from the activity of the top testbench's "
+              "workload run on the routed netlists.",
+              "Each part is internal plus switching power of its group in the power report (Clock, Sequential and "
+              "Combinational), and leakage is that of every cell.",
+              ""]
+    for line in table:
+        cells = [text.ljust(width) if column < 2 else text.rjust(width)
+                 for column, (text, width) in enumerate(zip(line, widths))]
+        report.append("  ".join(cells).rstrip())
+    report.append("")
+    deviation = max(abs(result["split"]["parts"] / result["split"]["total"] - 1) for result in results)
+    report.append(f"The total is the power report's own, and the four parts add up to within {deviation * 100:.3f}% "
+                  "of it.")
+    report.extend(ratios)
+    return report
 
 
 def main():
@@ -156,6 +243,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     summary = out / "summary.txt"
     summary.unlink(missing_ok=True)
+    idle_report = out / "idle_ratio.txt"
+    idle_report.unlink(missing_ok=True)
     corners = args.corners.split(",")
     lines = []
 
@@ -169,6 +258,7 @@ def main():
     try:
         # LAYOUT
         layout = {level: extracted.extract(level, out / level, args.build.resolve()) for level in extracted.LEVELS}
+        generator = extracted.generator_line("idle_power.py", "idle-power", layout)
 
         # WINDOWS
         # The RTL run of the workload gives the windows, and the netlist run must print the same ones.
@@ -225,6 +315,7 @@ def main():
             power_of[(result["window"], result["corner"])] = watts[3]
 
     lines.append("")
+    ratios = []
     for corner in corners:
         full = power_of.get(("full", corner))
         standby = power_of.get(("standby", corner))
@@ -238,7 +329,19 @@ def main():
         lines.append(f"{corner}: full load {full * 1e3:.3f} mW, standby {standby * 1e3:.3f} mW, "
                      f"ratio {ratio * 100:.2f}% against the specification's {LIMIT * 100:.0f}%: {verdict}")
         failed = failed or (judged and ratio > LIMIT)
+        outcome = ("met" if ratio <= LIMIT else "missed") if judged else "not judged at this corner"
+        ratios.append(f"Standby over full load at {corner}: {ratio * 100:.2f}%, against the specification's limit of "
+                      f"{LIMIT * 100:.0f}% ({outcome}).")
 
+    # A report is written only when every session gave its whole table, so that a partial split never stands
+    # for the block.
+    if all(result["split"] and not result["faults"] for result in results) and len(ratios) == len(corners):
+        report = split_report(bounds, results, ratios)
+        idle_report.write_text("\n".join([generator] + report) + "\n")
+        lines.append("")
+        lines.extend(report)
+        print(f"idle power report {idle_report}")
+    lines.append("")
     lines.append(f"run time {(time.monotonic() - start) / 60:.1f} minutes")
     lines.append("IDLE POWER FAIL" if failed else "IDLE POWER PASS")
     summary.write_text("\n".join(lines) + "\n")
