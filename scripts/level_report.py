@@ -16,6 +16,7 @@ CORNERS = ("SS", "TT", "FF")
 TILES = {"tile": 0, "top": 16}
 SLVT_LIMIT = 0.32
 LINK_SPREAD_LIMIT_NS = 0.030
+BOUNDARY = {"into": "top to tile", "out_of": "tile to top"}
 SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 TAP = re.compile(r"^TAPCELL")
 
@@ -79,7 +80,24 @@ def session(level, corner, layout, folder, timeout):
         faults.append(f"{len(unclocked)} port registers have no clock arrival, for example {unclocked[0]}")
     if not registers:
         faults.append("no port registers were found")
-    return {"level": level, "corner": corner, "registers": registers, "faults": faults, "seconds": seconds}
+    ports = {(line[1], line[2], line[3]): (None if line[4] == "none" else float(line[4]))
+             for line in words if line[0] == "port"}
+    port_counts = {(line[1], line[2]): int(line[5]) for line in words if line[0] == "port" and len(line) > 5}
+    if not ports:
+        faults.append("no port timing was reported")
+    sides = {line[1]: (int(line[2]), float(line[3])) for line in words if line[0] == "side"}
+    boundary = {(line[1], line[2]): (float(line[3]), line[4], line[5]) for line in words if line[0] == "boundary"}
+    if level == "top":
+        if set(sides) != {"top", "tile"}:
+            faults.append(f"the mean arrival of the tiles' and the top's registers was not found ({sorted(sides)})")
+        missing = [f"{direction} {delay}" for direction in BOUNDARY for delay in ("max", "min")
+                   if (direction, delay) not in boundary]
+        if missing:
+            faults.append(f"no timed path through the tiles' pins for {', '.join(missing)}")
+    return {"level": level, "corner": corner, "registers": registers, "ports": ports, "port_counts": port_counts,
+            "sides": sides,
+            "boundary": boundary,
+            "faults": faults, "seconds": seconds}
 
 
 def spread(times):
@@ -147,6 +165,45 @@ def main():
         for fault in result["faults"][:5]:
             lines.append(f"  {result['level']} {result['corner']}: {fault}")
         failed = failed or bool(result["faults"])
+
+    # PORT TIMING
+    lines.append("")
+    lines.append("Worst slack of each port group (func mode, port budgets from the mean register arrival), in ns;")
+    lines.append("a group with no timed path shows none")
+    lines.append("level corner direction group   ports   setup     hold")
+    for result in sorted(results, key=lambda item: (item["level"], CORNERS.index(item["corner"]))):
+        keys = sorted({(direction, name) for direction, name, _ in result["ports"]})
+        for direction, name in keys:
+            count = result["port_counts"].get((direction, name), 0)
+            values = [result["ports"].get((direction, name, delay)) for delay in ("max", "min")]
+            text = [f"{'none':>8s}" if value is None else f"{value:8.4f}" for value in values]
+            lines.append(f"{result['level']:5s} {result['corner']:6s} {direction:9s} {name:7s} {count:6d}  "
+                         f"{text[0]}  {text[1]}")
+
+    # TILE AGAINST TOP
+    lines.append("")
+    lines.append("Mean clock arrival of the tiles' registers against the top's own registers (clk_core, flat, in ns),")
+    lines.append("and the worst slack of the paths through the tiles' pins in each direction, in ns")
+    lines.append("corner  top regs  top mean  tile regs  tile mean  offset (ps)  "
+                 + "  ".join(f"{name} setup  {name} hold" for name in BOUNDARY.values()))
+    for result in sorted(results, key=lambda item: CORNERS.index(item["corner"])):
+        if result["level"] != "top" or set(result["sides"]) != {"top", "tile"}:
+            continue
+        (top_count, top_mean), (tile_count, tile_mean) = result["sides"]["top"], result["sides"]["tile"]
+        slacks = []
+        for direction, name in BOUNDARY.items():
+            for delay in ("max", "min"):
+                value = result["boundary"].get((direction, delay))
+                width = len(f"{name} setup") if delay == "max" else len(f"{name} hold")
+                slacks.append(f"{value[0]:{width}.4f}" if value else f"{'none':>{width}s}")
+        lines.append(f"{result['corner']:6s}  {top_count:8d}  {top_mean:8.4f}  {tile_count:9d}  {tile_mean:9.4f}  "
+                     f"{(tile_mean - top_mean) * 1000:11.1f}  " + "  ".join(slacks))
+    for result in sorted(results, key=lambda item: CORNERS.index(item["corner"])):
+        if result["level"] != "top":
+            continue
+        for (direction, delay), (slack, first, last) in sorted(result["boundary"].items()):
+            lines.append(f"  {result['corner']} {BOUNDARY[direction]} {'setup' if delay == 'max' else 'hold'}: "
+                         f"{slack:.4f} ns from {first} to {last}")
 
     # LINK OUTPUT REGISTERS
     lines.append("")

@@ -58,6 +58,85 @@ foreach {pin groups} $registers {
     puts "LEVEL register [get_full_name $pin] [join $clocks ,] $group [format %.6f [expr {$time * 1e9}]]"
 }
 
+# PORT TIMING
+# Worst setup and hold slack of each port group, by the group's name before its first underscore.
+set port_groups [dict create]
+foreach port [all_inputs -no_clocks] {
+    dict lappend port_groups "input [group $port]" $port
+}
+foreach port [all_outputs] {
+    dict lappend port_groups "output [group $port]" $port
+}
+foreach {key ports} $port_groups {
+    lassign $key direction name
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach delay {max min} {
+        set ends [find_timing_paths -path_delay $delay $side $ports -group_path_count 1 -sort_by_slack]
+        if {[llength $ends] == 0} {
+            puts "LEVEL port $direction $name $delay none"
+            continue
+        }
+        set end [lindex $ends 0]
+        puts "LEVEL port $direction $name $delay [format %.6f [expr {[$end slack] * 1e9}]] [llength $ports]"
+    }
+}
+
+# TILE AND TOP REGISTERS
+# Mean clock arrival of the tiles' registers against that of the top's own, and the worst paths that cross
+# a tile's pins in each direction.
+if {[llength $tiles] > 0} {
+    set prefixes [lmap tile $tiles { string cat [get_full_name $tile] / }]
+    set sums [dict create top 0.0 tile 0.0]
+    set counts [dict create top 0 tile 0]
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        set time [arrival $pin]
+        if {$time eq ""} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set side top
+        foreach prefix $prefixes {
+            if {[string first $prefix $name] == 0} {
+                set side tile
+                break
+            }
+        }
+        dict incr counts $side
+        dict set sums $side [expr {[dict get $sums $side] + $time}]
+    }
+    foreach side {top tile} {
+        set count [dict get $counts $side]
+        if {$count > 0} {
+            puts "LEVEL side $side $count [format %.6f [expr {[dict get $sums $side] / $count * 1e9}]]"
+        }
+    }
+
+    set into {}
+    set out_of {}
+    foreach pin [get_pins -of_objects $tiles] {
+        if {[string match */clk_core [get_full_name $pin]]} {
+            continue
+        }
+        if {[get_property $pin direction] eq "input"} {
+            lappend into $pin
+        } else {
+            lappend out_of $pin
+        }
+    }
+    foreach {direction pins} [list into $into out_of $out_of] {
+        foreach delay {max min} {
+            set ends [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -sort_by_slack]
+            if {[llength $ends] == 0} {
+                continue
+            }
+            set end [lindex $ends 0]
+            set start [get_full_name [get_property $end startpoint]]
+            set stop [get_full_name [get_property $end endpoint]]
+            puts "LEVEL boundary $direction $delay [format %.6f [expr {[$end slack] * 1e9}]] $start $stop"
+        }
+    }
+}
+
 # WHOLE TREES
 report_clock_latency -digits 4 > $env(LEVEL_OUT).latency.rpt
 puts "LEVEL done"
