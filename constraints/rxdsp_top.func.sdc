@@ -51,7 +51,8 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Fabric reset
 # The bus's reset is released on a clk_fabric edge by the fabric's reset controller and drives the
-# slave's synchronous resets directly, so it is timed like an AHB input.
+# slave's synchronous resets directly, so it is timed like an AHB input. Its fall may come at any time,
+# since a flop upset by it is reset at the next edge.
 set_input_delay {*}$fabric -max 1100 [get_ports rst_fabric_n]
 set_input_delay {*}$fabric -min 0 [get_ports rst_fabric_n]
 

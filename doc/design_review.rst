@@ -149,3 +149,64 @@ Second round
        assertion in the testbench's link-layer model. A request raised early
        is seen after the exit completes, and standby is entered again.
      - top ``+test=standby``
+
+Review of the frozen design
+===========================
+
+A read of the design after the first full sign-off found R16 to R20. The
+change that R16 made to the resets was then reviewed against the
+requirements, the plan and the interface alone, by a reviewer who had no
+part in it, who worked each reset through cycle by cycle at the ports and
+found R21 to R25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 5 32 27
+
+   * - Id
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - R16
+     - An AHB master that leaves reset on the same ``clk_fabric`` edge as the
+       slave drives a transfer in the first cycle after ``rst_fabric_n``
+       rises. The slave, still in its synchronized reset for two more
+       cycles, answers OKAY with no wait state and drops a write, and a read
+       returns 0.
+     - S
+     - ``rst_fabric_n`` is the bus's own reset, released on a ``clk_fabric``
+       edge, timed as a fabric input with the AHB inputs' 1.1 ns budget, and
+       used without a synchronizer, so the first edge that samples it high
+       also takes the first address phase.
+     - top ``+test=fabric_reset`` (a read and a write in each of the first
+       four fabric cycles after the reset), on the RTL and on both netlists
+   * - R17
+     - A ``link_standby_req`` raised in the second core cycle after the core
+       reset ends is not seen until REFILL completes, so ``link_valid``
+       rises for one cycle before the standby entry.
+     - m
+     - A request seen at any edge of the REFILL that follows a core reset
+       enters DRAIN at once.
+     - top ``+test=core_reset`` (the request raised in each of the first four
+       core cycles after ``rst_core_n`` rises)
+   * - R18
+     - The open items listed the cells setting of the locked limits, under
+       which no check fails.
+     - m
+     - The row is removed. The plan states the measured sizes.
+     - sign-off size check
+   * - R19
+     - The top's tree is balanced to the tiles' registers at SS only, and
+       the offset at TT and FF is not reported.
+     - m
+     - The level report gives the offset between the tiles' and the top's
+       registers at SS, TT and FF, and the worst paths through the tiles'
+       pins. The balance point is discussed in the run records.
+     - level report
+   * - R20
+     - The kit's folder is written into three scripts besides the Makefile,
+       so an install elsewhere needs four changes.
+     - m
+     - Every script takes the kit's folder and cell LEFs from the Makefile.
+     - ``make ci-tests``, ``make pictures``

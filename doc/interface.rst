@@ -289,9 +289,12 @@ one-bit transfer tag. Its outcome, in order of precedence:
 2. The core side is not ready (STATUS[0] low, for example while it finishes
    an access withdrawn by a fabric reset): the slave inserts wait states
    until it is ready or in reset.
-3. A lane or tile access, or a capture command, while the standby sequencer
-   is not in RUN: ERROR, answered as soon as the core side sees it, never
-   stalled. The access does not reach the lane.
+3. A lane or tile access, or a capture command, that the core side sees
+   while the standby sequencer is not in RUN: ERROR, answered at once, never
+   stalled. The access does not reach the lane. The core side sees an access
+   6 to 8 core cycles after its address phase, so the outcome of one whose
+   address phase lies within 8 core cycles of a change of ``link_valid`` is
+   free between ERROR and rule 4.
 4. Otherwise the access runs on the configuration bus and completes when its
    response returns: OKAY, with read data for a read.
 
@@ -359,10 +362,14 @@ Standby
   the sequencer then enters standby again from RUN, so ``link_valid`` is high
   for one cycle.
 - A core reset sets every lane enable, one per cycle from lane 0, and drops
-  ``link_standby_ack`` and ``link_valid``. After the reset, the sequencer
-  passes through REFILL and then RUN. A request seen at any edge of that
-  REFILL, whether it was held through the reset or raised in the first
-  cycle after it, moves to DRAIN at once, and ``link_valid`` does not rise.
+  ``link_standby_ack`` and ``link_valid``. The sequencer is held in REFILL
+  with its count at 0 while the core side's synchronized reset is asserted,
+  and the first edge that samples that reset released is the first edge of
+  REFILL. A request high at that edge or at any later edge of this REFILL,
+  whether it was held through the reset or raised in the first cycle after
+  it, moves to DRAIN at once, and ``link_valid`` does not rise. Only the
+  REFILL that follows a core reset does this. In the REFILL that ends an
+  exit or a withdrawn entry, a request is seen in RUN, as above.
 - After its lane clock restarts, each PRBS checker reloads its history before
   it counts, so a standby causes no errors.
 
@@ -391,7 +398,9 @@ registers, the configuration bus, every lane and every tile, and drops
 ``link_valid``. Accesses from the fabric side are answered ERROR during it.
 
 A fabric reset alone clears the AHB slave and the fabric side of the
-handshake. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the reset.
+handshake. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 from the first edge
+that samples ``rst_fabric_n`` low (the second edge after it falls at the
+latest) until the reset ends.
 
 The core reset passes a two-flop synchronizer, so it takes effect two core
 cycles after ``rst_core_n`` falls and ends two cycles after it rises. A lane
@@ -399,15 +408,24 @@ and its tile follow the core reset ``depth(l)`` cycles later (1 for lanes 7
 and 8, 8 for lanes 0 and 15). The configuration bus reaches lane l the same
 number of cycles after the centre, and lane and tile accesses are answered
 ERROR until the sequencer reaches RUN, 32 cycles after the reset at the
-earliest. A lane or tile access that completes before ``link_valid`` rises is
-therefore answered ERROR, and one whose address phase comes after
-``link_valid`` has risen runs as usual. No access reaches a lane in reset.
+earliest, so no access reaches a lane in reset. A lane or tile access that
+completes before ``link_valid`` rises is answered ERROR, and one whose
+address phase comes after ``link_valid`` has risen runs as usual unless a
+standby request follows within 8 core cycles (rule 3).
 
-The fabric reset is the bus's own reset, as ``HRESETn`` is in an AHB system.
-It is used without a synchronizer, so it takes effect at the first rising
-edge of ``clk_fabric`` that samples it low and ends at the first edge that
-samples it high. That edge also samples the address phase of a transfer
-that the master starts in the first cycle after the reset, and the slave
-takes it as usual: a fabric register is answered at once, and a core
-register access waits, with wait states, until the core side is ready
-(STATUS[0]) and then runs by the rules of the accesses above.
+STATUS[1] follows the core side's synchronized reset one core cycle and two
+fabric cycles later, and every core register access is answered ERROR while
+it is 1 (rule 1). The STATUS flags pass synchronizers that no reset clears,
+so they are valid in the first cycle after either reset.
+
+The fabric reset is the bus's own reset, as ``HRESETn`` is in an AHB system,
+and it also resets the bus's master and interconnect. It may fall at any
+time and must rise after a rising edge of ``clk_fabric``, within the AHB
+input budget. The slave uses it without a synchronizer, so the reset ends at
+the first edge that samples ``rst_fabric_n`` high. That edge also samples
+the address phase of a transfer driven in the first cycle after the reset,
+and the slave takes it as usual: a fabric register is answered at once, and
+a core register access is answered by the rules of the accesses above. As
+AHB-Lite requires during reset, the master keeps ``ahb_htrans`` IDLE at every
+edge that samples ``rst_fabric_n`` low. A transfer presented then is
+ignored and answered OKAY.

@@ -441,9 +441,30 @@ enables change one lane per cycle, lane 0 first, to limit the current step.
 Resets
 ------
 
-``rst_core_n`` and ``rst_fabric_n`` are asynchronous inputs. Each is
-synchronized by two flops in its own domain and then used as a synchronous
-reset. The core reset travels from the centre to the lanes with one stage
+``rst_core_n`` is an asynchronous input. It is synchronized by two flops
+in the core domain and then used as a synchronous reset. ``rst_fabric_n`` is
+the AHB bus's own reset. It may be asserted at any time but is released
+after a rising edge of ``clk_fabric``, as the reset controller of an AHB
+system releases ``HRESETn``, and it is timed as a fabric input with the AHB
+inputs' 1.1 ns budget. The slave and the fabric side of the handshake use it
+directly as a synchronous reset. Its fall is not timed: a flop that goes
+metastable at the edge where it lands is reset at the next one, and in that
+cycle only the handshake's request, which the core side synchronizes, and
+the AHB outputs, which the master ignores in reset, leave the fabric domain.
+The request's address, data and write bit carry no reset and load only when
+a request is raised, so a withdrawn access that the core side catches runs
+with the master's fields. The edge that first samples it high also
+samples the address phase of the master's first transfer, so a master that
+leaves reset on the same edge as the slave loses no transfer. A synchronizer
+would hold the slave in reset for two more cycles, in which it would have to
+answer OKAY without performing the transfer.
+
+After a core reset the sequencer passes through REFILL before RUN, and lane
+and tile accesses are answered ERROR until RUN, so no access reaches a lane
+while its reset stage is asserted. A standby request seen at any edge of
+that REFILL enters DRAIN at once.
+
+The core reset travels from the centre to the lanes with one stage
 in each lane, and each lane's stage drives its tile's ``rst_n``. The minimum
 width of ``rst_core_n`` is 32 core cycles. During the core reset the lane
 clock enables are set one lane per cycle from lane 0, so that every tile
