@@ -210,3 +210,50 @@ found R21 to R25.
      - m
      - Every script takes the kit's folder and cell LEFs from the Makefile.
      - ``make ci-tests``, ``make pictures``
+   * - R21
+     - The new text gave three outcomes for a core register access in the
+       first cycle after a fabric reset that ends while the core domain is
+       still in reset, and read as if STATUS were cleared by the fabric
+       reset.
+     - m
+     - STATUS passes synchronizers that no reset clears, so rule 1 (ERROR
+       at once) applies from the first cycle. The resets section now points
+       to the access rules alone.
+     - top ``+test=fabric_reset`` (STATUS and core accesses in the first
+       four cycles, and a core reset while an access waits behind a
+       withdrawn one)
+   * - R22
+     - A lane access whose address phase follows the rise of ``link_valid``
+       can still meet DRAIN if a standby request comes within the crossing's
+       latency, and the text ordered a fabric event against a core event.
+     - m
+     - Rule 3 gives the crossing latency (6 to 8 core cycles) and leaves the
+       outcome free inside it.
+     - top ``+test=core_reset`` (lane and tile accesses from the first
+       fabric cycle after the core reset)
+   * - R23
+     - A transfer presented while ``rst_fabric_n`` is low is answered OKAY
+       and lost.
+     - m
+     - The interface states that ``rst_fabric_n`` also resets the master and
+       interconnect, which keep ``ahb_htrans`` IDLE in reset, as AHB-Lite
+       requires.
+     - an assertion in the testbench's AHB master, seen to fail on a master
+       that drives a transfer in reset
+   * - R24
+     - The fall of ``rst_fabric_n`` is not timed, and a flop may go
+       metastable at the edge where it lands.
+     - m
+     - The plan gives the reason this is safe: every fabric flop is reset at
+       the next edge, only the synchronized request and the AHB outputs leave
+       the domain in that cycle, and the request's fields carry no reset.
+     - reasoning; top ``+test=fabric_reset`` asserts the reset in every
+       cycle of a tile read and write, but a simulation shows no
+       metastability
+   * - R25
+     - The text left open which REFILL takes a request at once, which edge
+       starts it, from which edge the slave's outputs are fixed in reset,
+       and how long STATUS[1] lags the core reset.
+     - m
+     - Each is stated in the interface.
+     - top ``+test=core_reset``, ``+test=standby``, ``+test=fabric_reset``

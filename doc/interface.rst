@@ -222,7 +222,7 @@ Registers
      - fabric
      - RO
      - [0] core ready (synchronized), [1] core in reset (synchronized)
-     - 0
+     - not reset
    * - 0x0100
      - ADAPT
      - core
@@ -286,9 +286,10 @@ core register is carried to ``clk_core`` by a four-phase handshake with a
 one-bit transfer tag. Its outcome, in order of precedence:
 
 1. The core domain is in reset (STATUS[1]): ERROR, without waiting.
-2. The core side is not ready (STATUS[0] low, for example while it finishes
-   an access withdrawn by a fabric reset): the slave inserts wait states
-   until it is ready or in reset.
+2. The core side is not ready (STATUS[0] low, as it is while the core side
+   handles an access and for about two fabric cycles after it, and while it
+   finishes an access withdrawn by a fabric reset): the slave inserts wait
+   states until it is ready or in reset.
 3. A lane or tile access, or a capture command, that the core side sees
    while the standby sequencer is not in RUN: ERROR, answered at once, never
    stalled. The access does not reach the lane. The core side sees an access

@@ -37,6 +37,8 @@ module rxdsp_top_ahb_master (
     int          transfer_waits  [SLOTS];
     int          transfer_accept_cycle [SLOTS];
     int          transfer_done_cycle   [SLOTS];
+    realtime     transfer_accept_time  [SLOTS];
+    realtime     transfer_done_time    [SLOTS];
 
     int queue_head = 0;
     int queue_tail = 0;
@@ -56,6 +58,7 @@ module rxdsp_top_ahb_master (
     int transfers_done = 0;
     int max_error_waits = 0;
     bit trace = 1'b0;
+    realtime edge_time = 0.0;   // last rising edge of clk
 
     assign hready = hreadyout & !hold_ready_low;
 
@@ -67,6 +70,14 @@ module rxdsp_top_ahb_master (
         hsize = 3'd2;
         hwdata = '0;
     end
+
+    always @(posedge clk)
+        edge_time = $realtime;
+
+    // BUS IDLE IN RESET
+    always @(posedge clk)
+        if (!rst_n && htrans !== 2'b00)
+            fail($sformatf("htrans %b at an edge that samples the bus reset low", htrans));
 
     function automatic void fail(string message);
         error_count++;
@@ -108,6 +119,7 @@ module rxdsp_top_ahb_master (
         transfer_resp[slot] = response;
         transfer_rdata[slot] = data;
         transfer_done_cycle[slot] = core_cycle;
+        transfer_done_time[slot] = edge_time;
         transfer_done[slot] = 1'b1;
         transfers_done++;
         if (trace)
@@ -152,11 +164,13 @@ module rxdsp_top_ahb_master (
                     if (is_transfer(address_id)) begin
                         data_id = address_id;
                         transfer_accept_cycle[data_id % SLOTS] = core_cycle;
+                        transfer_accept_time[data_id % SLOTS] = edge_time;
                         transfer_waits[data_id % SLOTS] = 0;
                         error_first_seen = 1'b0;
                         hwdata = transfer_wdata[data_id % SLOTS];
                     end else begin
                         transfer_accept_cycle[address_id % SLOTS] = core_cycle;
+                        transfer_accept_time[address_id % SLOTS] = edge_time;
                         complete(address_id, NO_TRANSFER, '0);
                     end
                 end
@@ -221,6 +235,8 @@ module rxdsp_top_ahb_master (
         transfer_waits[slot] = 0;
         transfer_accept_cycle[slot] = -1;
         transfer_done_cycle[slot] = -1;
+        transfer_accept_time[slot] = -1.0;
+        transfer_done_time[slot] = -1.0;
         queue_tail++;
     endtask
 
@@ -256,6 +272,15 @@ module rxdsp_top_ahb_master (
 
     function automatic int done_cycle_of(int id);
         return transfer_done_cycle[id % SLOTS];
+    endfunction
+
+    // Times of the clk edges that took the address phase and completed the transfer
+    function automatic realtime accept_time_of(int id);
+        return transfer_accept_time[id % SLOTS];
+    endfunction
+
+    function automatic realtime done_time_of(int id);
+        return transfer_done_time[id % SLOTS];
     endfunction
 
     function automatic bit done_of(int id);

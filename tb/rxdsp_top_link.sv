@@ -58,6 +58,8 @@ module rxdsp_top_link (
     int  req_rise_cycle = -1;
     int  req_fall_cycle = -1;
     int  valid_rise_cycle = -1;
+    realtime valid_rise_time = -1.0;   // clk edge after which link_valid rose
+    realtime edge_time = 0.0;
     int  valid_fall_cycle = -1;
     int  ack_rise_cycle = -1;
     int  ack_fall_cycle = -1;
@@ -377,6 +379,9 @@ module rxdsp_top_link (
         end
     endfunction
 
+    always @(posedge clk)
+        edge_time = $realtime;
+
     // EVERY CORE CYCLE
     always @(negedge clk) begin
         int t;
@@ -431,6 +436,7 @@ module rxdsp_top_link (
         // Events
         if (valid && !last_valid) begin
             valid_rise_cycle = t;
+            valid_rise_time = edge_time;
             valid_rises++;
         end
         if (!valid && last_valid)

@@ -83,7 +83,7 @@ module rxdsp_top_tb;
     int          error_responses = 0;
     bit          trace_order = 1'b0;
     string       outcomes;
-    int          after_reset_delay = 2;
+    int          after_reset_delay = 0;
 
     rxdsp_top dut (
         .clk_core         (clk_core),
@@ -1198,8 +1198,8 @@ module rxdsp_top_tb;
 
     // After a core reset the lanes leave reset from the centre outward, so only lanes that moved
     // after the release can show when they stopped
-    function automatic void check_order_by_change(string what, int after_cycle);
-        int base = -1;
+    function automatic void check_order_by_change(string what, int after_cycle, int expected_base = -1);
+        int base = expected_base;
         int timed = 0;
         for (int l = 0; l < LANES; l++) begin
             if (link.last_change_cycle[l] <= after_cycle)
@@ -1909,6 +1909,259 @@ module rxdsp_top_tb;
             fail($sformatf("tile read in the first cycle after core reset: 0x%08h", ahb.rdata_of(id)));
         wait_valid(100, "after short core reset");
         core_wait(40);
+
+        // Standby request raised in each of the first four cycles after the reset
+        outcomes = "";
+        for (int offset = 0; offset < 4; offset++) begin
+            request_after_core_reset(offset, duration);
+            outcomes = {outcomes, $sformatf(" %0d", duration)};
+        end
+        note($sformatf("standby request raised 0 to 3 cycles after core reset, acknowledge cycles after the request:%s",
+                       outcomes));
+
+        // Lane and tile accesses back to back from the first fabric cycles after the reset
+        for (int start = 0; start < 8; start++)
+            for (int centre_first = 0; centre_first < 2; centre_first++) begin
+                stream_after_core_reset(start, centre_first, 1'b0);
+                note($sformatf("lane and tile accesses from fabric cycle %0d after core reset, %s lanes first (| where link_valid rose): %s",
+                               start, string'(centre_first ? "centre" : "end"), outcomes));
+            end
+
+        // The same once STATUS shows the core side ready
+        for (int start = 0; start < 4; start++)
+            for (int centre_first = 0; centre_first < 2; centre_first++) begin
+                stream_after_core_reset(start, centre_first, 1'b1);
+                note($sformatf("lane and tile accesses after STATUS ready, rotation %0d, %s lanes first: %s",
+                               start, string'(centre_first ? "centre" : "end"), outcomes));
+            end
+        wait_valid(100, "after the access streams");
+        for (int l = 0; l < LANES; l += 8) begin
+            expect_write(lane_address(l, PRBS_CTRL_OFFSET), 32'h0, "PRBS_CTRL restore");
+            expect_write(coef_address(l, COEF_T + 1), 32'h4, "T[1] restore");
+        end
+        expect_write(lane_address(15, PRBS_CTRL_OFFSET), 32'h0, "PRBS_CTRL restore");
+        expect_write(coef_address(15, COEF_T + 1), 32'h4, "T[1] restore");
+        core_wait(40);
+    endtask
+
+    // The sequencer leaves reset two edges after the release and then passes through REFILL, so
+    // a request driven before that is seen at its first edge
+    task automatic request_after_core_reset(input int offset, output int ack_delay);
+        int rises;
+        int release_cycle;
+        int seen_cycle;
+        int moved = 0;
+        int checked = 0;
+        string what = $sformatf("request %0d cycles after core reset", offset);
+
+        wait_valid(300, what);
+        core_wait(16);
+        rises = link.valid_rises;
+        assert_core_reset(40);
+        release_cycle = core_cycle;
+        if (offset > 0)
+            core_wait(offset);
+        link.requested = 1'b1;
+        wait_ack(1'b1, 100, what);
+        core_wait(2);
+        seen_cycle = link.req_rise_cycle > release_cycle + 2 ? link.req_rise_cycle : release_cycle + 2;
+        ack_delay = link.ack_rise_cycle - link.req_rise_cycle;
+        if (link.req_rise_cycle != release_cycle + offset)
+            fail($sformatf("%s: request driven in cycle %0d, reset released in %0d", what, link.req_rise_cycle,
+                           release_cycle));
+        if (link.valid_rises != rises)
+            fail($sformatf("%s: link_valid rose in cycle %0d", what, link.valid_rise_cycle));
+        if (link.ack_rise_cycle != seen_cycle + 17)
+            fail($sformatf("%s: acknowledge in cycle %0d, expected %0d (reset released in %0d, request in %0d)", what,
+                           link.ack_rise_cycle, seen_cycle + 17, release_cycle, link.req_rise_cycle));
+        check_order_by_change({what, " entry"}, release_cycle, seen_cycle + 3);
+        for (int l = 0; l < LANES; l++)
+            if (link.last_change_cycle[l] > release_cycle)
+                moved++;
+        if (moved == 0)
+            fail($sformatf("%s: no lane moved before it stopped", what));
+        wait_core_ready(100);
+        expect_read(POWER_ADDRESS, 32'h0000_0005, 32'h001F_0007, {what, ": POWER in standby"});
+        if (link.valid_rises != rises || link_valid !== 1'b0 || link_standby_ack !== 1'b1)
+            fail($sformatf("%s: valid %b ack %b in standby", what, link_valid, link_standby_ack));
+
+        // Exit, with the lanes restarting one per cycle from lane 0. A lane whose clock stopped
+        // while its own reset stage was asserted holds its reset output for a few cycles after the
+        // restart, so only lanes that ran at least three edges out of reset are timed.
+        link.track_reset();
+        link.track_on = 1'b1;
+        link.requested = 1'b0;
+        core_wait(2);
+        wait_valid(200, what);
+        core_wait(2);
+        link.track_on = 1'b0;
+        if (link.valid_rise_cycle - link.req_fall_cycle != 48)
+            fail($sformatf("%s: exit took %0d cycles, expected 48", what, link.valid_rise_cycle - link.req_fall_cycle));
+        if (link.ack_fall_cycle != link.valid_rise_cycle)
+            fail($sformatf("%s: acknowledge fell in cycle %0d, link_valid rose in %0d", what, link.ack_fall_cycle,
+                           link.valid_rise_cycle));
+        for (int l = 0; l < LANES; l++) begin
+            if (seen_cycle + 3 + l - (release_cycle + 2 + lane_depth(l)) < 3)
+                continue;
+            checked++;
+            if (link.track_phase[l] != 2)
+                fail($sformatf("%s: lane %0d output did not move after the exit", what, l));
+            else if (link.restart_exact[l] && link.restart_cycle[l] != link.req_fall_cycle + 3 + l)
+                fail($sformatf("%s: lane %0d restarted in cycle %0d, expected %0d", what, l, link.restart_cycle[l],
+                               link.req_fall_cycle + 3 + l));
+        end
+        if (checked < 12)
+            fail($sformatf("%s: only %0d lanes ran out of reset before they stopped", what, checked));
+    endtask
+
+    // Reset stages from the centre, one in each lane
+    function automatic int lane_depth(int l);
+        return l < LANES / 2 ? LANES / 2 - l : l - LANES / 2 + 1;
+    endfunction
+
+    // Each access is checked against the interface's outcome for its place relative to the rise of
+    // link_valid. Reads follow the writes of the same register, so every write that lands is seen.
+    // The centre lanes answer within a few cycles, so an access to them that ran in REFILL would
+    // complete before link_valid rises. Each start runs with the centre block first and with the
+    // end block first, and rotates the first block so that another kind meets REFILL. A stream
+    // that starts once STATUS shows the core side ready is also held to the crossing latency: an
+    // access whose address phase comes more than 8 core cycles before link_valid rises is ERROR.
+    task automatic stream_after_core_reset(input int start, input bit centre_first, input bit after_ready);
+        localparam int COUNT = 24;
+        logic [31:0] register [9];
+        logic [31:0] reset_value [9] = '{32'h0, 32'h0, 32'h0, 32'h0480, 32'h0480, 32'h0480, 32'h0, 32'h0, 32'h0};
+        logic [31:0] mask [9] = '{32'h7, 32'h7, 32'h7, 32'h3FFF, 32'h3FFF, 32'h3FFF, 32'h37, 32'h37, 32'h37};
+        logic [31:0] expected [9];
+        int          centre_target [5] = '{1, 1, 7, 4, 4};
+        bit          centre_write [5] = '{1, 0, 0, 1, 0};
+        int          end_target [10] = '{6, 0, 0, 8, 2, 2, 3, 3, 5, 5};
+        bit          end_write [10] = '{0, 1, 0, 0, 1, 0, 1, 0, 1, 0};
+        int          plan_target [15];
+        bit          plan_write [15];
+        int          target [COUNT];
+        bit          write [COUNT];
+        logic [31:0] value [COUNT];
+        int          ids [COUNT];
+        int          normal = 0;
+        int          refused = 0;
+        int          release_cycle;
+        int          response;
+        int          polls = 0;
+        bit          marked = 1'b0;
+        realtime     rise;
+        logic [31:0] data;
+        string       what;
+        string       stream = $sformatf("stream from fabric cycle %0d, %s first%s", start,
+                                        string'(centre_first ? "centre" : "ends"),
+                                        string'(after_ready ? ", after STATUS ready" : ""));
+
+        register[0] = lane_address(0, PRBS_CTRL_OFFSET);
+        register[1] = lane_address(8, PRBS_CTRL_OFFSET);
+        register[2] = lane_address(15, PRBS_CTRL_OFFSET);
+        register[3] = coef_address(0, COEF_T + 1);
+        register[4] = coef_address(8, COEF_T + 1);
+        register[5] = coef_address(15, COEF_T + 1);
+        register[6] = lane_address(0, DESKEW_OFFSET);
+        register[7] = lane_address(7, DESKEW_OFFSET);
+        register[8] = lane_address(15, DESKEW_OFFSET);
+
+        // Plan
+        for (int n = 0; n < 5; n++) begin
+            int k = centre_first ? n : 10 + n;
+            plan_target[k] = centre_target[centre_first ? (n + start) % 5 : n];
+            plan_write[k] = centre_write[centre_first ? (n + start) % 5 : n];
+        end
+        for (int n = 0; n < 10; n++) begin
+            int k = centre_first ? 5 + n : n;
+            plan_target[k] = end_target[centre_first ? n : (n + start) % 10];
+            plan_write[k] = end_write[centre_first ? n : (n + start) % 10];
+        end
+        for (int n = 0; n < COUNT; n++) begin
+            target[n] = plan_target[n % 15];
+            write[n] = plan_write[n % 15];
+            value[n] = target[n] < 3 ? 32'(1 + n / 15) : 32'h10 + 32'(n);
+        end
+
+        // Values other than the reset values, so that every read shows the reset
+        wait_valid(300, "access stream");
+        for (int t = 0; t < 3; t++)
+            expect_write(register[t], 32'h3, "PRBS_CTRL before core reset");
+        for (int t = 3; t < 6; t++)
+            expect_write(register[t], 32'h21, "T[1] before core reset");
+        set_deskew(0, 5);
+        set_deskew(7, 3);
+        set_deskew(15, 9);
+        core_wait(20);
+
+        assert_core_reset(34);
+        release_cycle = core_cycle;
+        if (start > 0)
+            fabric_wait(start);
+        while (after_ready && polls < 40) begin
+            reg_read(STATUS_ADDRESS, data, response);
+            polls++;
+            if (response == OKAY && data[1:0] == 2'b01)
+                break;
+        end
+        if (after_ready && data[1:0] != 2'b01)
+            fail($sformatf("%s: STATUS 0x%08h after %0d reads", stream, data, polls));
+        for (int n = 0; n < COUNT; n++)
+            ahb.issue(write[n], register[target[n]], value[n], 3'd2, 2'b10, 1'b1, ids[n]);
+        ahb.wait_done(ids[COUNT - 1]);
+        wait_valid(100, "access stream");
+        rise = link.valid_rise_time;
+
+        for (int t = 0; t < 9; t++)
+            expected[t] = reset_value[t];
+        outcomes = "";
+        for (int n = 0; n < COUNT; n++) begin
+            int id = ids[n];
+            bit completed_before = ahb.done_time_of(id) < rise;
+            bit taken_after = ahb.accept_time_of(id) > rise;
+            bit taken_early = after_ready && ahb.accept_time_of(id) < rise - 8 * core_period_ns;
+            response = ahb.response_of(id);
+            what = $sformatf("%s, %s 0x%04h (access %0d)", stream, string'(write[n] ? "write" : "read"),
+                             register[target[n]], n);
+            if (taken_after && !marked) begin
+                outcomes = {outcomes, "|"};
+                marked = 1'b1;
+            end
+            outcomes = {outcomes, letter(response)};
+            if (taken_after)
+                normal++;
+            if (taken_early)
+                refused++;
+            if (response != OKAY && response != ERROR)
+                fail($sformatf("%s: response %0d", what, response));
+            else if (completed_before && response != ERROR)
+                fail($sformatf("%s: completed at %0t before link_valid rose at %0t, response %0d", what,
+                               ahb.done_time_of(id), rise, response));
+            else if (taken_early && response != ERROR)
+                fail($sformatf("%s: address phase at %0t, more than 8 core cycles before link_valid rose at %0t, response %0d",
+                               what, ahb.accept_time_of(id), rise, response));
+            else if (taken_after && response != OKAY)
+                fail($sformatf("%s: address phase at %0t after link_valid rose at %0t, response %0d", what,
+                               ahb.accept_time_of(id), rise, response));
+            if (response != OKAY)
+                continue;
+            if (write[n])
+                expected[target[n]] = target[n] < 3 ? value[n] & 32'h3 : {18'h0, value[n][5:0], 8'h80};
+            else if (((ahb.rdata_of(id) ^ expected[target[n]]) & mask[target[n]]) != 0)
+                fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, ahb.rdata_of(id), expected[target[n]]));
+        end
+        outcomes = {outcomes, $sformatf(", link_valid %0d cycles after the release", link.valid_rise_cycle - release_cycle)};
+        if (after_ready)
+            outcomes = {outcomes, $sformatf(", %0d STATUS reads, %0d accesses more than 8 cycles before", polls, refused)};
+        if (normal < 4)
+            fail($sformatf("%s: only %0d accesses came after link_valid rose", stream, normal));
+        if (after_ready && refused == 0)
+            fail($sformatf("%s: no access came more than 8 core cycles before link_valid rose", stream));
+        for (int t = 0; t < 9; t++) begin
+            read_value(register[t], data, "register after the access stream");
+            if (((data ^ expected[t]) & mask[t]) != 0)
+                fail($sformatf("%s: 0x%04h = 0x%08h after the stream, expected 0x%08h", stream, register[t], data,
+                               expected[t]));
+        end
     endtask
 
     // FABRIC RESET TEST
@@ -1975,11 +2228,35 @@ module rxdsp_top_tb;
         assert_fabric_reset(20);
         ahb.issue(1'b0, STATUS_ADDRESS, 32'h0, 3'd2, 2'b10, 1'b1, id);
         ahb.wait_done(id);
-        if (ahb.response_of(id) != OKAY || ahb.rdata_of(id)[1])
+        if (ahb.response_of(id) != OKAY || ahb.rdata_of(id)[1:0] != 2'b01)
             fail($sformatf("STATUS in the first cycle after fabric reset: response %0d data 0x%08h",
                            ahb.response_of(id), ahb.rdata_of(id)));
         wait_core_ready(100);
         expect_read(coef_address(8, COEF_T), 32'h0480, 32'h3FFF, "tile 8 T[0] after fabric reset");
+
+        // One access in each of the first four cycles after the reset
+        for (int kind = 0; kind < 8; kind++) begin
+            string ready = "";
+            outcomes = "";
+            for (int offset = 0; offset < 4; offset++) begin
+                access_after_fabric_reset(kind, offset, id);
+                outcomes = {outcomes, letter(ahb.response_of(id))};
+                ready = {ready, ahb.rdata_of(id)[0] ? "1" : "0"};
+            end
+            note($sformatf("%s in the first cycles after fabric reset, responses by offset 0 to 3: %s%s",
+                           fabric_reset_kind(kind), outcomes, kind == 2 ? {", STATUS[0] ", ready} : string'("")));
+        end
+
+        // Back-to-back accesses from each of the first four cycles
+        for (int order = 0; order < 2; order++) begin
+            outcomes = "";
+            for (int offset = 0; offset < 4; offset++)
+                stream_after_fabric_reset(order, offset);
+            note($sformatf("back-to-back accesses from each of the first four cycles after fabric reset, %s first: %s",
+                           string'(order == 0 ? "fabric register" : "core register"), outcomes));
+        end
+        expect_write(ADAPT_ADDRESS, 32'h1F3, "ADAPT");
+        expect_write(coef_address(0, COEF_T + 2), 32'h4, "tile 0 T[2] restore");
 
         // An access that waits for the core side to finish a withdrawn access is ended with
         // ERROR by a core reset; it may also have started before the reset came
@@ -2012,6 +2289,195 @@ module rxdsp_top_tb;
         wait_core_ready(100);
         expect_read(ADAPT_ADDRESS, ADAPT_RESET, 32'h1FF, "ADAPT after core reset");
         core_wait(40);
+    endtask
+
+    // ACCESSES IN THE FIRST CYCLES AFTER A FABRIC RESET
+    function automatic string fabric_reset_kind(int kind);
+        case (kind)
+            0: return "ID read";
+            1: return "ID write";
+            2: return "STATUS read";
+            3: return "ADAPT write";
+            4: return "ADAPT read";
+            5: return "tile 0 T[2] write";
+            6: return "tile 15 T[1] read";
+            default: return "lane 15 PRBS_CTRL write";
+        endcase
+    endfunction
+
+    function automatic string stream_kind(int kind);
+        case (kind)
+            5: return "tile 0 T[2] write";
+            6: return "tile 0 T[2] read";
+            7: return "tile 15 T[1] read";
+            default: return fabric_reset_kind(kind);
+        endcase
+    endfunction
+
+    // The address phase of a transfer started offset cycles after the release is taken by edge
+    // offset + 1, counted from the edge at which the reset was released
+    function automatic void check_address_phase(int id, realtime release_edge, int offset, string what);
+        realtime expected = release_edge + (offset + 1) * fabric_period_ns;
+        if (ahb.accept_time_of(id) < expected - 0.01 || ahb.accept_time_of(id) > expected + 0.01)
+            fail($sformatf("%s: address phase taken at %0t, expected at %0t", what, ahb.accept_time_of(id), expected));
+    endfunction
+
+    // A write is followed at once by a read of the same register
+    task automatic access_after_fabric_reset(input int kind, input int offset, output int id);
+        logic [31:0] address;
+        logic [31:0] value = 32'h0;
+        logic [31:0] expected;
+        logic [31:0] mask = 32'hFFFF_FFFF;
+        bit write = kind == 1 || kind == 3 || kind == 5 || kind == 7;
+        int back_id;
+        realtime release_edge;
+        string what = $sformatf("%s %0d cycles after fabric reset", fabric_reset_kind(kind), offset);
+
+        ahb_idle();
+        case (kind)
+            0, 1: begin
+                address = ID_ADDRESS;
+                value = 32'hFFFF_FFFF;
+                expected = ID_VALUE;
+            end
+            2: begin
+                address = STATUS_ADDRESS;
+                expected = 32'h1;
+                mask = 32'h3;
+            end
+            3, 4: begin
+                address = ADAPT_ADDRESS;
+                value = 32'h1F0 | 32'(kind == 3 ? offset + 5 : offset + 9);
+                expected = value;
+                mask = 32'h1FF;
+                expect_write(ADAPT_ADDRESS, kind == 3 ? 32'h1F3 : value, "ADAPT before fabric reset");
+            end
+            5: begin
+                address = coef_address(0, COEF_T + 2);
+                value = 32'h10 + 32'(offset);
+                expected = {18'h0, value[5:0], 8'h80};
+                mask = 32'h3FFF;
+                expect_write(address, 32'h3, "tile 0 T[2] before fabric reset");
+            end
+            6: begin
+                address = coef_address(15, COEF_T + 1);
+                expected = 32'h2180;
+                mask = 32'h3FFF;
+            end
+            default: begin
+                address = lane_address(15, PRBS_CTRL_OFFSET);
+                value = 32'(1 + offset % 3);
+                expected = value;
+                mask = 32'h7;
+                expect_write(address, 32'h0, "lane 15 PRBS_CTRL before fabric reset");
+            end
+        endcase
+
+        assert_fabric_reset(5);
+        release_edge = ahb.edge_time;
+        if (offset > 0)
+            fabric_wait(offset);
+        ahb.issue(write, address, value, 3'd2, 2'b10, 1'b1, id);
+        if (write)
+            ahb.issue(1'b0, address, 32'h0, 3'd2, 2'b10, 1'b1, back_id);
+        ahb.wait_done(write ? back_id : id);
+
+        check_address_phase(id, release_edge, offset, what);
+        if (ahb.response_of(id) != OKAY)
+            fail($sformatf("%s: response %0d", what, ahb.response_of(id)));
+        else if (!write && ((ahb.rdata_of(id) ^ expected) & mask) != 0)
+            fail($sformatf("%s: read 0x%08h, expected 0x%08h mask 0x%08h", what, ahb.rdata_of(id), expected, mask));
+        if (write && ahb.response_of(back_id) != OKAY)
+            fail($sformatf("%s: read back response %0d", what, ahb.response_of(back_id)));
+        else if (write && ((ahb.rdata_of(back_id) ^ expected) & mask) != 0)
+            fail($sformatf("%s: read back 0x%08h, expected 0x%08h mask 0x%08h", what, ahb.rdata_of(back_id),
+                           expected, mask));
+        if (kind == 7)
+            expect_write(address, 32'h0, "lane 15 PRBS_CTRL restore");
+    endtask
+
+    // Eight transfers back to back, the first offset cycles after the release. Order 0 starts
+    // with a fabric register and order 1 with a core register.
+    task automatic stream_after_fabric_reset(input int order, input int offset);
+        logic [31:0] address [8];
+        bit          write [8];
+        logic [31:0] value [8];
+        logic [31:0] expected [8];
+        logic [31:0] mask [8];
+        int          ids [8];
+        logic [31:0] adapt_value = 32'h1F0 | 32'(4 * order + offset);
+        logic [31:0] tile_value = 32'h18 + 32'(4 * order + offset);
+        logic [31:0] tile_address = coef_address(0, COEF_T + 2);
+        realtime     release_edge;
+        int          plan [8];
+        string       what;
+
+        if (order == 0)
+            plan = '{0, 3, 4, 2, 5, 6, 1, 0};
+        else
+            plan = '{7, 0, 5, 1, 6, 2, 3, 4};
+        for (int n = 0; n < 8; n++) begin
+            write[n] = 1'b0;
+            value[n] = 32'h0;
+            mask[n] = 32'hFFFF_FFFF;
+            case (plan[n])
+                0, 1: begin
+                    address[n] = ID_ADDRESS;
+                    write[n] = plan[n] == 1;
+                    value[n] = 32'hFFFF_FFFF;
+                    expected[n] = ID_VALUE;
+                end
+                // STATUS[0] is low in the cycle in which a core access completes, so a STATUS read
+                // right behind one checks only bit 1
+                2: begin
+                    address[n] = STATUS_ADDRESS;
+                    expected[n] = 32'h0;
+                    mask[n] = 32'h2;
+                end
+                3, 4: begin
+                    address[n] = ADAPT_ADDRESS;
+                    write[n] = plan[n] == 3;
+                    value[n] = adapt_value;
+                    expected[n] = adapt_value;
+                    mask[n] = 32'h1FF;
+                end
+                5, 6: begin
+                    address[n] = tile_address;
+                    write[n] = plan[n] == 5;
+                    value[n] = tile_value;
+                    expected[n] = {18'h0, tile_value[5:0], 8'h80};
+                    mask[n] = 32'h3FFF;
+                end
+                default: begin
+                    address[n] = coef_address(15, COEF_T + 1);
+                    expected[n] = 32'h2180;
+                    mask[n] = 32'h3FFF;
+                end
+            endcase
+        end
+
+        ahb_idle();
+        expect_write(ADAPT_ADDRESS, 32'h1F3, "ADAPT before fabric reset");
+        expect_write(tile_address, 32'h3, "tile 0 T[2] before fabric reset");
+        assert_fabric_reset(5);
+        release_edge = ahb.edge_time;
+        if (offset > 0)
+            fabric_wait(offset);
+        for (int n = 0; n < 8; n++)
+            ahb.issue(write[n], address[n], value[n], 3'd2, 2'b10, 1'b1, ids[n]);
+        ahb.wait_done(ids[7]);
+
+        check_address_phase(ids[0], release_edge, offset, $sformatf("stream %0d from offset %0d", order, offset));
+        outcomes = {outcomes, offset > 0 ? " " : ""};
+        for (int n = 0; n < 8; n++) begin
+            what = $sformatf("stream %0d from offset %0d, transfer %0d (%s)", order, offset, n, stream_kind(plan[n]));
+            outcomes = {outcomes, letter(ahb.response_of(ids[n]))};
+            if (ahb.response_of(ids[n]) != OKAY)
+                fail($sformatf("%s: response %0d", what, ahb.response_of(ids[n])));
+            else if (!write[n] && ((ahb.rdata_of(ids[n]) ^ expected[n]) & mask[n]) != 0)
+                fail($sformatf("%s: read 0x%08h, expected 0x%08h mask 0x%08h", what, ahb.rdata_of(ids[n]),
+                               expected[n], mask[n]));
+        end
     endtask
 
     // WORKLOAD
