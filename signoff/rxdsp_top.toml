@@ -29,6 +29,13 @@ modes = ["func"]
 input_ns = [0.0, 0.30]
 output_ns = [0.0, 0.30]
 
+# The fabric reset in the functional mode: the bus's reset controller releases it on a clk_fabric edge, so it
+# has the AHB inputs' budget
+[[timing.port]]
+name = ["rst_fabric_n"]
+modes = ["func"]
+input_ns = [0.0, 1.1]
+
 [[inserted]]
 hold = { scan_en = 0, "scan_in*" = 0, "lane[0].u_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
