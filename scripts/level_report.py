@@ -16,7 +16,7 @@ CORNERS = ("SS", "TT", "FF")
 TILES = {"tile": 0, "top": 16}
 SLVT_LIMIT = 0.32
 LINK_SPREAD_LIMIT_NS = 0.030
-BOUNDARY = {"into": "top to tile", "out_of": "tile to top"}
+BOUNDARY = {"into": "tile inputs", "out_of": "tile outputs"}
 SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 TAP = re.compile(r"^TAPCELL")
 
@@ -183,7 +183,8 @@ def main():
     # TILE AGAINST TOP
     lines.append("")
     lines.append("Mean clock arrival of the tiles' registers against the top's own registers (clk_core, flat, in ns),")
-    lines.append("and the worst slack of the paths through the tiles' pins in each direction, in ns")
+    lines.append("and the worst slack of the paths through a tile's input pins (from ports, lanes or the tile to its west)")
+    lines.append("and through its output pins, in ns")
     lines.append("corner  top regs  top mean  tile regs  tile mean  offset (ps)  "
                  + "  ".join(f"{name} setup  {name} hold" for name in BOUNDARY.values()))
     for result in sorted(results, key=lambda item: CORNERS.index(item["corner"])):
