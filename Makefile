@@ -343,14 +343,18 @@ level-report: tile-final top-final
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, tile first since the top's levels check
-# reads the tile's run, and the project's own checks.
+# reads the tile's run, the project's own checks, their two reports and the hand-off views.
 .PHONY: signoff handoff
 
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: tile top
-	signoff run signoff/rxdsp_tile.toml
-	signoff run signoff/rxdsp_top.toml
+	signoff run signoff/rxdsp_tile.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/rxdsp_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) scan-shift xstate flat-timing level-report idle-power
 	$(publish_reports)
+	$(MAKE) handoff
 
 # The top's IR feed points at the plan's power-bump array, from the M9 straps of the routed top. The file
 # is committed, since the sign-off configuration includes it.
