@@ -168,16 +168,17 @@ def main():
 
     # PORT TIMING
     lines.append("")
-    lines.append("Worst slack of each port group (func mode, port budgets from the mean register arrival), in ns;")
+    lines.append("Worst slack of each port group (func mode, port budgets from the mean register arrival), in ns,")
+    lines.append("the resets each on its own;")
     lines.append("a group with no timed path shows none")
-    lines.append("level corner direction group   ports   setup     hold")
+    lines.append("level corner direction group         ports   setup     hold")
     for result in sorted(results, key=lambda item: (item["level"], CORNERS.index(item["corner"]))):
         keys = sorted({(direction, name) for direction, name, _ in result["ports"]})
         for direction, name in keys:
             count = result["port_counts"].get((direction, name), 0)
             values = [result["ports"].get((direction, name, delay)) for delay in ("max", "min")]
             text = [f"{'none':>8s}" if value is None else f"{value:8.4f}" for value in values]
-            lines.append(f"{result['level']:5s} {result['corner']:6s} {direction:9s} {name:7s} {count:6d}  "
+            lines.append(f"{result['level']:5s} {result['corner']:6s} {direction:9s} {name:13s} {count:6d}  "
                          f"{text[0]}  {text[1]}")
 
     # TILE AGAINST TOP

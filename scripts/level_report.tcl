@@ -15,7 +15,11 @@ proc arrival {pin} {
 }
 
 proc group {port} {
-    lindex [split [get_full_name $port] _] 0
+    set name [get_full_name $port]
+    if {[string match rst_* $name]} {
+        return $name
+    }
+    lindex [split $name _] 0
 }
 
 # PORT REGISTERS
@@ -59,7 +63,7 @@ foreach {pin groups} $registers {
 }
 
 # PORT TIMING
-# Worst setup and hold slack of each port group, by the group's name before its first underscore.
+# Worst setup and hold slack of each port group, by the name before its first underscore, and of each reset.
 set port_groups [dict create]
 foreach port [all_inputs -no_clocks] {
     dict lappend port_groups "input [group $port]" $port
