@@ -18,16 +18,16 @@ rxdsp_top,bench_full_load_end_ns,3990
 rxdsp_top,bench_full_load_start_ns,2212
 rxdsp_top,bench_standby_end_ns,7200
 rxdsp_top,bench_standby_start_ns,5422
-rxdsp_top,cell_area_um2,5274.62
+rxdsp_top,cell_area_um2,5253.41
 rxdsp_top,core_area_um2,111342
 rxdsp_top,die_area_um2,111342
-rxdsp_top,excepted_endpoints,292
+rxdsp_top,excepted_endpoints,288
 rxdsp_top,exceptions,14
-rxdsp_top,hold_slack_ns,0.010232
+rxdsp_top,hold_slack_ns,0.009784
 rxdsp_top,max_delays_ns,13.389
 rxdsp_top,period_ns,0.889
-rxdsp_top,power_mw,244.35
-rxdsp_top,setup_slack_ns,0.028316
-rxdsp_top,synth_cells,23546
-rxdsp_top,timed_endpoints,31248
-rxdsp_top,wire_length_um,228232
+rxdsp_top,power_mw,244.015
+rxdsp_top,setup_slack_ns,0.019743
+rxdsp_top,synth_cells,23564
+rxdsp_top,timed_endpoints,31240
+rxdsp_top,wire_length_um,214706
