@@ -2,86 +2,264 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``rxdsp_top``. They are
-started at the trial netlist and completed at hand-off, so figures that
-depend on the routed layout are marked as open.
+``rxdsp_top`` is the receive DSP of one link direction, a strip of sixteen
+hardened ``rxdsp_tile`` copies under a thin top level. These notes give what
+the chip team needs to place, clock, power and test it without reading the
+RTL. Figures come from run 22 (the top with run 18's tiles), timed flat with
+extracted parasitics by the level report, unless another run is named.
 
-Placement and pins
-==================
+Outline and pins
+================
 
-- The block is a strip of about 12:1 with the sixteen tiles in one row in
-  lane order from west to east. Lane ``l``'s 96 ``adc_data`` pins sit on the
-  south edge directly below its tile, over the lane's wire-group bumps, so
-  the front end should abut the south edge.
-- ``link_data`` pins of a lane sit on the north edge above that lane. The
-  link-layer consumer sits across the floorplan, so its wiring should be
-  budgeted against the 445 ps output delay that the block assumes.
-- ``ahb_*``, both clocks, both resets and the standby pins sit at the middle
-  of the north edge.
-- Routing inside the block uses M2 to M7 at the top and M1 to M5 inside the
-  tiles. M8 and M9 carry only power and are open to the chip's grid.
+The die is 1,148.688 x 96.930 um (111,342 um2). The sixteen tiles stand in
+one row in lane order from west to east, all R0, each 63.072 x 82.620 um at
+a pitch of 71.280 um, with 8.208 um channels between them and one at the west
+end. A south band of 4.32 um holds the ADC port buffers, and a north band of
+9.99 um holds the lane logic and, above tiles 7 and 8, the central units.
 
-Clocks
-======
+.. list-table::
+   :header-rows: 1
 
-- ``clk_core`` is the link PLL's divided clock. It is not divided or
-  forwarded inside the block, and it enters at the middle of the north edge.
-- Port budgets count from the mean clock arrival at the port registers. The
-  chip's clock tree must therefore be balanced to the block's port registers,
-  whose mean insertion delay from the clock pins is below. The figures come
-  from the level report on run 21's top with run 18's tiles, timed flat.
+   * - Pins
+     - Edge
+     - Layer
+     - Place
+   * - ``adc_data``
+     - south
+     - M5
+     - lane l's 96 bits straight below tile l's own ADC pins, over the lane's
+       wire-group bumps, in wire order
+   * - ``link_data``
+     - north
+     - M5
+     - lane l's 12 bits above lane l, clear of the central pins
+   * - ``clk_core``
+     - north
+     - M5
+     - the middle of the edge
+   * - ``ahb_*``
+     - north
+     - M5
+     - west of the middle
+   * - ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``,
+       ``link_standby_req``, ``link_standby_ack``, ``link_valid``,
+       ``scan_en``, ``scan_in[8]``, ``scan_out[8]``
+     - north
+     - M5
+     - east of the middle
+   * - ``scan_in[7:0]``
+     - west
+     - M4
+     - level with tile 0's scan inputs
+   * - ``scan_out[7:0]``
+     - east
+     - M4
+     - level with tile 15's scan outputs
 
-  .. list-table::
-     :header-rows: 1
+The front end should abut the south edge. The link-layer consumer sits
+across the floorplan, and its wiring must fit the 445 ps output budget.
 
-     * - Clock
-       - SS (ns)
-       - TT (ns)
-       - FF (ns)
-     * - ``clk_core``, 1,758 port registers
-       - 0.489
-       - 0.373
-       - 0.307
-     * - ``clk_fabric``, 67 port registers
-       - 0.086
-       - 0.062
-       - 0.049
+Keep-outs and layers
+--------------------
 
-- The link output registers of the sixteen lanes lie within 13.2 ps of their
-  mean at SS, 11.4 ps at TT and 10.0 ps at FF, against the plan's 30 ps.
-- ``clk_fabric`` is asynchronous to ``clk_core``. All crossings go through
-  the AHB handshake.
-
-Resets
-======
-
-- ``rst_core_n`` and ``rst_fabric_n`` may be asserted and released at any
-  time, independently. ``rst_core_n`` must stay low for at least 32 core
-  cycles. The outcomes of each reset alone are in the interface document.
-- Both resets are synchronized inside the block and end two cycles of their
-  own clock after the port rises. The AHB master must not start a transfer in
-  the two fabric cycles after ``rst_fabric_n`` rises, since the slave is still
-  in reset then and answers OKAY without performing the transfer.
+- The block routes signals on M2 to M7, and over the tiles on M6 and M7
+  only. The chip must not route over the block below M8.
+- M8 and M9 carry the block's power mesh and no signal. The block's supply
+  pins are its M9 straps.
+- The block contains no macro other than the tile, and needs no halo beyond
+  its outline.
 
 Power
 =====
 
-- The IR-drop budget of 3% per rail is shared out as 1% inside each tile and
-  2% at the top. The top's analysis is fed at a checkerboard of VDD and VSS
-  bumps at a 40 um pitch, each a 16 um pad on the M9 straps of its net, with
-  the bump columns midway between a VSS strap and the VDD strap east of it
-  (signoff/rxdsp_top.bumps.toml, written by scripts/bump_sources.py). The
-  chip's bumps should be at least as dense; a sparser array needs the
-  analysis repeated.
-- In link standby the lane clocks stop at gates next to each tile, so only the
-  clock trunk, the central units and a few lane control registers toggle. On
-  the testbench's workload at TT the block draws 182.2 mW at full load and
-  8.53 mW in standby, 4.68% (idle power check on the routed netlists of
-  run 21).
+The grid has M1 and M2 rails, M5 straps continuing the tiles' own, an M6 pair
+over the middle of each tile's M5 supply pins, M7 straps, and an M8 and M9
+mesh of 2 um straps at the least spacing for that width: a VDD and VSS pair
+every 12 um on M8 and every 6 um on M9.
 
-Test
+The static IR limit of 3% per rail is shared out as 1% inside each tile and
+2% at the top. The top's analysis is fed at an assumed array of power bumps
+at a 40 um pitch over the whole block: a checkerboard of VDD and VSS bumps,
+each a 16 um pad on its net's M9 straps, with the bump columns midway
+between a VSS strap and the VDD strap east of it (written by
+``make bump-sources``). The chip's bumps must be at least as dense, or the
+analysis must be repeated. The sign-off figures are in the README.
+
+Clocks
+======
+
+``clk_core`` is the link PLL's divided clock at 1.125 GHz. It is neither
+divided nor forwarded inside the block. ``clk_fabric`` (400 MHz) is
+asynchronous to it, and every crossing goes through the AHB handshake.
+
+Port budgets count from the mean clock arrival at the block's port
+registers, so the chip's tree must be balanced to that mean. The insertion
+delay from the clock pin and the spread of the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Port registers
+     - Mean insertion (ns)
+     - Earliest (ns)
+     - Latest (ns)
+     - Skew (ps)
+   * - ``clk_core``
+     - SS
+     - 1,759
+     - 0.477
+     - 0.450
+     - 0.494
+     - 44.2
+   * - ``clk_core``
+     - TT
+     - 1,759
+     - 0.364
+     - 0.342
+     - 0.378
+     - 36.1
+   * - ``clk_core``
+     - FF
+     - 1,759
+     - 0.301
+     - 0.280
+     - 0.312
+     - 32.4
+   * - ``clk_fabric``
+     - SS
+     - 67
+     - 0.090
+     - 0.089
+     - 0.092
+     - 3.0
+   * - ``clk_fabric``
+     - TT
+     - 67
+     - 0.067
+     - 0.065
+     - 0.069
+     - 3.9
+   * - ``clk_fabric``
+     - FF
+     - 67
+     - 0.053
+     - 0.050
+     - 0.055
+     - 4.5
+
+The 192 link output registers lie within 16.1 ps of their mean at SS,
+13.1 ps at TT and 11.5 ps at FF, against the plan's 30 ps. The tiles'
+registers arrive 12.2 ps after the mean of the top's own registers at SS,
+9.1 ps at TT and 8.2 ps at FF.
+
+Port timing
+===========
+
+Worst slack of each port group in the functional mode, with the
+specification's budgets counted from the mean register arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ns)
+     - Setup SS (ns)
+     - Setup TT (ns)
+     - Setup FF (ns)
+     - Hold SS (ns)
+     - Hold TT (ns)
+     - Hold FF (ns)
+   * - ``adc_*`` in
+     - 0.355
+     - 0.163
+     - 0.278
+     - 0.338
+     - 0.071
+     - 0.037
+     - 0.016
+   * - ``link_standby_req`` in
+     - 0.445
+     - 0.005
+     - 0.130
+     - 0.192
+     - 0.093
+     - 0.057
+     - 0.039
+   * - ``link_*`` out
+     - 0.445
+     - 0.150
+     - 0.240
+     - 0.288
+     - 0.113
+     - 0.077
+     - 0.053
+   * - ``ahb_*`` and ``rst_fabric_n`` in
+     - 1.1
+     - 0.689
+     - 0.916
+     - 1.043
+     - 0.038
+     - 0.019
+     - 0.012
+   * - ``ahb_*`` out
+     - 1.1
+     - 1.131
+     - 1.211
+     - 1.256
+     - 0.125
+     - 0.082
+     - 0.057
+
+``link_standby_req`` is the tightest input: it steers the standby
+sequencer's next state late in the cycle. ``rst_core_n`` enters only its
+synchronizer and is bounded by one core period. In scan shift every port has
+2.5 ns at 100 MHz.
+
+Resets, standby and registers
+=============================
+
+The interface document gives the ports, the AHB register map, the access
+rules, the standby handshake and the reset outcomes. The points that bind
+the chip are these:
+
+- ``rst_core_n`` is asynchronous and must stay low for at least 32 core
+  cycles. It is synchronized inside the block.
+- ``rst_fabric_n`` is the AHB bus's reset and also resets the bus's master
+  and interconnect. It may fall at any time but must rise after a rising
+  edge of ``clk_fabric``, within the AHB input budget, as an AHB system's
+  reset controller releases ``HRESETn``. The slave then takes a transfer in
+  the first cycle after the reset.
+- ``link_standby_req`` is synchronous to ``clk_core`` and stays high until
+  ``link_standby_ack`` rises, then low until it falls.
+
+Scan
 ====
 
-- Scan shift runs at 100 MHz on both clocks. ``scan_en`` is the only shift
-  control. Chains 0 to 7 run through the tiles in lane order, and chain 8
-  holds the ``clk_fabric`` flops.
+Scan shift runs at 100 MHz on both clocks with ``scan_en`` high, the only
+shift control, which also opens every clock gate. Core chain n enters at
+``scan_in[n]`` on the west edge and runs through a head of the top's own
+core flops (from the western half of the strip), a lockup latch, chain n of
+the sixteen tiles from tile 0 to tile 15, and a tail of top flops (from the
+eastern half) to a lockup latch at ``scan_out[n]`` on the east edge. Each
+tile chain ends in a lockup latch of its own. The lockup latches open while
+the clock is low. Chain 8 holds the ``clk_fabric`` flops and ends in its own
+lockup latch. No chain ends on a synchronizer's first stage. The chain
+lengths that the scan shift check measured are in the README.
+
+In shift mode the worst flat setup slack is 2.400 ns at SS and the worst
+hold slack 11.9 ps at FF (flat timing of run 22).
+
+Views and how to rebuild them
+=============================
+
+``make handoff`` gathers, for each level, the routed database, GDS, LEF,
+Liberty at SS, TT and FF, the Verilog netlist, SPEF for the SS, TT and FF
+extraction corners, and the SDC of both modes, with a manifest of their
+SHA-256 sums and the commit that built them. Each Liberty view is written in
+a session of its own corner from the SDC without the clock port's driving
+cell. The kit has one extraction rule file, so the three SPEF files of a
+level hold the same extraction. ``make tile-views`` and ``make top-views``
+rebuild the LEF and Liberty alone, and ``make reports`` the DFE loop and
+idle power reports.

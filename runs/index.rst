@@ -252,3 +252,14 @@ only once the level is routed. Area is the standard-cell area.
      - 39,029
      - 5,275
      - backend.rst
+   * - 22
+     - top
+     - GDS, fabric reset without synchronizer, sign-off
+     - +19.7 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0
+     - 39,448
+     - 5,253
+     - reset_and_balance.rst

@@ -19,51 +19,45 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL is frozen (see the plan's "RTL freeze"). Both levels are routed to
-GDS at full size with scan, and the sign-off command's whole run ends in
-SIGNOFF PASS at each level: `rxdsp_tile` on run 18 and `rxdsp_top` on run 21,
-with run 18's tile as its hardened block and the top's IR analysis fed at the
-plan's 40 um power-bump array (excerpts in
+The RTL is frozen (see the plan's "RTL freeze"); the one change since the
+freeze takes the fabric reset as the AHB bus's own reset, for review finding
+R16. Both levels are routed to GDS at full size with scan, and the sign-off
+command's whole run ends in SIGNOFF PASS at each level, with the outline in
+the limits as a die-area goal: `rxdsp_tile` on run 18 and `rxdsp_top` on run
+22, with run 18's tile as its hardened block and the top's IR analysis fed
+at the plan's 40 um power-bump array (excerpts in
 [runs/signoff_rxdsp_tile.rst](runs/signoff_rxdsp_tile.rst) and
-[runs/signoff_rxdsp_top.rst](runs/signoff_rxdsp_top.rst)). The project's own
-checks pass on the same layouts: flat timing across both levels, the level
-report, the idle power ratio, scan shift through every chain and the
-four-state reset check. `make signoff` ran as one command from a clean
-checkout of commit 3477d85, rebuilt both levels to the same DEFs, and passed
-every step in 105 minutes ([runs/make_signoff.rst](runs/make_signoff.rst)).
+[runs/signoff_rxdsp_top.rst](runs/signoff_rxdsp_top.rst)). Flat timing across
+both levels and the level report pass on the same layouts. Nothing stands in
+`signoff/pending`.
 
-One row stays in `signoff/pending`, since it concerns the locked limits
-rather than the design: they plan 48,000 cells for the tile and 28,000 for
-the top, twice the requirements' estimates of 24,000 and 14,000.
-
-Figures come from the runs named, which are recorded in
-[runs/](runs/index.rst), made with the flow of commit 3477d85; the later
-commits change documents and add the top's own views, and leave every stage
-that these runs built as it was.
+Figures come from the runs named, recorded in [runs/](runs/index.rst) and
+made with the flow of commit 810fab4 (run 22) and, for the tile, of commit
+3477d85, whose tile stages are unchanged since.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 889 ps | tile +15.6 ps, top +28.3 ps (sign-off); flat +11.8 ps | 18, 21 | met |
-| Hold at FF, 8 ps uncertainty | no negative slack | tile +18.3 ps, top +10.2 ps (sign-off); flat +10.2 ps | 18, 21 | met |
-| Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode at both levels (sign-off) and flat | 18, 21 | met |
+| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 889 ps | tile +15.6 ps, top +19.7 ps (sign-off); flat +5.4 ps | 18, 22 | met |
+| Hold at FF, 8 ps uncertainty | no negative slack | tile +18.3 ps, top +9.8 ps (sign-off); flat +10.4 ps | 18, 22 | met |
+| Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode at both levels (sign-off) and flat | 18, 22 | met |
 | Throughput | at least 192 bits per cycle | 192 (top testbench workload) | bench | met |
 | Latency, tile port to tile port | at most 10 cycles | 8 cycles (tile testbench) | bench | met |
-| DFE loop setup slack at SS, every tile | one cycle, no exception | +455.1 ps in each of the 16 tiles (flat timing) | 21 | met |
-| SLVT share | at most 32% of cells | tile 12.2%, top 3.9% (level report) | 18, 21 | met |
+| DFE loop setup slack at SS, every tile | one cycle, no exception | +455.1 ps in each of the 16 tiles (flat timing, [report](runs/reports/dfe_loop_slack.txt)) | 22 | met |
+| SLVT share | at most 32% of cells | tile 12.2%, top 1.7% (level report) | 18, 22 | met |
 | Tile utilization | 60% at the start | 60% at the floorplan, 63.4% routed | 18 | met |
-| Channels between tiles | at most 10 um | 8.208 um | 21 | met |
-| Static IR drop | 1% tile, 2% top | tile 0.31%; top 1.58% VSS and 1.57% VDD, fed at a 40 um bump array (sign-off) | 18, 21 | met |
-| Idle power | standby at most 15% of full load | 8.53 mW against 182.2 mW at TT, 4.68% (idle power check) | 21 | met |
-| Link output registers | within 30 ps of their mean | 13.2 ps at SS, 11.4 ps at TT, 10.0 ps at FF (level report) | 21 | met |
+| Outline | frozen at RTL freeze | tile 5,211 um2 (goal 5,212), top 111,342 um2 (goal 111,343) | 18, 22 | met |
+| Channels between tiles | at most 10 um | 8.208 um | 22 | met |
+| Static IR drop | 1% tile, 2% top | tile 0.31%; top 1.58%, fed at a 40 um bump array (sign-off) | 18, 22 | met |
+| Idle power | standby at most 15% of full load | 8.53 mW against 182.2 mW at TT, 4.68% (idle power check) | 21 | met on run 21 |
+| Link output registers | within 30 ps of their mean | 16.1 ps at SS, 13.1 ps at TT, 11.5 ps at FF (level report) | 22 | met |
 | Tile cells | about 24,000 | 20,138 synthesized, 21,841 routed | 18 | see below |
-| Top cells | about 14,000 | 23,546 synthesized | 21 | see below |
+| Top cells | about 14,000 | 23,564 synthesized | 22 | see below |
 
 The tile is about 4,000 cells short of its estimate with the FFE at its
 largest setting of 4 taps, and the top's own logic is larger than its
 estimate, mostly in the lane registers, PRBS checkers and deskew buffers that
-the requirements name. Neither was changed to meet an estimate. The locked
-limits plan 48,000 cells for the tile and 28,000 for the top, twice the
-requirements' estimates.
+the requirements name. Neither was changed to meet an estimate, and the plan
+now states the measured sizes.
 
 ## Running it
 
@@ -79,10 +73,12 @@ project's own tests (the models and the floorplan and scan check).
 
 `make tile top` builds both levels to GDS, `make signoff` builds them and
 runs the sign-off command on each level and then the project's own checks
-(`scan-shift`, `xstate`, `flat-timing`, `level-report` and `idle-power`;
-105 minutes from a clean checkout with `THREADS=8`), `make top-views` writes
-the top's own LEF and Liberty views, `make handoff` gathers the hand-off
-views of both levels, `make bump-sources` writes the top's IR feed points
+(`scan-shift`, `xstate`, `flat-timing`, `level-report` and `idle-power`),
+publishes the DFE loop and idle power reports into `runs/reports/` and
+gathers the hand-off views (`SIGNOFF_FLAGS=--release` applies the release
+bars), `make top-views` writes the top's own LEF and Liberty views,
+`make handoff` gathers the hand-off views of both levels with a SHA-256
+manifest, `make reports` runs and publishes the two reports, `make bump-sources` writes the top's IR feed points
 from its routed DEF, and `make pictures` draws the layout pictures in
 `doc/images`.
 
@@ -111,9 +107,11 @@ versions and calls are kept.
 ## Known weaknesses
 
 - The top balances its tree to the tile's register latency at the slow
-  corner only; at the fast corner the tiles' registers are not aligned by
-  construction. Flat timing meets hold there by 10.2 ps on run 21, which is
-  the margin to watch after any change to either level's tree.
+  corner. Timed flat, the tiles' registers arrive 12.2 ps after the top's own
+  at SS, 9.1 ps at TT and 8.2 ps at FF (run 22); the record of run 22 gives
+  why the balance point was kept. Flat hold at FF is met by 10.4 ps on a scan
+  hop between lanes, and flat setup at SS by 5.4 ps on `link_standby_req`
+  into the standby sequencer, the thinnest margin of the block.
 - The top's IR figure rests on an assumed bump array (a checkerboard of VDD
   and VSS bumps at a 40 um pitch, each a 16 um pad on the M9 straps of its
   net). A chip with sparser bumps, or bumps that land elsewhere on the
@@ -122,10 +120,16 @@ versions and calls are kept.
   rising one, which the route stage measures on its own extraction; the
   sign-off found the port registers within 21.1 ps of their mean, against
   44.45 ps.
-
-- The AHB master must not start a transfer in the two fabric cycles after
-  `rst_fabric_n` rises. The slave is still in reset then, as its resets are
-  synchronized, and answers such a transfer OKAY without performing it.
+- `rst_fabric_n` must be released on a `clk_fabric` edge, as an AHB
+  system's bus reset is. Its fall is untimed, and a flop that it upsets is
+  reset at the next edge; simulation cannot show metastability, so this rests
+  on the reasoning in the plan.
+- The testbench checks lane and tile accesses after a core reset against the
+  interface's crossing latency; in most of its streams only a centre lane can
+  complete inside REFILL, so the ERROR-at-issue case at the ends of the strip
+  is caught by fewer streams. After a standby entered right after a core
+  reset, the restart order is timed for lanes 4 to 15 only, since lanes 0 to
+  3 stop while their own reset stage is still asserted.
 - Four of the top's 30 drawn mutants survive its testbench: two forward a
   request past its lane, one holds a bus activity gate open, and one sets a
   lane's tile access flag in every cycle. Each changes only the bus stages'
