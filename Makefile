@@ -343,7 +343,8 @@ level-report: tile-final top-final
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, tile first since the top's levels check
-# reads the tile's run, the project's own checks, their two reports and the hand-off views.
+# reads the tile's run, the project's own checks, the hand-off views and the two reports. The hand-off comes
+# before the reports, whose copies change the working tree that its manifest describes.
 .PHONY: signoff handoff
 
 # SIGNOFF_FLAGS=--release applies the release bars.
@@ -353,8 +354,8 @@ signoff: tile top
 	signoff run signoff/rxdsp_tile.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/rxdsp_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) scan-shift xstate flat-timing level-report idle-power
-	$(publish_reports)
 	$(MAKE) handoff
+	$(publish_reports)
 
 # The top's IR feed points at the plan's power-bump array, from the M9 straps of the routed top. The file
 # is committed, since the sign-off configuration includes it.
