@@ -83,7 +83,14 @@ at a 40 um pitch over the whole block: a checkerboard of VDD and VSS bumps,
 each a 16 um pad on its net's M9 straps, with the bump columns midway
 between a VSS strap and the VDD strap east of it (written by
 ``make bump-sources``). The chip's bumps must be at least as dense, or the
-analysis must be repeated. The sign-off figures are in the README.
+analysis must be repeated. The sign-off found 1.58% at the top and 0.31%
+inside the tile.
+
+In link standby the lane clocks stop at gates next to each tile, so only the
+clock root and trunk, the central units and a few lane control registers
+toggle. On the testbench's workload at TT the block draws 181.9 mW at full
+load and 8.29 mW in standby, 4.56%, of which the clock network draws
+1.43 mW (idle power check in the clean rebuild of release 1.0).
 
 Clocks
 ======
@@ -195,7 +202,7 @@ specification's budgets counted from the mean register arrival:
      - 0.113
      - 0.077
      - 0.053
-   * - ``ahb_*`` and ``rst_fabric_n`` in
+   * - ``ahb_*`` in
      - 1.1
      - 0.689
      - 0.916
@@ -203,6 +210,14 @@ specification's budgets counted from the mean register arrival:
      - 0.038
      - 0.019
      - 0.012
+   * - ``rst_fabric_n`` in
+     - 1.1
+     - 0.852
+     - 1.024
+     - 1.117
+     - 0.060
+     - 0.037
+     - 0.027
    * - ``ahb_*`` out
      - 1.1
      - 1.131
@@ -214,7 +229,8 @@ specification's budgets counted from the mean register arrival:
 
 ``link_standby_req`` is the tightest input: it steers the standby
 sequencer's next state late in the cycle. ``rst_core_n`` enters only its
-synchronizer and is bounded by one core period. In scan shift every port has
+synchronizer, is bounded by one core period (setup slack 0.835 ns at SS) and
+has no hold check. In scan shift every port has
 2.5 ns at 100 MHz.
 
 Resets, standby and registers
@@ -245,8 +261,65 @@ the sixteen tiles from tile 0 to tile 15, and a tail of top flops (from the
 eastern half) to a lockup latch at ``scan_out[n]`` on the east edge. Each
 tile chain ends in a lockup latch of its own. The lockup latches open while
 the clock is low. Chain 8 holds the ``clk_fabric`` flops and ends in its own
-lockup latch. No chain ends on a synchronizer's first stage. The chain
-lengths that the scan shift check measured are in the README.
+lockup latch. No chain ends on a synchronizer's first stage. The scan shift
+check on the clean rebuild of release 1.0 measured these lengths, each equal
+to the flops traced in the netlist. A chain marked inverted delivers the
+complement of what was shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Top flops
+     - Tile flops
+     - Lockup latches
+     - Polarity
+   * - 0, 2
+     - 6,502
+     - 806
+     - 5,696 (16 x 356)
+     - 18
+     - true
+   * - 1, 3
+     - 6,520
+     - 808
+     - 5,712 (16 x 357)
+     - 18
+     - true
+   * - 4
+     - 6,504
+     - 808
+     - 5,696
+     - 18
+     - true
+   * - 5
+     - 6,518
+     - 806
+     - 5,712
+     - 18
+     - true
+   * - 6
+     - 6,505
+     - 809
+     - 5,696
+     - 18
+     - inverted
+   * - 7
+     - 6,521
+     - 809
+     - 5,712
+     - 18
+     - inverted
+   * - 8 (``clk_fabric``)
+     - 88
+     - 88
+     - 0
+     - 1
+     - true
+
+Inside a tile, chains 0, 2, 4 and 6 hold 356 flops and chains 1, 3, 5 and 7
+hold 357, and the odd chains are inverted.
 
 In shift mode the worst flat setup slack is 2.400 ns at SS and the worst
 hold slack 11.9 ps at FF (flat timing of run 22).

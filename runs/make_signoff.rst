@@ -1,13 +1,15 @@
-=====================================================
-make signoff from a clean checkout (runs 18 and 21)
-=====================================================
+===========================================================
+make signoff from a clean checkout of release 1.0 (v1.0)
+===========================================================
 
-``make signoff THREADS=8`` ran as one command in a fresh clone of commit
-3477d85, with an empty build folder, on this machine. It built both levels
-from their sources to GDS, ran the sign-off command's whole run on the tile
-and then on the top, and then the project's own checks. The final DEFs that
-it built were byte-identical to those of runs 18 and 21 in the working
-build, and the sign-off's record check found every figure equal to
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran as one command in a
+fresh clone of commit 4d8b39e (tagged ``v1.0``), with an empty build folder,
+on this machine. It built both levels from their sources to GDS, ran the
+sign-off command's whole run with the release bars on the tile and then on
+the top, ran the project's own checks, published the two reports and
+gathered the hand-off views. The final DEFs and GDS files were
+byte-identical to those of runs 18 and 22 in the working build, and the
+release runs' record check found every figure within its tolerance of
 ``runs/signoff.csv``.
 
 .. list-table::
@@ -15,21 +17,59 @@ build, and the sign-off's record check found every figure equal to
 
    * - Step
      - Result
-   * - Sign-off, ``rxdsp_tile``
+   * - Sign-off, ``rxdsp_tile``, ``--release``
      - SIGNOFF PASS: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-   * - Sign-off, ``rxdsp_top``
+   * - Sign-off, ``rxdsp_top``, ``--release``
      - SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    * - Scan shift
-     - SCAN SHIFT PASS: every chain's measured length equals its traced count (tile 356 or 357, top 6,502 to 6,522, fabric chain 90)
+     - SCAN SHIFT PASS: every chain's measured length equals its traced count (tile 356 or 357, top 6,502 to 6,521, fabric chain 88)
    * - Four-state reset
      - XSTATE PASS
    * - Flat timing
-     - FLAT TIMING PASS: setup +11.8 ps (func, SS), hold +10.2 ps (func, FF); DFE loop +455.1 ps in every tile
+     - FLAT TIMING PASS: setup +5.4 ps (func, SS), hold +10.4 ps (func, FF); DFE loop +455.1 ps in every tile
    * - Level report
-     - LEVEL REPORT PASS: SLVT 12.20% tile, 3.87% top; link output registers within 13.2 ps of their mean at SS
+     - LEVEL REPORT PASS: SLVT 12.20% tile, 1.68% top; link output registers within 16.1 ps of their mean at SS; tiles' registers 12.2 ps after the top's at SS, 8.2 ps at FF
    * - Idle power
-     - IDLE POWER PASS: 182.2 mW at full load and 8.53 mW in standby at TT, 4.68% against 15%
+     - IDLE POWER PASS: 181.9 mW at full load and 8.29 mW in standby at TT, 4.56% against 15%
+   * - Reports
+     - ``runs/reports/dfe_loop_slack.txt`` and ``runs/reports/idle_power_ratio.txt`` written
+   * - Hand-off
+     - 24 files and the manifest in ``build/handoff``
 
-The whole command took 105 minutes and ended with exit status 0. Nothing in it was skipped or waived.
-Later commits change documents and add the top's own views (``make
-top-views``), which ``make signoff`` does not build.
+The sign-off figures of the release runs:
+
+::
+
+   rxdsp_tile: setup_slack_ns=0.015596 hold_slack_ns=0.0183 die_area_um2=5211 synth_cells=20138 power_mw=14.133
+   rxdsp_top:  setup_slack_ns=0.019743 hold_slack_ns=0.009784 die_area_um2=1.1134e+05 synth_cells=23564
+               power_mw=244.01 bench_bits_per_cycle=192
+
+The idle power report from the same run:
+
+::
+
+   window     corner  clock network (mW)  registers (mW)  logic (mW)  leakage (mW)  total (mW)  clock share
+   full load  TT                  25.322          88.044      67.971         0.575     181.888        13.9%
+   standby    TT                   1.434           0.797       5.330         0.734       8.294        17.3%
+
+The whole command took 1 hour 53 minutes of wall time and ended with exit
+status 0, with at most 10.8 GB resident in one process. Nothing in it was
+skipped or waived. The idle power check took about 55 minutes of that, most
+of it in the netlist simulation of the workload (18.5 minutes) and the
+full-load power session (31 minutes).
+
+The manifest states that the working tree had uncommitted changes when the
+hand-off was gathered. They were the two report texts that the same command
+had just copied into ``runs/reports``, which no built file reads. A later
+commit gathers the hand-off before it publishes the reports.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of the same
+commit in 10 minutes 21 seconds, while this run was in its first stages.
+
+Earlier clean run
+=================
+
+Before the fabric reset change, ``make signoff THREADS=8`` from a clean
+checkout of commit 3477d85 (runs 18 and 21, without the release bars and
+without the die-area goals) passed every step in 105 minutes and rebuilt
+byte-identical DEFs.

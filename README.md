@@ -19,21 +19,30 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL is frozen (see the plan's "RTL freeze"); the one change since the
-freeze takes the fabric reset as the AHB bus's own reset, for review finding
-R16. Both levels are routed to GDS at full size with scan, and the sign-off
-command's whole run ends in SIGNOFF PASS at each level, with the outline in
-the limits as a die-area goal: `rxdsp_tile` on run 18 and `rxdsp_top` on run
-22, with run 18's tile as its hardened block and the top's IR analysis fed
-at the plan's 40 um power-bump array (excerpts in
-[runs/signoff_rxdsp_tile.rst](runs/signoff_rxdsp_tile.rst) and
-[runs/signoff_rxdsp_top.rst](runs/signoff_rxdsp_top.rst)). Flat timing across
-both levels and the level report pass on the same layouts. Nothing stands in
-`signoff/pending`.
+Release 1.0 (tag `v1.0`, commit 4d8b39e) is signed off. One
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
+that commit rebuilt both levels from their sources to GDS, byte-identical to
+runs 18 and 22, and gave SIGNOFF PASS with the release bars at both levels:
+`rxdsp_tile` (run 18) and `rxdsp_top` (run 22, with run 18's tile as its
+hardened block and the IR analysis fed at the plan's 40 um power-bump array),
+with the frozen outline in the limits as a die-area goal. The project's own
+checks passed in the same run: scan shift, four-state reset, flat timing,
+the level report and the idle power ratio. The run also wrote the two
+reports that the requirements ask for and gathered the hand-off views
+([runs/make_signoff.rst](runs/make_signoff.rst),
+[runs/release_1_0.rst](runs/release_1_0.rst)). Nothing stands in
+`signoff/pending`, and nothing was skipped or waived. Excerpts of the
+sign-off runs are in [runs/signoff_rxdsp_tile.rst](runs/signoff_rxdsp_tile.rst)
+and [runs/signoff_rxdsp_top.rst](runs/signoff_rxdsp_top.rst).
 
-Figures come from the runs named, recorded in [runs/](runs/index.rst) and
-made with the flow of commit 810fab4 (run 22) and, for the tile, of commit
-3477d85, whose tile stages are unchanged since.
+The RTL is frozen (see the plan's "RTL freeze"). The one change since the
+freeze takes the fabric reset as the AHB bus's own reset, so that a transfer
+in the first cycle after it is taken (design review finding R16, record in
+[runs/reset_and_balance.rst](runs/reset_and_balance.rst)).
+
+The figures below come from that clean run of commit 4d8b39e, whose layouts
+are those of runs 18 and 22, recorded in [runs/](runs/index.rst). What stays
+open is listed under known weaknesses.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -48,7 +57,7 @@ made with the flow of commit 810fab4 (run 22) and, for the tile, of commit
 | Outline | frozen at RTL freeze | tile 5,211 um2 (goal 5,212), top 111,342 um2 (goal 111,343) | 18, 22 | met |
 | Channels between tiles | at most 10 um | 8.208 um | 22 | met |
 | Static IR drop | 1% tile, 2% top | tile 0.31%; top 1.58%, fed at a 40 um bump array (sign-off) | 18, 22 | met |
-| Idle power | standby at most 15% of full load | 8.53 mW against 182.2 mW at TT, 4.68% (idle power check) | 21 | met on run 21 |
+| Idle power | standby at most 15% of full load | 8.29 mW against 181.9 mW at TT, 4.56% (idle power check, [report](runs/reports/idle_power_ratio.txt)) | 22 | met |
 | Link output registers | within 30 ps of their mean | 16.1 ps at SS, 13.1 ps at TT, 11.5 ps at FF (level report) | 22 | met |
 | Tile cells | about 24,000 | 20,138 synthesized, 21,841 routed | 18 | see below |
 | Top cells | about 14,000 | 23,564 synthesized | 22 | see below |
