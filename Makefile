@@ -1,4 +1,5 @@
 THREADS ?= 4
+PYTHON_EXE ?= python3
 BUILD := build
 
 include tools/tools.mk
@@ -37,7 +38,7 @@ endef
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
-.PHONY: ci ci-function ci-early ci-tests ci-flow all tile top tile-synth tile-floorplan tile-global tile-place tile-cts tile-grt \
+.PHONY: ci ci-function ci-early ci-tests ci-eco ci-flow all tile top tile-synth tile-floorplan tile-global tile-place tile-cts tile-grt \
   tile-route tile-final tile-gds tile-views tile-chains tile-equivalence \
   top-synth top-floorplan top-global top-place top-cts top-grt top-route top-final top-gds top-views top-chains ci-flow clean-tile clean-top FORCE
 FORCE:
@@ -304,7 +305,11 @@ ci-early: tile-place top-place
 ci-tests: tile-place top-place
 	python3 -m pytest -q model tests
 
-ci: ci-function ci-flow ci-early ci-tests
+# The ECO's configuration on the patched copy of the sources: the lock, the design and its testbench.
+ci-eco: eco-sources
+	signoff run signoff/rxdsp_top_eco.toml --only lock,design,bench --out $(SIGNOFF_CI)/eco-function
+
+ci: ci-function ci-flow ci-early ci-tests ci-eco
 
 # PICTURES
 # The committed pictures in doc/images are made by this target from the routed DEF.
@@ -320,11 +325,14 @@ OWN_CHECKS := $(BUILD)/ownchecks
 
 .PHONY: scan-shift xstate
 
+run_scan_shift = python3 scripts/scan_shift.py --simulator '$(CHECK_SIMULATION)' --out $(OWN_CHECKS)/scan
+run_xstate = python3 scripts/xstate_reset.py --simulator '$(CHECK_SIMULATION)' --out $(OWN_CHECKS)/xstate
+
 scan-shift: tile-place top-place
-	python3 scripts/scan_shift.py --simulator '$(CHECK_SIMULATION)' --out $(OWN_CHECKS)/scan
+	$(run_scan_shift)
 
 xstate:
-	python3 scripts/xstate_reset.py --simulator '$(CHECK_SIMULATION)' --out $(OWN_CHECKS)/xstate
+	$(run_xstate)
 
 # Flat timing of the top with its sixteen tiles, the standby-to-full-load power ratio from the workload, and
 # the figures of each level, all on the routed layouts with parasitics extracted from them.
@@ -332,14 +340,19 @@ ROUTED_CHECKS := $(BUILD)/ownchecks2
 
 .PHONY: flat-timing idle-power level-report
 
+run_flat_timing = python3 scripts/flat_timing.py --out $(ROUTED_CHECKS)/flat_timing --sessions $(THREADS)
+run_idle_power = python3 scripts/idle_power.py --simulator '$(CHECK_SIMULATION)' --out $(ROUTED_CHECKS)/idle_power \
+  --sessions $(THREADS)
+run_level_report = python3 scripts/level_report.py --out $(ROUTED_CHECKS)/level_report --sessions $(THREADS)
+
 flat-timing: tile-final top-final
-	python3 scripts/flat_timing.py --out $(ROUTED_CHECKS)/flat_timing --sessions $(THREADS)
+	$(run_flat_timing)
 
 idle-power: tile-final top-final
-	python3 scripts/idle_power.py --simulator '$(CHECK_SIMULATION)' --out $(ROUTED_CHECKS)/idle_power --sessions $(THREADS)
+	$(run_idle_power)
 
 level-report: tile-final top-final
-	python3 scripts/level_report.py --out $(ROUTED_CHECKS)/level_report --sessions $(THREADS)
+	$(run_level_report)
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, tile first since the top's levels check
@@ -347,15 +360,36 @@ level-report: tile-final top-final
 # before the reports, whose copies change the working tree that its manifest describes.
 .PHONY: signoff handoff
 
-# SIGNOFF_FLAGS=--release applies the release bars.
+# SIGNOFF_FLAGS=--release applies the release bars. The own checks of both tops run side by side, each
+# with CHECK_THREADS sessions.
 SIGNOFF_FLAGS ?=
+CHECK_THREADS ?= 7
 
-signoff: tile top
+signoff: tile top eco
 	signoff run signoff/rxdsp_tile.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/rxdsp_top.toml $(SIGNOFF_FLAGS)
-	$(MAKE) scan-shift xstate flat-timing level-report idle-power
-	$(MAKE) handoff
+	signoff run signoff/rxdsp_top_eco.toml $(SIGNOFF_FLAGS)
+	$(MAKE) -j2 own-checks-run eco-checks-run THREADS=$(CHECK_THREADS)
+	$(MAKE) handoff eco-handoff
 	$(publish_reports)
+
+# The own checks of each top in order, with no prerequisites, so that make signoff runs both tops' checks
+# side by side once every layout is built, and no stage is looked at twice at once.
+.PHONY: own-checks-run eco-checks-run
+
+own-checks-run:
+	$(run_scan_shift)
+	$(run_xstate)
+	$(run_flat_timing)
+	$(run_level_report)
+	$(run_idle_power)
+
+eco-checks-run:
+	$(run_eco_scan_shift)
+	$(run_eco_xstate)
+	$(run_eco_flat_timing)
+	$(run_eco_level_report)
+	$(run_eco_idle_power)
 
 # The top's IR feed points at the plan's power-bump array, from the M9 straps of the routed top. The file
 # is committed, since the sign-off configuration includes it.
@@ -379,11 +413,159 @@ handoff: $(TILE)/final.odb $(TILE)/final.v $(TILE)/final.gds $(TILE_VIEWS) \
 
 REPORTS := runs/reports
 
+# The reports of the current release come from the changed top, and those of release 1.0 stay beside them.
 define publish_reports
-@mkdir -p $(REPORTS)
-cp $(ROUTED_CHECKS)/flat_timing/dfe_loop.txt $(REPORTS)/dfe_loop_slack.txt
-cp $(ROUTED_CHECKS)/idle_power/idle_ratio.txt $(REPORTS)/idle_power_ratio.txt
+@mkdir -p $(REPORTS)/release_1_0
+cp $(ECO_CHECKS)/flat_timing/dfe_loop.txt $(REPORTS)/dfe_loop_slack.txt
+cp $(ECO_CHECKS)/idle_power/idle_ratio.txt $(REPORTS)/idle_power_ratio.txt
+cp $(ROUTED_CHECKS)/flat_timing/dfe_loop.txt $(REPORTS)/release_1_0/dfe_loop_slack.txt
+cp $(ROUTED_CHECKS)/idle_power/idle_ratio.txt $(REPORTS)/release_1_0/idle_power_ratio.txt
 endef
 
-reports: flat-timing idle-power
+reports: flat-timing idle-power eco-flat-timing eco-idle-power
 	$(publish_reports)
+
+# ECO: RELEASE 1.1
+# The lane freeze and the revision, as a patch on a copy of the 1.0 sources and a scripted stage on the 1.0
+# routed top. The 1.0 sources and scripts are left as they are, so the stages above still build 1.0.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/lane_freeze_rtl.patch eco/lane_freeze_bench.patch
+ECO_COPIED = $(sort $(TOP_RTL) $(TILE_RTL) $(wildcard tb/*.sv))
+
+.PHONY: eco-sources eco-synth eco eco-gds
+
+eco-sources: $(ECO_SRC)/stamp
+
+$(ECO_SRC)/inputs.stamp: $(ECO_COPIED) $(ECO_PATCHES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(ECO_SRC)/stamp: $(ECO_SRC)/inputs.stamp
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	@mkdir -p $(ECO_SRC)
+	@cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	@cp $< $@
+
+ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+eco-synth: $(ECO)/synth/synth.v
+
+$(ECO)/synth/synth.stamp: $(TOP_SDC) $(TILE_LIB) tools/synth.tcl tools/tools.mk FORCE | $(ECO_SRC)/stamp
+	$(call stamp,$@,$(filter-out FORCE,$^) $(ECO_TOP_RTL),$(LIBS_SS) $(DONT_USE) $(TOP_KEEP))
+
+$(ECO)/synth/synth.v: $(ECO)/synth/synth.stamp
+	@printf '%s\n' $(ECO_TOP_RTL) > $(ECO)/synth/synth.files
+	$(call run_synth,rxdsp_top,$(ECO)/synth,$(ECO)/synth/synth.files,$(TOP_SDC),$(LIBS_SS) $(TILE_LIB),rxdsp_tile,$(TOP_KEEP))
+
+# The changed cones as edits of the 1.0 routed database, found by comparing both synthesized netlists.
+ECO_TOP := $(ECO)/top
+
+$(ECO)/patch.stamp: $(TOP)/synth.v $(ECO)/synth/synth.v $(TOP)/final.v $(TILE_LEF) scripts/eco_patch.py FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(CELL_LEFS) $(LIBS_SS))
+
+$(ECO)/patch.tcl: $(ECO)/patch.stamp
+	python3 scripts/eco_patch.py --frozen $(TOP)/synth.v --changed $(ECO)/synth/synth.v --layout $(TOP)/final.v \
+	  --lef $(CELL_LEFS) $(TILE_LEF) --liberty $(LIBS_SS) --out $@ --endpoints $(ECO)/endpoints.txt
+
+# The patch on the 1.0 routed top: new and changed cones placed among the locked start cells, dead cells
+# removed, the touched nets routed again.
+$(ECO_TOP)/patch.stamp: $(TOP)/final.odb $(ECO)/patch.tcl $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/eco.tcl $(TOP_STAGE_SCRIPTS) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
+
+$(ECO_TOP)/patch.odb: $(ECO_TOP)/patch.stamp
+	$(call run_layout,flow/top/eco.tcl,$(ECO_TOP)/patch.log,FLOW_DB=$(TOP)/final.odb FLOW_SDC=$(TOP_SDC) ECO_PATCH=$(ECO)/patch.tcl FLOW_OUT=$(ECO_TOP)/patch)
+
+# Repair of the changed paths, fill and the results.
+$(ECO_TOP)/final.stamp: $(ECO_TOP)/patch.odb $(TOP_SDC) $(TILE_LIB) $(TILE_LIB_FAST) flow/top/eco_final.tcl $(TOP_STAGE_SCRIPTS) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_FF))
+
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(ECO_TOP)/final.stamp
+	$(call run_layout,flow/top/eco_final.tcl,$(ECO_TOP)/final.log,FLOW_DB=$(ECO_TOP)/patch.odb FLOW_SDC=$(TOP_SDC) ECO_START_CELLS=$(ECO_TOP)/patch.start_cells FLOW_OUT=$(ECO_TOP)/final)
+
+$(ECO_TOP)/gds.stamp: $(ECO_TOP)/final.def $(TILE)/final.gds $(TILE_LEF) flow/lib/stream.py FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(CELL_GDS) $(KLAYOUT_TECH))
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.stamp
+	$(call stream_gds,$(ECO_TOP)/final.def,$@,rxdsp_top,$(TILE_LEF),$(TILE)/final.gds)
+
+# The own checks take a folder that holds tile/ and top/, so the changed top's folder gets the tile beside it.
+$(ECO)/tile:
+	ln -sfn ../tile $@
+
+eco: $(ECO_TOP)/final.gds $(ECO)/tile
+eco-gds: $(ECO_TOP)/final.gds
+
+# OWN CHECKS OF THE CHANGED TOP
+# The same checks on the ECO's routed top with the 1.0 tile, and on the patched RTL.
+ECO_CHECKS := $(BUILD)/ownchecks_eco
+
+.PHONY: eco-scan-shift eco-xstate eco-flat-timing eco-idle-power eco-level-report eco-checks
+
+run_eco_scan_shift = python3 scripts/scan_shift.py --simulator '$(CHECK_SIMULATION)' --levels top \
+  --top-netlist $(ECO_TOP)/final.v --out $(ECO_CHECKS)/scan
+run_eco_xstate = python3 scripts/xstate_reset.py --simulator '$(CHECK_SIMULATION)' --levels top \
+  --source-root $(ECO_SRC) --out $(ECO_CHECKS)/xstate
+run_eco_flat_timing = python3 scripts/flat_timing.py --build $(ECO) --out $(ECO_CHECKS)/flat_timing --sessions $(THREADS)
+run_eco_idle_power = python3 scripts/idle_power.py --simulator '$(CHECK_SIMULATION)' --build $(ECO) \
+  --design designs/rxdsp_top_eco.json --out $(ECO_CHECKS)/idle_power --sessions $(THREADS)
+run_eco_level_report = python3 scripts/level_report.py --build $(ECO) --out $(ECO_CHECKS)/level_report \
+  --sessions $(THREADS)
+
+eco-scan-shift: eco tile-place
+	$(run_eco_scan_shift)
+
+eco-xstate: eco-sources
+	$(run_eco_xstate)
+
+eco-flat-timing: eco tile-final
+	$(run_eco_flat_timing)
+
+eco-idle-power: eco tile-final eco-sources
+	$(run_eco_idle_power)
+
+eco-level-report: eco tile-final
+	$(run_eco_level_report)
+
+eco-checks: eco-scan-shift eco-xstate eco-flat-timing eco-level-report eco-idle-power
+
+# The frozen table of the ECO's sign-off configuration, with the cells that the ECO removed. It is
+# committed, since the configuration includes it.
+.PHONY: eco-frozen
+
+eco-frozen: eco
+	python3 scripts/eco_frozen.py --removed $(ECO_TOP)/final.removed --start $(TOP)/final.def \
+	  --out signoff/rxdsp_top_eco.frozen.toml
+
+# VIEWS AND HAND-OFF OF RELEASE 1.1
+# The changed top's own views, one session for each corner as for 1.0, and the hand-off of the tile with the
+# changed top.
+ECO_VIEW_DIR := $(ECO_TOP)/views
+ECO_VIEWS := $(ECO_VIEW_DIR)/rxdsp_top.lef $(foreach corner,slow typical fast,$(ECO_VIEW_DIR)/rxdsp_top_$(corner).lib)
+
+.PHONY: eco-views eco-handoff
+
+eco-views: $(ECO_VIEWS)
+
+$(ECO_TOP)/views.stamp: $(ECO_TOP)/final.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/views.tcl flow/lib/checks.tcl flow/lib/parasitics.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(ECO_VIEWS) &: $(ECO_TOP)/views.stamp
+	@mkdir -p $(ECO_VIEW_DIR)
+	$(call run_layout,flow/top/views.tcl,$(ECO_VIEW_DIR)/slow.log,FLOW_DB=$(ECO_TOP)/final.odb FLOW_SDC=$(TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=slow FLOW_LIBS="$(LIBS_SS) $(TILE_LIB)" FLOW_OUT=$(ECO_VIEW_DIR)/rxdsp_top)
+	$(call run_layout,flow/top/views.tcl,$(ECO_VIEW_DIR)/typical.log,FLOW_DB=$(ECO_TOP)/final.odb FLOW_SDC=$(TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=typical FLOW_LIBS="$(LIBS_TT) $(TILE_VIEW_DIR)/rxdsp_tile_typical.lib" FLOW_OUT=$(ECO_VIEW_DIR)/rxdsp_top)
+	$(call run_layout,flow/top/views.tcl,$(ECO_VIEW_DIR)/fast.log,FLOW_DB=$(ECO_TOP)/final.odb FLOW_SDC=$(TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=fast FLOW_LIBS="$(LIBS_FF) $(TILE_LIB_FAST)" FLOW_OUT=$(ECO_VIEW_DIR)/rxdsp_top)
+
+eco-handoff: eco $(ECO_VIEWS) $(TILE)/final.odb $(TILE)/final.v $(TILE)/final.gds $(TILE_VIEWS)
+	python3 scripts/handoff.py --build $(ECO) --out $(BUILD)/handoff_1_1 --work $(BUILD)/handoff_1_1_extraction \
+	  --sessions $(THREADS)
+
+# Pictures of the changed top: the whole layout, and a map of the cells that the ECO added (red) and
+# removed (blue) over the tiles.
+.PHONY: eco-pictures
+
+eco-pictures: eco
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_LEF)" PICTURE_DEF=$(ECO_TOP)/final.def PICTURE_RESOLUTION=0.6 \
+	  PICTURE_OUT=doc/images/rxdsp_top_1_1.png openroad -no_init -exit scripts/layout_picture.tcl > $(ECO_TOP)/picture.log 2>&1
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO_TOP)/final.def --tile-lef $(TILE_LEF) \
+	  --changes $(ECO_TOP)/final.changes --out doc/images/rxdsp_top_1_1_changes.png

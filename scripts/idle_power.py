@@ -12,7 +12,6 @@ import extracted
 import simulation
 
 ROOT = extracted.ROOT
-DESIGN = ROOT / "designs/rxdsp_top.json"
 WINDOW_BENCH = ROOT / "tests/power/power_window_tb.sv"
 WINDOW_TOP = "power_window_tb"
 SCOPE = "power_window_tb/bench/dut"
@@ -25,10 +24,9 @@ CHUNK = 1 << 26
 
 
 # WORKLOAD
-def workload(command, sources, work, plusargs, timeout):
+def workload(command, design, sources, work, plusargs, timeout):
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
-    design = json.loads(DESIGN.read_text())
     files = sources + [ROOT / name for name in design["bench"]["files"]] + [WINDOW_BENCH]
     status, seconds, log = simulation.run(command, files, WINDOW_TOP, work, f"+test=workload {plusargs}", timeout)
     text = log.read_text(errors="replace")
@@ -230,6 +228,8 @@ def split_report(bounds, results, ratios):
 def main():
     parser = argparse.ArgumentParser(description="Standby over full-load power of the routed block, from the workload.")
     parser.add_argument("--build", type=Path, default=ROOT / "build", help="folder that holds tile/ and top/")
+    parser.add_argument("--design", type=Path, default=ROOT / "designs/rxdsp_top.json",
+                        help="the top's design file, for its RTL and testbench")
     parser.add_argument("--out", type=Path, default=ROOT / "build/ownchecks2/idle_power")
     parser.add_argument("--simulator", required=True,
                         help="command with {files}, {top}, {work} and {args} in place of its inputs")
@@ -262,9 +262,9 @@ def main():
 
         # WINDOWS
         # The RTL run of the workload gives the windows, and the netlist run must print the same ones.
-        design = json.loads(DESIGN.read_text())
+        design = json.loads(args.design.read_text())
         cells, _ = simulation.cell_sources(out)
-        rtl = workload(args.simulator, cells + [ROOT / name for name in design["files"]], out / "rtl", "",
+        rtl = workload(args.simulator, design, cells + [ROOT / name for name in design["files"]], out / "rtl", "",
                        args.timeout)
         print(f"RTL workload: {rtl['seconds']:.0f} s, exit {rtl['status']}, log {rtl['log']}")
         names = [name for pair in WINDOWS.values() for name in pair]
@@ -275,7 +275,7 @@ def main():
         vcd = out / "netlist" / "windows.vcd"
         plusargs = (f"+dump_file={vcd} +first_from_ns={bounds['full'][0]} +first_to_ns={bounds['full'][1]} "
                     f"+second_from_ns={bounds['standby'][0]} +second_to_ns={bounds['standby'][1]}")
-        netlist = workload(args.simulator, cells + [layout["tile"]["netlist"], layout["top"]["netlist"]],
+        netlist = workload(args.simulator, design, cells + [layout["tile"]["netlist"], layout["top"]["netlist"]],
                            out / "netlist", plusargs, args.timeout)
         print(f"netlist workload: {netlist['seconds']:.0f} s, exit {netlist['status']}, log {netlist['log']}")
         if not netlist["passed"]:
