@@ -358,19 +358,19 @@ level-report: tile-final top-final
 # Every level from its sources to GDS, the sign-off command on each, tile first since the top's levels check
 # reads the tile's run, the project's own checks, the hand-off views and the two reports. The hand-off comes
 # before the reports, whose copies change the working tree that its manifest describes.
-.PHONY: signoff handoff
+.PHONY: signoff handoff handoff-1-0
 
 # SIGNOFF_FLAGS=--release applies the release bars. The own checks of both tops run side by side, each
 # with CHECK_THREADS sessions.
 SIGNOFF_FLAGS ?=
-CHECK_THREADS ?= 7
+CHECK_THREADS ?= 4
 
 signoff: tile top eco
 	signoff run signoff/rxdsp_tile.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/rxdsp_top.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/rxdsp_top_eco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -j2 own-checks-run eco-checks-run THREADS=$(CHECK_THREADS)
-	$(MAKE) handoff eco-handoff
+	$(MAKE) handoff
 	$(publish_reports)
 
 # The own checks of each top in order, with no prerequisites, so that make signoff runs both tops' checks
@@ -403,9 +403,11 @@ bump-sources: top-final
 # manifest of their checksums.
 HANDOFF := $(BUILD)/handoff
 
-handoff: $(TILE)/final.odb $(TILE)/final.v $(TILE)/final.gds $(TILE_VIEWS) \
+# make handoff gathers the current release, 1.1, whose top is the ECO's (see below).
+handoff-1-0: $(TILE)/final.odb $(TILE)/final.v $(TILE)/final.gds $(TILE_VIEWS) \
   $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.gds $(TOP_VIEWS)
-	python3 scripts/handoff.py --out $(HANDOFF) --work $(BUILD)/handoff_extraction --sessions $(THREADS)
+	python3 scripts/handoff.py --out $(BUILD)/handoff_1_0 --work $(BUILD)/handoff_1_0_extraction \
+	  --sessions $(THREADS) --release 1.0
 
 # REPORTS
 # The DFE loop slack of every tile and the idle power ratio, as the own checks wrote them, copied into runs/.
@@ -543,7 +545,7 @@ eco-frozen: eco
 ECO_VIEW_DIR := $(ECO_TOP)/views
 ECO_VIEWS := $(ECO_VIEW_DIR)/rxdsp_top.lef $(foreach corner,slow typical fast,$(ECO_VIEW_DIR)/rxdsp_top_$(corner).lib)
 
-.PHONY: eco-views eco-handoff
+.PHONY: eco-views
 
 eco-views: $(ECO_VIEWS)
 
@@ -556,9 +558,9 @@ $(ECO_VIEWS) &: $(ECO_TOP)/views.stamp
 	$(call run_layout,flow/top/views.tcl,$(ECO_VIEW_DIR)/typical.log,FLOW_DB=$(ECO_TOP)/final.odb FLOW_SDC=$(TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=typical FLOW_LIBS="$(LIBS_TT) $(TILE_VIEW_DIR)/rxdsp_tile_typical.lib" FLOW_OUT=$(ECO_VIEW_DIR)/rxdsp_top)
 	$(call run_layout,flow/top/views.tcl,$(ECO_VIEW_DIR)/fast.log,FLOW_DB=$(ECO_TOP)/final.odb FLOW_SDC=$(TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=fast FLOW_LIBS="$(LIBS_FF) $(TILE_LIB_FAST)" FLOW_OUT=$(ECO_VIEW_DIR)/rxdsp_top)
 
-eco-handoff: eco $(ECO_VIEWS) $(TILE)/final.odb $(TILE)/final.v $(TILE)/final.gds $(TILE_VIEWS)
-	python3 scripts/handoff.py --build $(ECO) --out $(BUILD)/handoff_1_1 --work $(BUILD)/handoff_1_1_extraction \
-	  --sessions $(THREADS)
+handoff: eco $(ECO_VIEWS) $(TILE)/final.odb $(TILE)/final.v $(TILE)/final.gds $(TILE_VIEWS)
+	python3 scripts/handoff.py --build $(ECO) --out $(HANDOFF) --work $(BUILD)/handoff_extraction \
+	  --sessions $(THREADS) --release 1.1
 
 # Pictures of the changed top: the whole layout, and a map of the cells that the ECO added (red) and
 # removed (blue) over the tiles.

@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build/handoff_extraction",
                         help="folder for the extraction of each level")
     parser.add_argument("--sessions", type=int, default=2, help="extractions at once, one thread each")
+    parser.add_argument("--release", default="", help="the release that the views make up, for the manifest")
     args = parser.parse_args()
 
     build = args.build.resolve()
@@ -137,7 +138,9 @@ def main():
         return stop(out, "; ".join(stale))
 
     # MANIFEST
-    lines = [f"Hand-off of rxdsp_tile and rxdsp_top, gathered by scripts/handoff.py (make handoff) at commit {head}."]
+    release = f" for release {args.release}" if args.release else ""
+    lines = [f"Hand-off of rxdsp_tile and rxdsp_top{release}, gathered by scripts/handoff.py (make handoff) at commit "
+             f"{head}."]
     if changed:
         lines.append("The working tree had uncommitted changes, so the files may differ from what this commit "
                      "builds.")

@@ -302,6 +302,9 @@ def shift(level, traced, command, sources, work, timeout):
     cycles = 2 * max(result["flops"] for result in traced["chains"]) + MARGIN
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
+    (work / "chains.txt").write_text("".join(f"{chain} {position} {name}\n"
+                                             for chain, result in enumerate(traced["chains"])
+                                             for position, name in enumerate(result["members"])))
     patterns = [prbs(cycles, 100 * chains + chain) for chain in range(chains)]
     pattern_file = work / "pattern.mem"
     pattern_file.write_text("".join("".join(str(patterns[chain][cycle]) for chain in reversed(range(chains))) + "\n"
