@@ -257,3 +257,85 @@ found R21 to R25.
      - m
      - Each is stated in the interface.
      - top ``+test=core_reset``, ``+test=standby``, ``+test=fabric_reset``
+
+Release 1.1
+===========
+
+The lane FREEZE register was reviewed before its patch was written, against
+the requirements, the plan and the changed interface alone. The review
+worked resets, standby, the order of a FREEZE write against updates, ADAPT
+and coefficient writes, and scan through the change. It confirmed the
+stated timing of a FREEZE write (the tile registers the new bits
+``depth(l) - 1`` cycles before the centre completes the write) and found
+R26 to R33.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 5 32 27
+
+   * - Id
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - R26
+     - The plan, which is the specification, still took ``cfg_freeze`` from
+       ADAPT alone, with no FREEZE register or OR gate, the 1.0 cell count
+       and a ``cfg_`` budget that did not count the gate, and did not say
+       that 1.1 is an ECO.
+     - S
+     - The plan gives FREEZE, the OR after the lane's settings register, the
+       1.1 cell count, the gate in the budget, and a section on the ECO with
+       the bounds on its changes.
+     - top ``+test=lane_freeze``; the ECO's sign-off (slack on the
+       ``cfg_freeze`` paths, goals)
+   * - R27
+     - The standby row gave ERROR for every FREEZE access from the request to
+       the end of the exit, but rule 3 lets one whose address phase lies
+       within 8 core cycles of the rise of ``link_valid`` run.
+     - m
+     - The row follows rule 3.
+     - top ``+test=standby_access`` (lane accesses in every cycle of entry and
+       exit, outcome free inside the window)
+   * - R28
+     - FREEZE's clock was not named, and "cleared ``depth(l)`` cycles after
+       the reset" is false for a core reset in standby, where lane 15's clock
+       starts about 17 cycles into the reset.
+     - m
+     - FREEZE is on the lane clock, and is cleared at the lane clock's edges
+       while the lane's reset is asserted.
+     - top ``+test=lane_freeze`` (core reset with FREEZE set); four-state reset
+       check on the changed top
+   * - R29
+     - When an ADAPT write made in standby reaches the tiles was not stated;
+       tile 0 restarts first and adapts for up to about 15 cycles with its
+       old setting. This is 1.0 behaviour.
+     - m
+     - The interface states the window. No design change in 1.1.
+     - not tested; listed among the known weaknesses
+   * - R30
+     - The outcome of a word transfer to FREEZE's address plus 1, 2 or 3 was
+       not stated.
+     - m
+     - The interface states that core registers decode ``ahb_haddr[15:2]``
+       and fabric registers the whole address.
+     - not tested by a dedicated check
+   * - R31
+     - The chain and position of the new flops, the chain lengths and the
+       scan enable of the top's own clock gates were not stated.
+     - m
+     - The integration notes give chain, position and lengths after the ECO,
+       and the plan states that every gate's test enable is ``scan_en``.
+     - scan shift check on the changed top
+   * - R32
+     - The plan's size wording read as limits of 48,000 and 28,000 cells,
+       not settings that the size check multiplies by 1.5.
+     - m
+     - The plan gives the settings and the bars (72,000 and 42,000).
+     - the ECO's sign-off size check
+   * - R33
+     - The plan called the tile's width a multiple of the M5 strap pitch; the
+       tile pitch is (15 pitches). This held in 1.0 too.
+     - m
+     - Wording fixed.
+     - the power grid and LVS checks of both tops

@@ -5,8 +5,10 @@ Integration notes
 ``rxdsp_top`` is the receive DSP of one link direction, a strip of sixteen
 hardened ``rxdsp_tile`` copies under a thin top level. These notes give what
 the chip team needs to place, clock, power and test it without reading the
-RTL. Figures come from run 22 (the top with run 18's tiles), timed flat with
-extracted parasitics by the level report, unless another run is named.
+RTL. They describe release 1.1, whose top is run 23 (the ECO on release
+1.0's top, run 22) with run 18's tiles. Figures come from the level report,
+timed flat with extracted parasitics, unless another run is named, and a
+figure that moved from release 1.0 gives the 1.0 value in parentheses.
 
 Outline and pins
 ================
@@ -83,14 +85,14 @@ at a 40 um pitch over the whole block: a checkerboard of VDD and VSS bumps,
 each a 16 um pad on its net's M9 straps, with the bump columns midway
 between a VSS strap and the VDD strap east of it (written by
 ``make bump-sources``). The chip's bumps must be at least as dense, or the
-analysis must be repeated. The sign-off found 1.58% at the top and 0.31%
-inside the tile.
+analysis must be repeated. The sign-off found 1.58% at the top and
+0.31% inside the tile.
 
 In link standby the lane clocks stop at gates next to each tile, so only the
 clock root and trunk, the central units and a few lane control registers
-toggle. On the testbench's workload at TT the block draws 181.9 mW at full
-load and 8.29 mW in standby, 4.56%, of which the clock network draws
-1.43 mW (idle power check in the clean rebuild of release 1.0).
+toggle. On the testbench's workload at TT the block draws 182.1 mW at full
+load (181.9 mW) and 8.30 mW in standby (8.29 mW), 4.56%, of which the clock
+network draws 1.44 mW (1.43 mW).
 
 Clocks
 ======
@@ -116,56 +118,63 @@ delay from the clock pin and the spread of the port registers:
    * - ``clk_core``
      - SS
      - 1,759
-     - 0.477
-     - 0.450
-     - 0.494
-     - 44.2
+     - 0.480
+     - 0.452
+     - 0.499
+     - 46.2
    * - ``clk_core``
      - TT
      - 1,759
-     - 0.364
-     - 0.342
-     - 0.378
-     - 36.1
+     - 0.367
+     - 0.344
+     - 0.381
+     - 37.7
    * - ``clk_core``
      - FF
      - 1,759
-     - 0.301
-     - 0.280
-     - 0.312
-     - 32.4
+     - 0.303
+     - 0.282
+     - 0.316
+     - 33.8
    * - ``clk_fabric``
      - SS
      - 67
-     - 0.090
+     - 0.091
      - 0.089
-     - 0.092
-     - 3.0
+     - 0.093
+     - 3.5
    * - ``clk_fabric``
      - TT
      - 67
      - 0.067
      - 0.065
      - 0.069
-     - 3.9
+     - 4.3
    * - ``clk_fabric``
      - FF
      - 67
      - 0.053
      - 0.050
      - 0.055
-     - 4.5
+     - 4.8
 
-The 192 link output registers lie within 16.1 ps of their mean at SS,
-13.1 ps at TT and 11.5 ps at FF, against the plan's 30 ps. The tiles'
-registers arrive 12.2 ps after the mean of the top's own registers at SS,
-9.1 ps at TT and 8.2 ps at FF.
+The 80 FREEZE registers of release 1.1 are not port registers. Each of the
+insertion delays above grew by 1 to 3 ps from release 1.0 (0.477, 0.364 and
+0.301 ns for ``clk_core``), and the spread of the ``clk_core`` port registers
+by 1.4 to 2.0 ps (44.2, 36.1 and 32.4 ps).
+
+The 192 link output registers lie within 16.9 ps of their mean at SS
+(16.1 ps), 13.8 ps at TT (13.1 ps) and 12.1 ps at FF (11.5 ps), against the
+plan's 30 ps. The tiles' registers arrive 11.7 ps after the mean of the top's
+own registers at SS (12.2 ps), 8.8 ps at TT (9.1 ps) and 8.0 ps at FF
+(8.2 ps).
 
 Port timing
 ===========
 
 Worst slack of each port group in the functional mode, with the
-specification's budgets counted from the mean register arrival:
+specification's budgets counted from the mean register arrival, and release
+1.0's where it moved by 2 ps or more:
 
 .. list-table::
    :header-rows: 1
@@ -180,55 +189,57 @@ specification's budgets counted from the mean register arrival:
      - Hold FF (ns)
    * - ``adc_*`` in
      - 0.355
-     - 0.163
-     - 0.278
-     - 0.338
-     - 0.071
+     - 0.161 (0.163)
+     - 0.277
+     - 0.336 (0.338)
+     - 0.070
      - 0.037
      - 0.016
    * - ``link_standby_req`` in
      - 0.445
      - 0.005
-     - 0.130
+     - 0.131
      - 0.192
-     - 0.093
+     - 0.092
      - 0.057
-     - 0.039
+     - 0.038
    * - ``link_*`` out
      - 0.445
-     - 0.150
-     - 0.240
-     - 0.288
-     - 0.113
-     - 0.077
-     - 0.053
+     - 0.151
+     - 0.239
+     - 0.287
+     - 0.117 (0.113)
+     - 0.079 (0.077)
+     - 0.054
    * - ``ahb_*`` in
      - 1.1
-     - 0.689
-     - 0.916
-     - 1.043
+     - 0.636 (0.689)
+     - 0.891 (0.916)
+     - 1.031 (1.043)
      - 0.038
      - 0.019
      - 0.012
    * - ``rst_fabric_n`` in
      - 1.1
-     - 0.852
-     - 1.024
-     - 1.117
+     - 0.835 (0.852)
+     - 1.014 (1.024)
+     - 1.110 (1.117)
      - 0.060
      - 0.037
      - 0.027
    * - ``ahb_*`` out
      - 1.1
-     - 1.131
-     - 1.211
-     - 1.256
+     - 1.127 (1.131)
+     - 1.208 (1.211)
+     - 1.254 (1.256)
      - 0.125
      - 0.082
      - 0.057
 
 ``link_standby_req`` is the tightest input: it steers the standby
-sequencer's next state late in the cycle. ``rst_core_n`` enters only its
+sequencer's next state late in the cycle. The AHB inputs lost 53 ps of setup at SS
+in release 1.1, on the path from ``ahb_hsize`` into read data bit 0, whose
+ID cone the ECO rebuilt with two repair buffers on its way. ``rst_core_n`` enters only its
 synchronizer, is bounded by one core period (setup slack 0.835 ns at SS) and
 has no hold check. In scan shift every port has
 2.5 ns at 100 MHz.
@@ -250,6 +261,30 @@ the chip are these:
 - ``link_standby_req`` is synchronous to ``clk_core`` and stays high until
   ``link_standby_ack`` rises, then low until it falls.
 
+Release 1.1 adds one register to each lane and changes one value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Fields
+     - Reset
+   * - 0x1000 + 0x100*l + 0x14
+     - FREEZE (lane l)
+     - RW
+     - [4:0] freeze of W, O, F, H and T in tile l alone, ORed with ADAPT[8:4]
+     - 0
+   * - 0x0000
+     - ID
+     - RO
+     - [7:0] revision, 0x02 (0x01)
+     - 0x52584402
+
+Software that reads ID to tell the releases apart must compare the low
+byte. Nothing else in the map, the ports or the reset outcomes changed.
+
 Scan
 ====
 
@@ -262,9 +297,10 @@ eastern half) to a lockup latch at ``scan_out[n]`` on the east edge. Each
 tile chain ends in a lockup latch of its own. The lockup latches open while
 the clock is low. Chain 8 holds the ``clk_fabric`` flops and ends in its own
 lockup latch. No chain ends on a synchronizer's first stage. The scan shift
-check on the clean rebuild of release 1.0 measured these lengths, each equal
-to the flops traced in the netlist. A chain marked inverted delivers the
-complement of what was shifted in.
+check on the changed top measured these lengths, each equal to the flops
+traced in the netlist. A chain marked inverted delivers the complement of
+what was shifted in. The ECO added the 80 FREEZE flops to chains 0 to 5, so
+those chains grew and four of them changed polarity.
 
 .. list-table::
    :header-rows: 1
@@ -275,40 +311,52 @@ complement of what was shifted in.
      - Tile flops
      - Lockup latches
      - Polarity
-   * - 0, 2
-     - 6,502
-     - 806
+   * - 0
+     - 6,512 (6,502)
+     - 816 (806)
      - 5,696 (16 x 356)
      - 18
      - true
-   * - 1, 3
-     - 6,520
-     - 808
+   * - 1
+     - 6,535 (6,520)
+     - 823 (808)
+     - 5,712 (16 x 357)
+     - 18
+     - inverted (true)
+   * - 2
+     - 6,507 (6,502)
+     - 811 (806)
+     - 5,696 (16 x 356)
+     - 18
+     - inverted (true)
+   * - 3
+     - 6,550 (6,520)
+     - 838 (808)
      - 5,712 (16 x 357)
      - 18
      - true
    * - 4
-     - 6,504
-     - 808
-     - 5,696
+     - 6,519 (6,504)
+     - 823 (808)
+     - 5,696 (16 x 356)
      - 18
-     - true
+     - inverted (true)
    * - 5
-     - 6,518
-     - 806
-     - 5,712
+     - 6,523 (6,518)
+     - 811 (806)
+     - 5,712 (16 x 357)
      - 18
-     - true
+     - inverted (true)
    * - 6
      - 6,505
      - 809
-     - 5,696
+     - 5,696 (16 x 356)
      - 18
      - inverted
    * - 7
      - 6,521
      - 809
-     - 5,712
+     - 5,712 (16 x 357)
      - 18
      - inverted
    * - 8 (``clk_fabric``)
@@ -321,18 +369,98 @@ complement of what was shifted in.
 Inside a tile, chains 0, 2, 4 and 6 hold 356 flops and chains 1, 3, 5 and 7
 hold 357, and the odd chains are inverted.
 
+Each lane's five FREEZE flops sit together in one chain, among the top's
+own flops of the head (lanes 0 to 7) or the tail (lanes 8 to 15). The table
+gives the number of flops ahead of the first of them, counted from
+``scan_in`` and including the tiles' flops, and the order of the bits from
+``scan_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Chain
+     - Flops ahead
+     - Bits in order
+   * - 0
+     - 0
+     - 383
+     - 0, 1, 2, 4, 3
+   * - 1
+     - 1
+     - 368
+     - 2, 0, 1, 3, 4
+   * - 2
+     - 3
+     - 60
+     - 2, 1, 4, 0, 3
+   * - 3
+     - 3
+     - 90
+     - 2, 4, 0, 1, 3
+   * - 4
+     - 5
+     - 294
+     - 0, 1, 4, 2, 3
+   * - 5
+     - 3
+     - 290
+     - 2, 4, 0, 1, 3
+   * - 6
+     - 4
+     - 255
+     - 4, 0, 2, 1, 3
+   * - 7
+     - 3
+     - 227
+     - 2, 4, 0, 3, 1
+   * - 8
+     - 4
+     - 6,295
+     - 1, 0, 4, 3, 2
+   * - 9
+     - 1
+     - 6,293
+     - 3, 0, 4, 2, 1
+   * - 10
+     - 0
+     - 6,238
+     - 3, 2, 4, 0, 1
+   * - 11
+     - 3
+     - 6,249
+     - 3, 1, 4, 2, 0
+   * - 12
+     - 4
+     - 6,422
+     - 3, 4, 2, 1, 0
+   * - 13
+     - 3
+     - 6,488
+     - 4, 2, 3, 0, 1
+   * - 14
+     - 1
+     - 6,495
+     - 3, 2, 4, 1, 0
+   * - 15
+     - 2
+     - 6,117
+     - 3, 1, 2, 4, 0
+
 In shift mode the worst flat setup slack is 2.400 ns at SS and the worst
-hold slack 11.9 ps at FF (flat timing of run 22).
+hold slack 11.8 ps at FF (11.9 ps), from the flat timing of the changed top.
 
 Views and how to rebuild them
 =============================
 
-``make handoff`` gathers, for each level, the routed database, GDS, LEF,
-Liberty at SS, TT and FF, the Verilog netlist, SPEF for the SS, TT and FF
-extraction corners, and the SDC of both modes, with a manifest of their
-SHA-256 sums and the commit that built them. Each Liberty view is written in
+``make handoff`` gathers release 1.1, the tile and the changed top: for each
+level the routed database, GDS, LEF, Liberty at SS, TT and FF, the Verilog
+netlist, SPEF for the SS, TT and FF extraction corners, and the SDC of both
+modes, with a manifest of their SHA-256 sums and the commit that built them.
+``make handoff-1-0`` gathers release 1.0 in the same way. Each Liberty view is written in
 a session of its own corner from the SDC without the clock port's driving
 cell. The kit has one extraction rule file, so the three SPEF files of a
-level hold the same extraction. ``make tile-views`` and ``make top-views``
-rebuild the LEF and Liberty alone, and ``make reports`` the DFE loop and
-idle power reports.
+level hold the same extraction. ``make tile-views``, ``make eco-views`` (the
+changed top) and ``make top-views`` (release 1.0's top) rebuild the LEF and
+Liberty alone, and ``make reports`` the DFE loop and idle power reports of
+both tops.

@@ -197,7 +197,11 @@ holds its value through writes and idle cycles.
 
 Addresses 0x0100 to 0x01FF, 0x1000 to 0x1FFF and 0x8000 to 0x8FFF are core
 addresses and cross to ``clk_core``, including their unmapped offsets. Every
-other address is answered on the fabric side with no wait state.
+other address is answered on the fabric side with no wait state. A core
+register is decoded from ``ahb_haddr[15:2]``, so a word transfer whose
+``ahb_haddr[1:0]`` is not 0 reaches the word at ``ahb_haddr[15:2]``. A fabric
+register is decoded from ``ahb_haddr[15:0]``, so such an address of ID or
+STATUS reads as unmapped.
 
 Registers
 ---------
@@ -215,8 +219,8 @@ Registers
      - ID
      - fabric
      - RO
-     - 0x52584401
-     - 0x52584401
+     - [31:8] 0x525844, [7:0] revision: 0x02 in 1.1 (0x01 in 1.0)
+     - 0x52584402
    * - 0x0004
      - STATUS
      - fabric
@@ -265,6 +269,12 @@ Registers
      - RO
      - [15:0] saturating error count of subchannel s (s = 0 to 2)
      - 0
+   * - 0x1000 + 0x100*l + 0x14
+     - FREEZE (new in 1.1)
+     - lane l
+     - RW
+     - [4:0] freeze of W, O, F, H, T in tile l alone
+     - 0
    * - 0x1000 + 0x100*l + 0x20
      - CAPTURE
      - lane l
@@ -309,6 +319,60 @@ fabric side raises no request until it sees the core side ready.
 
 A coefficient write and an adaptation update of the same accumulator in the
 same cycle resolve to the write.
+
+Lane freeze (new in 1.1)
+------------------------
+
+Tile l adapts a coefficient group only while neither ADAPT[8:4] nor lane l's
+FREEZE register holds that group's bit: the tile's ``cfg_freeze`` is the OR
+of the two. FREEZE is on lane l's clock, behind the lane's standby gate. ADAPT still reaches every lane through the settings chain, as in
+1.0, and FREEZE never reaches another lane. A read of FREEZE returns its own
+five bits and zeros above them, and a read of ADAPT returns ADAPT's own
+freeze, so neither shows the OR.
+
+A FREEZE write is taken in lane l's bus stage. The register loads at the edge
+at which that stage registers the write's response, and the tile registers
+its new ``cfg_freeze`` one edge later. That edge is ``depth(l) - 1`` core
+cycles before the centre registers the completion, so the new freeze is in
+the tile before the AHB response of the write is given. An update at that
+edge uses the old bits and every later update the new ones.
+
+Where FREEZE meets other requests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - Coefficient write to a held lane
+     - loads as usual (value and fraction ``1000_0000``) and stays, since no
+       update moves a held group
+   * - ADAPT write
+     - the tile takes the OR; clearing ADAPT's freeze does not release a
+       group held by FREEZE, and clearing FREEZE does not release a group
+       frozen by ADAPT
+   * - Standby
+     - FREEZE keeps its value while its lane clock is stopped. An access to
+       it that the core side sees outside RUN gets ERROR (rule 3) and leaves
+       it unchanged. As rule 3 says, an access whose address phase lies
+       within 8 core cycles of a change of ``link_valid`` may instead run
+   * - Core reset
+     - FREEZE is cleared with the lane's other registers while the lane's
+       reset is asserted, at the lane clock's edges in reset (the core reset
+       sets every lane enable, so the lane clock runs), so it is 0 when the
+       lane's reset ends. ADAPT returns to a freeze of 0x1F, so every group is
+       frozen after the reset in any case.
+       An access to FREEZE in the first cycle after the reset gets ERROR
+       until the sequencer reaches RUN, as for every lane register
+   * - Fabric reset
+     - FREEZE keeps its value. A FREEZE write in flight at the reset may
+       land. An access in the first cycle after the reset is answered by the
+       rules of the accesses above
+   * - Scan shift
+     - the five bits are scan flops on the lane clock, in one of the chains
+       that pass lane l (the integration notes give chain, position and every
+       chain's length). Shift changes them, and a core reset follows a test,
+       as for every register
 
 A capture command completes when every lane has copied its history, nine
 core cycles after it leaves the centre, and the capture count advances at
@@ -373,6 +437,12 @@ Standby
   exit or a withdrawn entry, a request is seen in RUN, as above.
 - After its lane clock restarts, each PRBS checker reloads its history before
   it counts, so a standby causes no errors.
+- Each lane's stage of the tile settings (ADAPT and FLOOR) is on the lane
+  clock. An ADAPT or FLOOR write made in standby therefore reaches tile l
+  only once the lanes between it and the centre run again, no later than
+  ``depth(l)`` cycles after START sets lane 15's enable. Until then the tile
+  adapts with the settings it had before standby. This is the behaviour of
+  release 1.0, stated from release 1.1 on.
 
 The sequencer samples ``link_standby_req`` at every edge of ``clk_core``.
 With no access in flight, the edge that sees the request in RUN enters

@@ -31,13 +31,15 @@ Levels
    * - top
      - ``rxdsp_top``
      - 1
-     - about 23,500 of its own, synthesized
+     - about 23,500 of its own, synthesized in release 1.0, and 23,900 in
+       release 1.1
 
 The requirements estimated 24,000 cells for the tile and 14,000 for the top
 before the first synthesis. The planned sizes are now the measured ones, at
 the tile's largest FFE setting and with the top's lane logic as specified.
-The sign-off's size check holds synthesis to 1.5 times the cells setting of
-the limits (48,000 for the tile and 28,000 for the top).
+The limits set ``cells`` to 48,000 for the tile and 28,000 for the top, and
+the sign-off's size check holds synthesis to 1.5 times that (72,000 and
+42,000 cells).
 
 Clocks are ``clk_core`` (1.125 GHz, 889 ps) and ``clk_fabric`` (400 MHz),
 asynchronous to each other. No clock is divided inside the block. The modes
@@ -307,9 +309,9 @@ The top is described by its units and its interface (doc/interface.rst).
      - Content
    * - ``top_lane`` (x16)
      - tile output register, deskew, three PRBS31 checkers with 16-bit
-       saturating counters, the lane's registers, the link output register,
-       the lane's standby clock gate, and one stage of the configuration bus
-       and of the reset
+       saturating counters, the lane's registers (FREEZE from release 1.1),
+       the link output register, the lane's standby clock gate, and one stage
+       of the configuration bus, of the tile settings and of the reset
    * - ``top_ahb``
      - AHB-Lite slave on ``clk_fabric`` with its own registers
    * - ``top_cdc``
@@ -376,7 +378,16 @@ to the response at the centre. Unused lane offsets read 0.
 The tile's static inputs (``cfg_rate``, ``cfg_freeze`` and the two floors)
 come from the ADAPT and FLOOR registers through one register in each lane,
 along the same path as the bus. These registers are reset with the lane to
-the reset values of ADAPT and FLOOR.
+the reset values of ADAPT and FLOOR, and sit on the lane clock, so while a
+lane is stopped its stage holds its value. After a restart, lane ``l`` passes
+on what the next lane towards the centre holds, so a setting written in
+standby reaches tile ``l`` no later than ``depth(l)`` cycles after the
+sequencer reaches START's last lane.
+
+From release 1.1 each lane also holds a FREEZE register of five bits on the
+lane clock, reset with the lane. The tile's ``cfg_freeze`` is the OR of the
+lane's settings register and FREEZE, taken after the settings register, so
+the chain passes on ADAPT's freeze alone.
 
 Each bus stage is clocked from the trunk leaf ahead of the lane's standby
 gate, through an activity gate that opens while a request or response is in
@@ -497,9 +508,9 @@ The tile synthesizes to 20,138 cells and 2,819 um2, and 3,027 um2 once every
 flop is a scan flop. At the starting utilization of 60% this needs a core of
 5,045 um2. With the width 0.77 of the height, so that the strip comes to
 12:1, and a core margin of 0.54 um, the tile is 63.072 x 82.620 um (5,211 um2
-of die, 5,055 um2 of core, 302 rows of 1,148 sites). The width is also a
-multiple of the M5 strap pitch of 4.752 um, so that the straps of tile and
-top line up.
+of die, 5,055 um2 of core, 302 rows of 1,148 sites). With the channel the
+tile pitch is 71.280 um, 15 times the M5 strap pitch of 4.752 um, so that the
+straps of tile and top line up.
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +565,9 @@ budgets count from. The lockup latches at the ends of the core chains open on
 the falling edge and take a branch of their own, set 30 ps before the
 registers' mean. The link output registers of all lanes stay within 30 ps of
 their mean arrival at every corner. ``clk_fabric`` drives only the AHB slave and the fabric side of the
-handshake, at the centre.
+handshake, at the centre. Every clock gate of the top, the lane standby gates
+and the bus stages' activity gates alike, has ``scan_en`` as its test enable,
+so shift clocks every flop.
 
 Port budgets count from the mean clock arrival at the port registers. The
 top's budgets are the specification's. The tile's are derived from them:
@@ -571,7 +584,9 @@ top's budgets are the specification's. The tile's are derived from them:
    * - ``cfg_*`` and ``rst_n`` inputs, ``rx_*`` and ``cfg_*`` outputs
      - 0.30 ns
      - each crosses only to or from a lane register in the north band just
-       above the tile, a third of the period
+       above the tile, a third of the period; from release 1.1
+       ``cfg_freeze`` also passes one OR gate after the lane's registers,
+       about 40 ps at the slow corner
    * - all ports in ``shift``
      - 2.5 ns
      - a quarter of the 10 ns shift period, as at the top
@@ -619,6 +634,65 @@ outlines derived under "Floorplan" follow from it:
 
 After the freeze an RTL change needs a reason from a report, a review
 finding or a failing test, and goes into runs/ with that reason.
+
+Release 1.1
+===========
+
+Release 1.1 adds a FREEZE register to each lane (see "Configuration bus"
+and the interface document) and sets the revision in ID to 0x02. Only the
+top's lane, register and AHB logic change. The tile, its views and its
+sign-off stay those of release 1.0.
+
+The change is an ECO on the routed top of release 1.0. The 1.0 sources and
+scripts stay as they are, so that make still builds release 1.0. The RTL and
+testbench changes are patches in ``eco/``, applied to a copy. The ECO stage
+synthesizes the patched top, compares it with the 1.0 synthesis cone by
+cone, and edits the 1.0 routed database:
+
+1. Endpoints whose function changed are found by comparing the two
+   netlists. A cone of the same structure counts as unchanged, and so does
+   one that random patterns and a solver's proof show equal. The new
+   registers and the changed cones are copied in, and every net that the
+   1.0 netlist already carries, by structure or by proof, is reused.
+2. Cells of the old cones that now drive nothing are removed.
+3. New cells start at the mean of their neighbours and are legalized with
+   every start cell locked, so no start cell moves. The new flops are scan
+   flops on the nearest clock net of their lane's gated tree, and go into
+   the chain after the nearest flop of their own lane.
+4. The changed nets are routed again in an incremental session. Repair may
+   buffer the changed nets and size new cells only. Hold is mended with
+   buffers in front of register pins, and the design is filled again.
+
+The ECO's own sign-off configuration is a variant of the top's with the
+same locked limits, the patched synthesis, the 1.0 tile, a frozen table that
+keeps ports, pins, pin order, outline, placement and clock tree, and goals
+on the cells that the ECO adds, removes and resizes. The bounds follow from
+the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Bound
+     - Derivation
+   * - added
+     - 1,400
+     - 80 FREEZE flops; 80 OR gates on ``cfg_freeze``; load logic of about
+       10 cells a lane (160); the read multiplexer's bits 0 to 4 of 16 lanes,
+       about 6 cells a bit once the 1.0 nets are reused (480); a few cells of
+       the two ID bits; one repair buffer on most new nets into or over the
+       tiles (about 300); hold buffers (about 20); 10% in hand
+   * - removed
+     - 700
+     - the 1.0 read multiplexer cells of bits 0 to 4 that the new cones
+       replace, with their repair buffers, the drivers of ``cfg_freeze`` and
+       the ID bits, and 10% in hand
+   * - resized
+     - 0
+     - start cells are held against repair
+   * - moved
+     - 0
+     - start cells are locked
 
 Verification
 ============

@@ -263,3 +263,14 @@ only once the level is routed. Area is the standard-cell area.
      - 39,448
      - 5,253
      - reset_and_balance.rst
+   * - 23
+     - top
+     - ECO on run 22 (lane FREEZE, ID 0x02), GDS, sign-off
+     - +17.5 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - 40,111
+     - 5,334
+     - eco_1_1.rst

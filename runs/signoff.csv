@@ -31,3 +31,22 @@ rxdsp_top,setup_slack_ns,0.019743
 rxdsp_top,synth_cells,23564
 rxdsp_top,timed_endpoints,31240
 rxdsp_top,wire_length_um,214706
+rxdsp_top_eco,bench_bits_per_cycle,192
+rxdsp_top_eco,bench_cycles,9963
+rxdsp_top_eco,bench_full_load_end_ns,3990
+rxdsp_top_eco,bench_full_load_start_ns,2212
+rxdsp_top_eco,bench_standby_end_ns,7200
+rxdsp_top_eco,bench_standby_start_ns,5422
+rxdsp_top_eco,cell_area_um2,5333.6
+rxdsp_top_eco,core_area_um2,111342
+rxdsp_top_eco,die_area_um2,111342
+rxdsp_top_eco,excepted_endpoints,288
+rxdsp_top_eco,exceptions,14
+rxdsp_top_eco,hold_slack_ns,0.009494
+rxdsp_top_eco,max_delays_ns,13.389
+rxdsp_top_eco,period_ns,0.889
+rxdsp_top_eco,power_mw,244.16
+rxdsp_top_eco,setup_slack_ns,0.017494
+rxdsp_top_eco,synth_cells,23898
+rxdsp_top_eco,timed_endpoints,31560
+rxdsp_top_eco,wire_length_um,236668

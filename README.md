@@ -19,48 +19,65 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+Release 1.1 adds a FREEZE register to each lane, so that one wire group's
+equalizer can be held while the other fifteen keep adapting, and sets the
+revision in ID to 0x02. It is an ECO on release 1.0's routed top: the 1.0
+sources and scripts are unchanged, the RTL and testbench changes are patches
+in `eco/`, and a scripted stage brings the changed cones into the 1.0
+database with no start cell moved ([runs/eco_1_1.rst](runs/eco_1_1.rst)).
+The tile is release 1.0's (run 18).
+
+In the working build, the sign-off command's run of the ECO configuration
+passed every check: all but power, IR drop and levels in one run, and those
+three in a second run after the tile's own sign-off run had written the
+report that they read. The frozen check found no start cell moved, and the
+ECO's goals held (1,260 cells added against 1,400, 597 removed against 700,
+none resized or moved). The project's own checks passed on the changed top.
+Release 1.1 is not signed off until one clean-checkout `make signoff` gives
+SIGNOFF PASS for the tile, the 1.0 top and the changed top with the own
+checks of both tops passing.
+
 Release 1.0 (tag `v1.0`, commit 4d8b39e) is signed off. One
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
 that commit rebuilt both levels from their sources to GDS, byte-identical to
-runs 18 and 22, and gave SIGNOFF PASS with the release bars at both levels:
-`rxdsp_tile` (run 18) and `rxdsp_top` (run 22, with run 18's tile as its
-hardened block and the IR analysis fed at the plan's 40 um power-bump array),
-with the frozen outline in the limits as a die-area goal. The project's own
-checks passed in the same run: scan shift, four-state reset, flat timing,
-the level report and the idle power ratio. The run also wrote the two
-reports that the requirements ask for and gathered the hand-off views
+runs 18 and 22, and gave SIGNOFF PASS with the release bars at both levels,
+and the project's own checks passed in the same run
 ([runs/make_signoff.rst](runs/make_signoff.rst),
 [runs/release_1_0.rst](runs/release_1_0.rst)). Nothing stands in
 `signoff/pending`, and nothing was skipped or waived. Excerpts of the
 sign-off runs are in [runs/signoff_rxdsp_tile.rst](runs/signoff_rxdsp_tile.rst)
 and [runs/signoff_rxdsp_top.rst](runs/signoff_rxdsp_top.rst).
 
-The RTL is frozen (see the plan's "RTL freeze"). The one change since the
-freeze takes the fabric reset as the AHB bus's own reset, so that a transfer
-in the first cycle after it is taken (design review finding R16, record in
-[runs/reset_and_balance.rst](runs/reset_and_balance.rst)).
+The RTL of release 1.0 is frozen (see the plan's "RTL freeze"). The one
+change since the freeze takes the fabric reset as the AHB bus's own reset,
+so that a transfer in the first cycle after it is taken (design review
+finding R16, record in [runs/reset_and_balance.rst](runs/reset_and_balance.rst)).
+Release 1.1's change was reviewed before its patch was written (findings R26
+to R33).
 
-The figures below come from that clean run of commit 4d8b39e, whose layouts
-are those of runs 18 and 22, recorded in [runs/](runs/index.rst). What stays
-open is listed under known weaknesses.
+The table gives release 1.1: the tile's figures are run 18's and the top's
+are run 23's, from the sign-off and own checks of the working build at
+commit 53d9bf7 with the testbench patch of the commit that follows it.
+Where a figure moved from release 1.0 (run 22), 1.0's is in parentheses.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 889 ps | tile +15.6 ps, top +19.7 ps (sign-off); flat +5.4 ps | 18, 22 | met |
-| Hold at FF, 8 ps uncertainty | no negative slack | tile +18.3 ps, top +9.8 ps (sign-off); flat +10.4 ps | 18, 22 | met |
-| Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode at both levels (sign-off) and flat | 18, 22 | met |
+| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 889 ps | tile +15.6 ps, top +17.5 ps (+19.7) (sign-off); flat +5.0 ps (+5.4) | 18, 23 | met |
+| Hold at FF, 8 ps uncertainty | no negative slack | tile +18.3 ps, top +9.5 ps (+9.8) (sign-off); flat +10.9 ps (+10.4) | 18, 23 | met |
+| Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode at both levels (sign-off) and flat | 18, 23 | met |
 | Throughput | at least 192 bits per cycle | 192 (top testbench workload) | bench | met |
 | Latency, tile port to tile port | at most 10 cycles | 8 cycles (tile testbench) | bench | met |
-| DFE loop setup slack at SS, every tile | one cycle, no exception | +455.1 ps in each of the 16 tiles (flat timing, [report](runs/reports/dfe_loop_slack.txt)) | 22 | met |
-| SLVT share | at most 32% of cells | tile 12.2%, top 1.7% (level report) | 18, 22 | met |
+| DFE loop setup slack at SS, every tile | one cycle, no exception | +455.1 ps in each of the 16 tiles (flat timing, [report](runs/reports/dfe_loop_slack.txt)) | 23 | met |
+| SLVT share | at most 32% of cells | tile 12.2%, top 1.7% (level report) | 18, 23 | met |
 | Tile utilization | 60% at the start | 60% at the floorplan, 63.4% routed | 18 | met |
-| Outline | frozen at RTL freeze | tile 5,211 um2 (goal 5,212), top 111,342 um2 (goal 111,343) | 18, 22 | met |
-| Channels between tiles | at most 10 um | 8.208 um | 22 | met |
-| Static IR drop | 1% tile, 2% top | tile 0.31%; top 1.58%, fed at a 40 um bump array (sign-off) | 18, 22 | met |
-| Idle power | standby at most 15% of full load | 8.29 mW against 181.9 mW at TT, 4.56% (idle power check, [report](runs/reports/idle_power_ratio.txt)) | 22 | met |
-| Link output registers | within 30 ps of their mean | 16.1 ps at SS, 13.1 ps at TT, 11.5 ps at FF (level report) | 22 | met |
+| Outline | frozen at RTL freeze | tile 5,211 um2 (goal 5,212), top 111,342 um2 (goal 111,343) | 18, 23 | met |
+| Channels between tiles | at most 10 um | 8.208 um | 23 | met |
+| Static IR drop | 1% tile, 2% top | tile 0.31%; top 1.58%, fed at a 40 um bump array (sign-off) | 18, 23 | met |
+| Idle power | standby at most 15% of full load | 8.30 mW (8.29) against 182.1 mW (181.9) at TT, 4.56% (idle power check, [report](runs/reports/idle_power_ratio.txt)) | 23 | met |
+| Link output registers | within 30 ps of their mean | 16.9 ps (16.1) at SS, 13.8 ps (13.1) at TT, 12.1 ps (11.5) at FF (level report) | 23 | met |
 | Tile cells | about 24,000 | 20,138 synthesized, 21,841 routed | 18 | see below |
-| Top cells | about 14,000 | 23,564 synthesized | 22 | see below |
+| Top cells | about 14,000 | 23,898 synthesized (23,564) | 23 | see below |
+| ECO changes (goals of the ECO's configuration) | added at most 1,400, removed at most 700, none resized or moved | 1,260 added, 597 removed, 0 resized, 0 moved | 23 | met |
 
 The tile is about 4,000 cells short of its estimate with the FFE at its
 largest setting of 4 taps, and the top's own logic is larger than its
@@ -80,16 +97,21 @@ and global placement with scan and proves that netlist equal to the RTL,
 places the top, runs the early sign-off of both placed levels, and runs the
 project's own tests (the models and the floorplan and scan check).
 
-`make tile top` builds both levels to GDS, `make signoff` builds them and
-runs the sign-off command on each level and then the project's own checks
-(`scan-shift`, `xstate`, `flat-timing`, `level-report` and `idle-power`),
-publishes the DFE loop and idle power reports into `runs/reports/` and
-gathers the hand-off views (`SIGNOFF_FLAGS=--release` applies the release
-bars), `make top-views` writes the top's own LEF and Liberty views,
-`make handoff` gathers the hand-off views of both levels with a SHA-256
-manifest, `make reports` runs and publishes the two reports, `make bump-sources` writes the top's IR feed points
-from its routed DEF, and `make pictures` draws the layout pictures in
-`doc/images`.
+`make tile top` builds release 1.0's two levels to GDS, and `make eco`
+builds release 1.1's top from them: it applies the patches in `eco/` to a
+copy of the sources, synthesizes the patched top and runs the ECO stage on
+1.0's routed top. `make signoff` builds all three, runs the sign-off command
+on the tile, the 1.0 top and the changed top in that order (the tops'
+checks read the tile's run), runs the project's own checks (`scan-shift`,
+`xstate`, `flat-timing`, `level-report` and `idle-power`) on both tops,
+gathers the hand-off and publishes the DFE loop and idle power reports of
+both tops into `runs/reports/` (`SIGNOFF_FLAGS=--release` applies the
+release bars). `make handoff` gathers release 1.1's views (the tile and the
+changed top) with a SHA-256 manifest, and `make handoff-1-0` release 1.0's.
+`make eco-checks` runs the own checks on the changed top alone, `make
+reports` runs and publishes the two reports, `make bump-sources` writes the
+top's IR feed points from its routed DEF, and `make pictures` and `make
+eco-pictures` draw the layout pictures in `doc/images`.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform of OpenROAD-flow-scripts under `/opt/orfs`, OpenROAD and
@@ -107,6 +129,7 @@ versions and calls are kept.
 | `tests/` | vectors written by the generator (`cases/`) and the project's own tests |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts |
+| `eco/` | release 1.1's RTL and testbench changes, as patches on a copy of the 1.0 sources |
 | `tools/` | the tool layer: every call of the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration of both levels and the specification's limits |
 | `designs/` | the design descriptions that the sign-off reads |
@@ -139,9 +162,18 @@ versions and calls are kept.
   is caught by fewer streams. After a standby entered right after a core
   reset, the restart order is timed for lanes 4 to 15 only, since lanes 0 to
   3 stop while their own reset stage is still asserted.
-- Four of the top's 30 drawn mutants survive its testbench: two forward a
-  request past its lane, one holds a bus activity gate open, and one sets a
-  lane's tile access flag in every cycle. Each changes only the bus stages'
-  clock activity, and no test at the ports can observe it. The top's mutant
-  draw leaves out the tile, which is tested at its own level, where no mutant
+- Four of the top's 30 drawn mutants survive its testbench, and four of the
+  changed top's 51 (of the same four kinds): two forward a request past its
+  lane, one holds a bus activity gate open, and one sets a lane's tile
+  access flag in every cycle. Each changes only the bus stages' clock
+  activity, and no test at the ports can observe it. The top's mutant draw
+  leaves out the tile, which is tested at its own level, where no mutant
   survives.
+- Three of release 1.1's new checks expect FREEZE to read 0 (at reset, after
+  a write of 0 and after a core reset). Release 1.0 reads an unmapped lane
+  offset as 0, so they cannot fail on the 1.0 RTL; each was seen to fail on
+  a copy of the patched RTL with a planted fault instead
+  ([runs/eco_1_1.rst](runs/eco_1_1.rst)).
+- No test writes ADAPT in standby and measures when each tile takes it
+  (design review finding R29, 1.0 behaviour now stated in the interface), and
+  no test makes a word transfer whose `ahb_haddr[1:0]` is not 0 (R30).
