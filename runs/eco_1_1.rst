@@ -188,6 +188,10 @@ first for this reason.
     PASS  levels       1 of 1 items passed, 0 s
     figures: power_mw=244.16
 
+The release run in the clean-checkout ``make signoff`` of commit 69508df,
+where the tile's run comes first, passed all 31 checks with the same
+figures (``signoff_rxdsp_top_eco.rst``).
+
 .. list-table::
    :header-rows: 1
 

@@ -27,15 +27,17 @@ in `eco/`, and a scripted stage brings the changed cones into the 1.0
 database with no start cell moved ([runs/eco_1_1.rst](runs/eco_1_1.rst)).
 The tile is release 1.0's (run 18).
 
-In the working build, the sign-off command's run of the ECO configuration
-passed every check: all but power, IR drop and levels in one run, and those
-three in a second run after the tile's own sign-off run had written the
-report that they read. The frozen check found no start cell moved, and the
-ECO's goals held (1,260 cells added against 1,400, 597 removed against 700,
-none resized or moved). The project's own checks passed on the changed top.
-Release 1.1 is not signed off until one clean-checkout `make signoff` gives
-SIGNOFF PASS for the tile, the 1.0 top and the changed top with the own
-checks of both tops passing.
+Release 1.1 (tag `v1.1`, commit 69508df) is signed off. One
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
+that commit rebuilt release 1.0's tile and top and the ECO from their
+sources to GDS, byte-identical to runs 18, 22 and 23, and gave SIGNOFF PASS
+with the release bars for the tile, the 1.0 top and the changed top. The
+changed top's frozen check found no start cell moved, and its goals held.
+The project's own checks passed on both tops in the same run
+([runs/make_signoff.rst](runs/make_signoff.rst),
+[runs/release_1_1.rst](runs/release_1_1.rst)), and an excerpt of the
+changed top's release run is in
+[runs/signoff_rxdsp_top_eco.rst](runs/signoff_rxdsp_top_eco.rst).
 
 Release 1.0 (tag `v1.0`, commit 4d8b39e) is signed off. One
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
@@ -55,10 +57,9 @@ finding R16, record in [runs/reset_and_balance.rst](runs/reset_and_balance.rst))
 Release 1.1's change was reviewed before its patch was written (findings R26
 to R33).
 
-The table gives release 1.1: the tile's figures are run 18's and the top's
-are run 23's, from the sign-off and own checks of the working build at
-commit 53d9bf7 with the testbench patch of the commit that follows it.
-Where a figure moved from release 1.0 (run 22), 1.0's is in parentheses.
+The table gives release 1.1 from that run at commit 69508df: the tile's
+figures are run 18's and the top's are run 23's. Where a figure moved from
+release 1.0 (run 22), 1.0's is in parentheses.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
