@@ -140,11 +140,13 @@ versions and calls are kept.
 ## Known weaknesses
 
 - The top balances its tree to the tile's register latency at the slow
-  corner. Timed flat, the tiles' registers arrive 12.2 ps after the top's own
-  at SS, 9.1 ps at TT and 8.2 ps at FF (run 22); the record of run 22 gives
-  why the balance point was kept. Flat hold at FF is met by 10.4 ps on a scan
-  hop between lanes, and flat setup at SS by 5.4 ps on `link_standby_req`
-  into the standby sequencer, the thinnest margin of the block.
+  corner. Timed flat, the tiles' registers arrive 11.7 ps after the changed
+  top's own at SS, 8.8 ps at TT and 8.0 ps at FF (run 23; 12.2, 9.1 and
+  8.2 ps in run 22, whose record gives why the balance point was kept).
+  Flat hold at FF is met by 10.9 ps inside lane 5's bus stage (1.0: 10.4 ps
+  on a scan hop between lanes), and flat setup at SS by 5.0 ps (1.0: 5.4 ps)
+  on `link_standby_req` into the standby sequencer, the thinnest margin of
+  the block.
 - The top's IR figure rests on an assumed bump array (a checkerboard of VDD
   and VSS bumps at a 40 um pitch, each a 16 um pad on the M9 straps of its
   net). A chip with sparser bumps, or bumps that land elsewhere on the
