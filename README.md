@@ -10,7 +10,7 @@ checkers, aligns the 192 decided bits per cycle for the link layer, serves an
 AHB-Lite register bank on the fabric clock and stops the tile clocks in link
 standby.
 
-![Routed top: sixteen tiles in one row under the lane logic](doc/images/rxdsp_top.png)
+![Routed top of release 1.1: sixteen tiles in one row under the lane logic](doc/images/rxdsp_top_1_1.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the design review's findings
