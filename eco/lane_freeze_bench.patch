@@ -1,5 +1,5 @@
 diff --git a/tb/rxdsp_top_tb.sv b/tb/rxdsp_top_tb.sv
-index 228464c..f926d51 100644
+index db9df6b..30a6f7f 100644
 --- a/tb/rxdsp_top_tb.sv
 +++ b/tb/rxdsp_top_tb.sv
 @@ -18,13 +18,14 @@ module rxdsp_top_tb;
@@ -18,7 +18,7 @@ index 228464c..f926d51 100644
      localparam int LANE_CAPTURE_OFFSET = 'h20;
  
      localparam int COEF_T = 'h20;
-@@ -2480,6 +2481,850 @@ module rxdsp_top_tb;
+@@ -2496,6 +2497,854 @@ module rxdsp_top_tb;
          end
      endtask
  
@@ -519,7 +519,11 @@ index 228464c..f926d51 100644
 +        end
 +        while (ahb.accept_cycle_of(ids[3]) < 0)
 +            core_wait(1);
-+        assert_core_reset(40);
++
++        // The reads behind the one in flight get their ERROR responses, two fabric cycles each, once the
++        // reset shows in STATUS. The reset is held for them in fabric cycles, so that the reads after it
++        // start in its first fabric cycle at any clock ratio.
++        assert_core_reset(4 + $rtoi($ceil(16 * fabric_period_ns / core_period_ns)));
 +        release_time = $realtime;
 +        if (!ahb.idle())
 +            fail("the stream before the core reset was still running when the reset ended");
@@ -869,7 +873,7 @@ index 228464c..f926d51 100644
      // WORKLOAD
      task automatic test_workload();
          int window = 2000;
-@@ -2576,13 +3421,14 @@ module rxdsp_top_tb;
+@@ -2592,13 +3441,14 @@ module rxdsp_top_tb;
              "core_reset": timeout_us = 200.0;
              "fabric_reset": timeout_us = 60.0;
              "equalizer": timeout_us = 30.0;
@@ -886,7 +890,7 @@ index 228464c..f926d51 100644
          set_skews(test_name == "workload" || test_name == "prbs" || test_name == "standby" ||
                    test_name == "core_reset");
          link.model_on = 1'b1;
-@@ -2604,6 +3450,7 @@ module rxdsp_top_tb;
+@@ -2620,6 +3470,7 @@ module rxdsp_top_tb;
              "fabric_reset": test_fabric_reset();
              "workload": test_workload();
              "equalizer": test_equalizer();

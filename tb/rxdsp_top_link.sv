@@ -81,10 +81,13 @@ module rxdsp_top_link (
     bit  stop_exact [LANES];
     logic [11:0] frozen_word [LANES];
     logic [11:0] next_word [LANES];
+    bit  next_known [LANES];
     int  restart_cycle [LANES];
     bit  restart_exact [LANES];
     logic [11:0] previous_word [LANES];
     int  last_change_cycle [LANES];
+    int  last_possible_run [LANES];    // last cycle the lane may have run, through repeats of its data
+    logic [11:0] continuation_word [LANES];
     logic [3:0] observed_subchannel0 [LANES][RING];
 
     // PATTERNS AND RAW SAMPLES
@@ -353,19 +356,44 @@ module rxdsp_top_link (
                         stop_cycle[l] = t;
                         stop_exact[l] = last_run_cycle[l] == t - 1;
                         frozen_word[l] = current;
-                        next_word[l] = expected;
+                        next_word[l] = continuation_word[l];
+                        next_known[l] = stop_known(l);
                     end
                 end
                 1: begin
                     if (current != frozen_word[l]) begin
                         track_phase[l] = 2;
                         restart_cycle[l] = t;
-                        restart_exact[l] = next_word[l] != frozen_word[l];
+                        restart_exact[l] = next_known[l] && next_word[l] != frozen_word[l];
                     end
                 end
                 default: ;
             endcase
         end
+    endfunction
+
+    // STOP POINTS
+    // A lane's data can repeat a word, and a lane that stops right after such a word cannot be told from
+    // one that ran a cycle longer. The stop is known only where the data held no word that the lane
+    // would have shown had it run. The word it would have shown next is the first it shows on restart.
+    function automatic void follow_lanes(int t);
+        logic [11:0] current;
+        for (int l = 0; l < LANES; l++) begin
+            current = lane_word(l);
+            if (current !== previous_word[l]) begin
+                last_change_cycle[l] = t;
+                last_possible_run[l] = t;
+            end else if (last_possible_run[l] == t - 1) begin
+                if (expected_word(l, t) === current)
+                    last_possible_run[l] = t;
+                else
+                    continuation_word[l] = expected_word(l, t);
+            end
+        end
+    endfunction
+
+    function automatic bit stop_known(int l);
+        return last_possible_run[l] == last_change_cycle[l];
     endfunction
 
     function automatic void track_reset();
@@ -376,6 +404,7 @@ module rxdsp_top_link (
             stop_exact[l] = 1'b0;
             restart_cycle[l] = -1;
             restart_exact[l] = 1'b0;
+            next_known[l] = 1'b0;
         end
     endfunction
 
@@ -458,14 +487,13 @@ module rxdsp_top_link (
                     decision_state[l][s] = check_data && valid && lane_check[l] && t > hold_until[l] ?
                                            expected[4 * s + 3] : current[4 * s + 3];
             end
+        follow_lanes(t);
         if (track_on)
             track_cycle(t);
         if (model_on)
             model_cycle();
         for (int l = 0; l < LANES; l++) begin
             observed_subchannel0[l][ring_index(t)] = link_data[12 * l +: 4];
-            if (lane_word(l) !== previous_word[l])
-                last_change_cycle[l] = t;
             previous_word[l] = lane_word(l);
         end
 

@@ -1197,13 +1197,19 @@ module rxdsp_top_tb;
     endfunction
 
     // After a core reset the lanes leave reset from the centre outward, so only lanes that moved
-    // after the release can show when they stopped
+    // after the release can show when they stopped. A lane whose data repeated its last word as it
+    // stopped may have run a cycle longer than it shows, so it is left untimed.
     function automatic void check_order_by_change(string what, int after_cycle, int expected_base = -1);
         int base = expected_base;
         int timed = 0;
+        int unclear = 0;
         for (int l = 0; l < LANES; l++) begin
             if (link.last_change_cycle[l] <= after_cycle)
                 continue;
+            if (!link.stop_known(l)) begin
+                unclear++;
+                continue;
+            end
             timed++;
             if (base < 0)
                 base = link.last_change_cycle[l] - l;
@@ -1211,7 +1217,8 @@ module rxdsp_top_tb;
                 fail($sformatf("%s: lane %0d last moved in cycle %0d, out of order (lanes one per cycle from %0d)",
                                what, l, link.last_change_cycle[l], base));
         end
-        note($sformatf("%s: %0d lanes moved after the reset before they stopped", what, timed));
+        note($sformatf("%s: %0d lanes moved after the reset before they stopped, %0d more with a repeated last word",
+                       what, timed, unclear));
     endfunction
 
     function automatic int lanes_stopped();
@@ -1952,6 +1959,7 @@ module rxdsp_top_tb;
         int seen_cycle;
         int moved = 0;
         int checked = 0;
+        int exact = 0;
         string what = $sformatf("request %0d cycles after core reset", offset);
 
         wait_valid(300, what);
@@ -2004,6 +2012,8 @@ module rxdsp_top_tb;
             if (seen_cycle + 3 + l - (release_cycle + 2 + lane_depth(l)) < 3)
                 continue;
             checked++;
+            if (link.restart_exact[l])
+                exact++;
             if (link.track_phase[l] != 2)
                 fail($sformatf("%s: lane %0d output did not move after the exit", what, l));
             else if (link.restart_exact[l] && link.restart_cycle[l] != link.req_fall_cycle + 3 + l)
@@ -2012,6 +2022,8 @@ module rxdsp_top_tb;
         end
         if (checked < 12)
             fail($sformatf("%s: only %0d lanes ran out of reset before they stopped", what, checked));
+        if (exact < checked - 2)
+            fail($sformatf("%s: only %0d of %0d lanes showed their restart cycle", what, exact, checked));
     endtask
 
     // Reset stages from the centre, one in each lane
@@ -2095,7 +2107,11 @@ module rxdsp_top_tb;
 
         assert_core_reset(34);
         release_cycle = core_cycle;
-        if (start > 0)
+
+        // A stream that waits for STATUS polls from the release and its start only rotates the plan.
+        // link_valid rises 34 core cycles after the release, under eleven fabric cycles at 0.8 ns, so a
+        // later start would leave no address phase more than 8 core cycles before it.
+        if (start > 0 && !after_ready)
             fabric_wait(start);
         while (after_ready && polls < 40) begin
             reg_read(STATUS_ADDRESS, data, response);
