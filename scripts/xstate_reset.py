@@ -17,6 +17,7 @@ TRANSFERS = 7
 RESULT = re.compile(r"^XSTATE (\w+) checked=(\d+) unknown=(\d+) first_ns=(\S+)$")
 LINK = re.compile(r"^XSTATE link_valid_cycle=(-?\d+) transfers=(\d+)$")
 START = re.compile(r"^XSTATE start_unknown=(\d+)$")
+CLOCKS = re.compile(r"^XSTATE clk_core (\S+) ns")
 
 
 def rtl_files(level, source_root):
@@ -24,7 +25,7 @@ def rtl_files(level, source_root):
     return [source_root / name for name in design["files"]]
 
 
-def check_level(level, command, sources, source_root, work, cycles, timeout):
+def check_level(level, command, sources, source_root, work, cycles, period_ns, clocks, timeout):
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     files = rtl_files(level, source_root)
@@ -34,12 +35,13 @@ def check_level(level, command, sources, source_root, work, cycles, timeout):
         return False
 
     status, seconds, log = simulation.run(command, sources + files + [BENCHES[level]], f"xstate_{level}_tb", work,
-                                          f"+cycles={cycles}", timeout)
+                                          f"+cycles={cycles} {clocks}", timeout)
     print(f"{level}: {cycles} core cycles after reset, {seconds:.0f} s, simulator exit {status}, log {log}")
     passed = status == 0
     results = {}
     link = None
     start_unknown = None
+    applied_ns = None
     done = False
     for line in log.read_text(errors="replace").splitlines():
         if match := RESULT.match(line.strip()):
@@ -48,10 +50,15 @@ def check_level(level, command, sources, source_root, work, cycles, timeout):
             link = (int(match.group(1)), int(match.group(2)))
         elif match := START.match(line.strip()):
             start_unknown = match.group(1) == "1"
+        elif match := CLOCKS.match(line.strip()):
+            applied_ns = float(match.group(1))
         elif line.strip() == "XSTATE DONE":
             done = True
     if not done:
         print(f"{level}: the bench did not finish")
+        passed = False
+    if applied_ns is None or abs(applied_ns - period_ns) > 0.0005:
+        print(f"{level}: the bench ran clk_core at {applied_ns} ns, not the {period_ns} ns asked for")
         passed = False
     if start_unknown is False:
         print(f"{level}: the outputs were known before reset, so the run did not start from unknown registers")
@@ -90,13 +97,16 @@ def main():
                         help="command with {files}, {top}, {work} and {args} in place of its inputs")
     parser.add_argument("--cycles", type=int, default=1500, help="core cycles checked after reset")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each simulation")
+    parser.add_argument("--period-ns", type=float, default=0.889, help="clk_core period")
+    parser.add_argument("--fabric-ns", type=float, default=2.5, help="clk_fabric period")
     args = parser.parse_args()
+    clocks = f"+period_ns={args.period_ns} +fabric_ns={args.fabric_ns}"
 
     args.out.mkdir(parents=True, exist_ok=True)
     sources, _ = simulation.cell_sources(args.out)
     failed = [level for level in args.levels.split(",")
               if not check_level(level, args.simulator, sources, args.source_root.resolve(), args.out / level,
-                                 args.cycles, args.timeout)]
+                                 args.cycles, args.period_ns, clocks, args.timeout)]
 
     print("XSTATE FAIL" if failed else "XSTATE PASS")
     return 1 if failed else 0

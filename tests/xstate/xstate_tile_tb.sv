@@ -2,11 +2,11 @@
 
 module xstate_tile_tb;
 
-    localparam realtime PERIOD = 0.889ns;
     localparam int RESET_CYCLES = 16;
     localparam int SIGNALS = 4;
     localparam string NAMES [SIGNALS] = '{"rx_data", "rx_error", "cfg_ack", "cfg_rdata"};
 
+    realtime     period = 0.889ns;
     logic        clk_core = 1'b0;
     logic        rst_n = 1'b0;
     logic [95:0] adc_data;
@@ -46,7 +46,11 @@ module xstate_tile_tb;
         .scan_out         (scan_out)
     );
 
-    always #(PERIOD / 2) clk_core = ~clk_core;
+    initial begin
+        void'($value$plusargs("period_ns=%f", period));
+        $display("XSTATE clk_core %0.3f ns", period);
+        forever #(period / 2) clk_core = ~clk_core;
+    end
 
     // INPUTS
     // Known samples from the first edge on, and after reset an access every fourth cycle, each eighth a write.
@@ -66,13 +70,13 @@ module xstate_tile_tb;
         foreach (first_unknown[index])
             first_unknown[index] = -1;
         repeat (RESET_CYCLES) @(posedge clk_core);
-        #(PERIOD / 4) rst_n = 1'b1;
+        #(period / 4) rst_n = 1'b1;
     end
 
     // CHECKS
     // The outputs must start unknown, or the run did not start from unknown registers.
     initial begin
-        #(PERIOD / 8);
+        #(period / 8);
         $display("XSTATE start_unknown=%0d", $isunknown({rx_data, rx_error, cfg_ack, cfg_rdata}));
     end
 

@@ -2,14 +2,14 @@
 
 module xstate_top_tb;
 
-    localparam realtime CORE_PERIOD = 0.889ns;
-    localparam realtime FABRIC_PERIOD = 2.5ns;
     localparam int CORE_RESET_CYCLES = 32;
     localparam int FABRIC_RESET_CYCLES = 4;
     localparam int SIGNALS = 6;
     localparam string NAMES [SIGNALS] = '{"link_valid", "link_standby_ack", "scan_out", "link_data",
                                           "ahb_hreadyout", "ahb_hresp"};
 
+    realtime       core_period = 0.889ns;
+    realtime       fabric_period = 2.5ns;
     logic          clk_core = 1'b0;
     logic          clk_fabric = 1'b0;
     logic          rst_core_n = 1'b0;
@@ -63,21 +63,27 @@ module xstate_top_tb;
 
     // CLOCKS AND RESETS
     // Each reset is held for exactly its minimum width, counted in rising edges of its own clock.
-    always #(CORE_PERIOD / 2) clk_core = ~clk_core;
-
     initial begin
-        #0.31ns;
-        forever #(FABRIC_PERIOD / 2) clk_fabric = ~clk_fabric;
+        void'($value$plusargs("period_ns=%f", core_period));
+        void'($value$plusargs("fabric_ns=%f", fabric_period));
+        fork
+            forever #(core_period / 2) clk_core = ~clk_core;
+            begin
+                #0.31ns;
+                forever #(fabric_period / 2) clk_fabric = ~clk_fabric;
+            end
+        join_none
+        $display("XSTATE clk_core %0.3f ns, clk_fabric %0.3f ns", core_period, fabric_period);
     end
 
     initial begin
         repeat (CORE_RESET_CYCLES) @(posedge clk_core);
-        #(CORE_PERIOD / 4) rst_core_n = 1'b1;
+        #(core_period / 4) rst_core_n = 1'b1;
     end
 
     initial begin
         repeat (FABRIC_RESET_CYCLES) @(posedge clk_fabric);
-        #(FABRIC_PERIOD / 4) rst_fabric_n = 1'b1;
+        #(fabric_period / 4) rst_fabric_n = 1'b1;
     end
 
     // INPUTS
@@ -90,14 +96,14 @@ module xstate_top_tb;
 
     task automatic transfer(input logic [31:0] address, input logic write, input logic [2:0] size);
         @(posedge clk_fabric);
-        #(FABRIC_PERIOD / 4);
+        #(fabric_period / 4);
         ahb_hsel = 1'b1;
         ahb_htrans = 2'b10;
         ahb_haddr = address;
         ahb_hwrite = write;
         ahb_hsize = size;
         do @(posedge clk_fabric); while (ahb_hreadyout !== 1'b1);
-        #(FABRIC_PERIOD / 4);
+        #(fabric_period / 4);
         ahb_hsel = 1'b0;
         ahb_htrans = 2'b00;
         do @(posedge clk_fabric); while (ahb_hreadyout !== 1'b1);
@@ -120,7 +126,7 @@ module xstate_top_tb;
     // CHECKS
     // The outputs must start unknown, or the run did not start from unknown registers.
     initial begin
-        #(CORE_PERIOD / 8);
+        #(core_period / 8);
         $display("XSTATE start_unknown=%0d", $isunknown({link_valid, link_standby_ack, ahb_hreadyout, ahb_hresp}));
     end
 
