@@ -354,6 +354,38 @@ idle-power: tile-final top-final
 level-report: tile-final top-final
 	$(run_level_report)
 
+# BENCHES AT OTHER CORE PERIODS
+# The tile and top benches, and the gate-level runs of the synthesized and routed netlists of releases 1.0
+# and 1.1, at the shortest, a middle and the longest core period of the faster speed grade, with the fabric
+# clock at 2.5 ns. Each runs from a copy of its sign-off configuration that differs only in clk_core's
+# period, so the configurations in signoff/ stay at 889 ps. The four-state reset check runs at each period
+# too.
+.PHONY: bench-periods
+
+PERIODS := 0.800 0.845 0.889
+PERIOD_RUNS := $(BUILD)/periods
+PERIOD_CONFIGS := signoff/rxdsp_tile.toml signoff/rxdsp_top.toml signoff/rxdsp_top_eco.toml
+
+bench-periods: $(TILE)/final.def $(TOP)/final.def $(ECO_TOP)/final.def eco-sources
+	python3 scripts/period_configs.py --out $(PERIOD_RUNS) --periods "$(PERIODS)" $(PERIOD_CONFIGS)
+	@for config in $(basename $(notdir $(PERIOD_CONFIGS))); do \
+	  for period in $(subst .,_,$(PERIODS)); do \
+	    echo "signoff run $(PERIOD_RUNS)/$${config}_$$period.toml --only bench,gatesim"; \
+	    signoff run $(PERIOD_RUNS)/$${config}_$$period.toml --only bench,gatesim \
+	      --out $(PERIOD_RUNS)/$${config}_$$period > $(PERIOD_RUNS)/$${config}_$$period.log 2>&1; \
+	    tail -1 $(PERIOD_RUNS)/$${config}_$$period.log; \
+	  done; \
+	done
+	@for period in $(PERIODS); do \
+	  python3 scripts/xstate_reset.py --simulator '$(CHECK_SIMULATION)' --period-ns $$period \
+	    --out $(PERIOD_RUNS)/xstate_$$period > $(PERIOD_RUNS)/xstate_$$period.log 2>&1; \
+	  python3 scripts/xstate_reset.py --simulator '$(CHECK_SIMULATION)' --levels top --source-root $(ECO_SRC) \
+	    --period-ns $$period --out $(PERIOD_RUNS)/xstate_eco_$$period > $(PERIOD_RUNS)/xstate_eco_$$period.log 2>&1; \
+	  echo "four-state reset check at $$period ns: 1.0 $$(tail -1 $(PERIOD_RUNS)/xstate_$$period.log), 1.1 top $$(tail -1 $(PERIOD_RUNS)/xstate_eco_$$period.log)"; \
+	done
+	@! grep -L 'SIGNOFF PARTIAL' $(PERIOD_RUNS)/rxdsp_*.log | grep . || { echo 'bench-periods: a run did not pass'; exit 1; }
+	@! grep -L 'XSTATE PASS' $(PERIOD_RUNS)/xstate_*.log | grep . || { echo 'bench-periods: a four-state run did not pass'; exit 1; }
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, tile first since the top's levels check
 # reads the tile's run, the project's own checks, the hand-off views and the two reports. The hand-off comes
