@@ -14,6 +14,7 @@ module scan_shift_tile_tb;
     logic [13:0] cfg_rdata;
     logic cfg_ack;
     string pattern_file;
+    realtime shift_period = 10ns;
     int cycles;
 
     rxdsp_tile dut (
@@ -46,12 +47,13 @@ module scan_shift_tile_tb;
         if (cycles > MAX_CYCLES)
             $fatal(1, "scan shift bench holds at most %0d cycles", MAX_CYCLES);
         $readmemb(pattern_file, pattern, 0, cycles - 1);
+        void'($value$plusargs("shift_ns=%f", shift_period));
 
         for (int cycle = 0; cycle < cycles; cycle++) begin
-            #1 scan_in = pattern[cycle];
-            #3 $display("SCAN %0d %b", cycle, scan_out);
-            #1 clk_core = 1'b1;
-            #5 clk_core = 1'b0;
+            #(shift_period / 10) scan_in = pattern[cycle];
+            #(shift_period * 3 / 10) $display("SCAN %0d %b", cycle, scan_out);
+            #(shift_period / 10) clk_core = 1'b1;
+            #(shift_period / 2) clk_core = 1'b0;
         end
         $finish;
     end
