@@ -651,7 +651,76 @@ module rxdsp_top_tb;
         if ((ahb.rdata_of(ids[6]) & 32'h3FFF) != 32'h1080)
             fail($sformatf("back-to-back tile 15 main tap read 0x%08h", ahb.rdata_of(ids[6])));
         expect_read(FLOOR_ADDRESS, FLOOR_RESET, 32'h3F3F, "FLOOR after back-to-back");
+        unaligned_accesses();
         core_wait(100);
+    endtask
+
+    // WORD TRANSFERS AT BYTE OFFSETS 1 TO 3
+    // A core register is decoded from ahb_haddr[15:2], so the transfer reaches the word below its address.
+    // ID and STATUS are decoded from the whole address, so there it meets an unmapped address. The word
+    // above each core target is read too, so that a write that lands one word up is seen.
+    task automatic unaligned_accesses();
+        int          lane_of [3] = '{2, 9, 15};
+        int          tile_of [3] = '{0, 7, 12};
+        int          other;
+        int          symbols;
+        logic [31:0] value;
+        logic [31:0] floor_value = FLOOR_RESET;
+        logic [31:0] address;
+        string       what;
+
+        for (int k = 1; k < 4; k++) begin
+            other = k % 3 + 1;
+
+            // Global registers, with every group frozen
+            value = 32'h1F0 | 32'(k + 4);
+            what = $sformatf("ADAPT at offset %0d", k);
+            expect_write(ADAPT_ADDRESS + k, value, what);
+            expect_read(ADAPT_ADDRESS, value, 32'hFFFF_FFFF, {what, ", read at the word"});
+            expect_read(ADAPT_ADDRESS + other, value, 32'hFFFF_FFFF, $sformatf("%s, read at offset %0d", what, other));
+            expect_read(FLOOR_ADDRESS, floor_value, 32'hFFFF_FFFF, {what, ", FLOOR above it"});
+            floor_value = {18'h0, 6'(k + 9), 2'h0, 6'(k + 2)};
+            what = $sformatf("FLOOR at offset %0d", k);
+            expect_write(FLOOR_ADDRESS + k, floor_value, what);
+            expect_read(FLOOR_ADDRESS, floor_value, 32'hFFFF_FFFF, {what, ", read at the word"});
+            expect_read(FLOOR_ADDRESS + k, floor_value, 32'hFFFF_FFFF, {what, ", read at the same offset"});
+            expect_read(POWER_ADDRESS + other, 32'h0010_0002, 32'h001F_0007, $sformatf("POWER at offset %0d", other));
+
+            // Lane register: an odd cycle count sets PRBS_CTRL's enable if the write lands a word up
+            symbols = 4 * (2 * k - 1) + k;
+            address = lane_address(lane_of[k - 1], DESKEW_OFFSET);
+            what = $sformatf("DESKEW %0d at offset %0d", lane_of[k - 1], k);
+            link.hold_until[lane_of[k - 1]] = 32'h7FFF_FFFF;
+            expect_write(address + k, 32'hFFFF_FFC0 | deskew_field(symbols), what);
+            link.deskew[lane_of[k - 1]] = symbols;
+            link.hold_until[lane_of[k - 1]] = core_cycle + 8;
+            expect_read(address, deskew_field(symbols), 32'hFFFF_FFFF, {what, ", read at the word"});
+            expect_read(address + other, deskew_field(symbols), 32'hFFFF_FFFF,
+                        $sformatf("%s, read at offset %0d", what, other));
+            expect_read(lane_address(lane_of[k - 1], PRBS_CTRL_OFFSET), 32'h0, 32'hFFFF_FFFF, {what, ", PRBS_CTRL above it"});
+            set_deskew(lane_of[k - 1], 0);
+
+            // Tile coefficient T[1], between T[0] and T[2]
+            address = coef_address(tile_of[k - 1], COEF_T + 1);
+            what = $sformatf("tile %0d T[1] at offset %0d", tile_of[k - 1], k);
+            expect_write(address + k, 32'hFFFF_FFC0 | 32'(20 + 3 * k), what);
+            expect_read(address, {18'h0, 6'(20 + 3 * k), 8'h80}, 32'h3FFF, {what, ", read at the word"});
+            expect_read(address + other, {18'h0, 6'(20 + 3 * k), 8'h80}, 32'h3FFF,
+                        $sformatf("%s, read at offset %0d", what, other));
+            expect_read(address - 4, 32'h0480, 32'h3FFF, {what, ", T[0] below it"});
+            expect_read(address + 4, 32'h0480, 32'h3FFF, {what, ", T[2] above it"});
+            expect_write(address, 32'h4, {what, ", restore"});
+
+            // Fabric registers
+            expect_read(ID_ADDRESS + k, 32'h0, 32'hFFFF_FFFF, $sformatf("ID at offset %0d", k));
+            expect_read(STATUS_ADDRESS + k, 32'h0, 32'hFFFF_FFFF, $sformatf("STATUS at offset %0d", k));
+            expect_write(ID_ADDRESS + k, 32'hFFFF_FFFF, $sformatf("ID at offset %0d", k));
+            expect_write(STATUS_ADDRESS + k, 32'hFFFF_FFFF, $sformatf("STATUS at offset %0d", k));
+        end
+        expect_read(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, "ID after writes at byte offsets");
+        expect_read(STATUS_ADDRESS, 32'h1, 32'h3, "STATUS after writes at byte offsets");
+        expect_write(ADAPT_ADDRESS, ADAPT_RESET, "ADAPT restore");
+        expect_write(FLOOR_ADDRESS, FLOOR_RESET, "FLOOR restore");
     endtask
 
 
@@ -1403,6 +1472,7 @@ module rxdsp_top_tb;
                        error_responses, ahb.max_error_waits));
         core_wait(60);
         expect_counts_zero("standby with accesses");
+        adapt_in_standby();
     endtask
 
     task automatic capture_in_standby();
@@ -1538,6 +1608,199 @@ module rxdsp_top_tb;
     function automatic logic [31:0] stream_target(int n);
         return coef_address(n < 3 ? 15 : 0, COEF_T + n % 3);
     endfunction
+
+    // ADAPT WRITTEN IN STANDBY
+    // Every lane carries the adapt test's constant pattern with its targets at 2, so each accumulator
+    // steps one way at every update. One coefficient of each group is checked in tiles 0, 7, 8 and 15,
+    // and all five of a tile move by the same number of updates while they adapt. Fewer than 128 updates
+    // are made from each write, so no coefficient changes and no step turns.
+    function automatic int standby_tile(int k);
+        return k == 0 ? 0 : k == 1 ? 7 : k == 2 ? 8 : 15;
+    endfunction
+
+    function automatic int checked_index(int k, int group);
+        case (group)
+            0: return 3 * k + 1;
+            1: return 'h0C + k;
+            2: return COEF_F + (5 * k) % 12;
+            3: return COEF_H + k % 3;
+            default: return COEF_T + k % 3;
+        endcase
+    endfunction
+
+    function automatic int constant_pattern_step(int index);
+        int code [3][4] = '{'{1, -1, 1, -1}, '{1, 1, -1, -1}, '{1, -1, -1, 1}};
+        int level [3] = '{1, -1, 1};
+        int sum = 0;
+        if (index >= COEF_F)
+            return index < COEF_H ? -1 : 1;
+        for (int s = 0; s < 3; s++)
+            sum += code[s][index % 4] * level[s];
+        if (index < 'h0C)
+            return sum > 0 ? -level[index / 4] : level[index / 4];
+        return sum > 0 ? -1 : 1;
+    endfunction
+
+    // Rate-2 updates in the cycles first to last
+    function automatic int updates_within(int first, int last, bit most);
+        int cycles = last - first + 1;
+        if (cycles <= 0)
+            return 0;
+        return most ? (cycles + 3) / 4 + 1 : cycles / 4 - 1;
+    endfunction
+
+    task automatic write_checked(input string what);
+        int index;
+        for (int k = 0; k < 4; k++)
+            for (int group = 0; group < 5; group++) begin
+                index = checked_index(k, group);
+                expect_write(coef_address(standby_tile(k), index), group == 4 ? 32'h2 : 32'(coef_reset(index) >> 8),
+                             $sformatf("%s: tile %0d coefficient 0x%02h", what, standby_tile(k), index));
+            end
+    endtask
+
+    // Steps made since write_checked, all five groups of a tile alike
+    task automatic read_checked(input string what, output int steps [4], output logic [13:0] value [4][5]);
+        int ids [4][5];
+        int index;
+        int moved;
+        for (int k = 0; k < 4; k++)
+            for (int group = 0; group < 5; group++)
+                ahb.issue(1'b0, coef_address(standby_tile(k), checked_index(k, group)), 32'h0, 3'd2, 2'b10, 1'b1,
+                          ids[k][group]);
+        ahb.wait_done(ids[3][4]);
+        for (int k = 0; k < 4; k++)
+            for (int group = 0; group < 5; group++) begin
+                index = checked_index(k, group);
+                value[k][group] = ahb.rdata_of(ids[k][group]) & 32'h3FFF;
+                moved = (int'(value[k][group]) - int'(group == 4 ? 14'h0280 : coef_reset(index))) *
+                        constant_pattern_step(index);
+                if (ahb.response_of(ids[k][group]) != OKAY)
+                    fail($sformatf("%s: read of tile %0d coefficient 0x%02h, response %0d", what, standby_tile(k), index,
+                                   ahb.response_of(ids[k][group])));
+                else if (group == 0)
+                    steps[k] = moved;
+                else if (moved != steps[k])
+                    fail($sformatf("%s: tile %0d coefficient 0x%02h = 0x%04h moved by %0d steps, coefficient 0x%02h by %0d",
+                                   what, standby_tile(k), index, value[k][group], moved, checked_index(k, 0), steps[k]));
+            end
+    endtask
+
+    // Standby entered, ADAPT written and read back there, and left again
+    task automatic standby_with_adapt_write(input logic [31:0] value, input string what);
+        link.requested = 1'b1;
+        core_wait(2);
+        wait_ack(1'b1, 200, what);
+        expect_write(ADAPT_ADDRESS, value, {what, ": ADAPT write in standby"});
+        expect_read(ADAPT_ADDRESS, value, 32'hFFFF_FFFF, {what, ": ADAPT read in standby"});
+        if (link_standby_ack !== 1'b1 || link_valid !== 1'b0)
+            fail($sformatf("%s: ack %b valid %b after the ADAPT write in standby", what, link_standby_ack, link_valid));
+        link.requested = 1'b0;
+        core_wait(2);
+        wait_valid(200, what);
+    endtask
+
+    task automatic adapt_in_standby();
+        int          noise = link.noise;
+        int          isi = link.isi;
+        int          id;
+        int          l;
+        int          steps [4];
+        int          steps_again [4];
+        int          least;
+        int          most;
+        int          adapt_accept;
+        int          adapt_done;
+        int          request;
+        int          release_cycle;
+        int          rise;
+        logic [13:0] value [4][5];
+        logic [13:0] value_again [4][5];
+        string       what;
+
+        link.noise = 0;
+        link.isi = 0;
+        for (int n = 0; n < LANES; n++) begin
+            link.pattern[n][0] = 4'b1111;
+            link.pattern[n][1] = 4'b0000;
+            link.pattern[n][2] = 4'b1111;
+            link.pattern_on[n] = 1'b1;
+        end
+        wait_valid(300, "ADAPT in standby");
+        expect_write(ADAPT_ADDRESS, 32'h1F2, "ADAPT frozen at rate 2");
+        expect_write(FLOOR_ADDRESS, FLOOR_RESET, "FLOOR");
+        for (int k = 0; k < 4; k++)
+            for (int s = 0; s < 3; s++)
+                if (COEF_T + s != checked_index(k, 4))
+                    expect_write(coef_address(standby_tile(k), COEF_T + s), 32'h2, "target 2");
+        write_checked("adapting before standby");
+
+        // Adapting at rate 2 until the lanes stop, frozen by a write in standby. A tile takes the frozen
+        // setting once the lanes between it and the centre run again, and no later than depth(l) cycles
+        // after the edge that sets lane 15's enable, 32 edges before link_valid rises. Lane l's last edge
+        // before standby is in cycle request + 3 + l and its first after it in release + 3 + l. A write
+        // reaches tile l after the crossing (6 cycles at least) and depth(l) settings stages, and the tile
+        // uses it from the next cycle.
+        what = "adapting before standby, frozen in standby";
+        ahb.issue(1'b1, ADAPT_ADDRESS, 32'h002, 3'd2, 2'b10, 1'b1, id);
+        ahb.wait_done(id);
+        if (ahb.response_of(id) != OKAY)
+            fail($sformatf("%s: ADAPT write response %0d", what, ahb.response_of(id)));
+        adapt_accept = ahb.accept_cycle_of(id);
+        adapt_done = ahb.done_cycle_of(id);
+        core_wait(40);
+        standby_with_adapt_write(32'h1F6, what);
+        request = link.req_rise_cycle;
+        release_cycle = link.req_fall_cycle;
+        rise = link.valid_rise_cycle;
+        read_checked(what, steps, value);
+        for (int k = 0; k < 4; k++) begin
+            l = standby_tile(k);
+            least = updates_within(adapt_done + lane_depth(l) + 2, request + 3 + l, 1'b0);
+            most = updates_within(adapt_accept + 7 + lane_depth(l), request + 3 + l, 1'b1) +
+                   updates_within(release_cycle + 3 + l, rise - 31 + lane_depth(l), 1'b1);
+            note($sformatf("%s: tile %0d adapted %0d updates (from %0d to %0d allowed)", what, l, steps[k], least, most));
+            if (steps[k] < least || steps[k] > most)
+                fail($sformatf("%s: tile %0d made %0d updates, expected %0d to %0d with the frozen setting in the tile when link_valid rose",
+                               what, l, steps[k], least, most));
+        end
+        read_checked({what, ", read again"}, steps_again, value_again);
+        for (int k = 0; k < 4; k++)
+            for (int group = 0; group < 5; group++)
+                if (value_again[k][group] != value[k][group])
+                    fail($sformatf("%s: tile %0d coefficient 0x%02h moved from 0x%04h to 0x%04h after link_valid rose",
+                                   what, standby_tile(k), checked_index(k, group), value[k][group],
+                                   value_again[k][group]));
+
+        // Frozen before standby, adapting at rate 2 from a write in standby, frozen again by a write at once
+        // after the exit. Each tile then adapted from no later than depth(l) cycles after lane 15's enable.
+        what = "frozen before standby, adapting from a write in standby";
+        write_checked(what);
+        standby_with_adapt_write(32'h002, what);
+        release_cycle = link.req_fall_cycle;
+        rise = link.valid_rise_cycle;
+        ahb.issue(1'b1, ADAPT_ADDRESS, 32'h1F2, 3'd2, 2'b10, 1'b1, id);
+        ahb.wait_done(id);
+        if (ahb.response_of(id) != OKAY)
+            fail($sformatf("%s: ADAPT write response %0d", what, ahb.response_of(id)));
+        read_checked(what, steps, value);
+        for (int k = 0; k < 4; k++) begin
+            l = standby_tile(k);
+            least = updates_within(rise - 31 + lane_depth(l), ahb.accept_cycle_of(id) + 6 + lane_depth(l), 1'b0);
+            most = updates_within(release_cycle + 3 + l, ahb.done_cycle_of(id) + lane_depth(l) + 1, 1'b1);
+            note($sformatf("%s: tile %0d adapted %0d updates (from %0d to %0d allowed)", what, l, steps[k], least, most));
+            if (steps[k] < least || steps[k] > most)
+                fail($sformatf("%s: tile %0d made %0d updates, expected %0d to %0d from the setting in the tile when link_valid rose",
+                               what, l, steps[k], least, most));
+        end
+
+        // The targets stay at 2, which only the error slicer uses
+        expect_write(ADAPT_ADDRESS, ADAPT_RESET, "ADAPT reset value");
+        for (int n = 0; n < LANES; n++)
+            link.pattern_on[n] = 1'b0;
+        link.noise = noise;
+        link.isi = isi;
+    endtask
 
     // STANDBY REQUEST DURING AN ACCESS
     task automatic test_standby_access();
@@ -2568,6 +2831,8 @@ module rxdsp_top_tb;
         ahb.trace = $test$plusargs("trace");
         trace_order = $test$plusargs("trace");
         case (test_name)
+            "adapt_in_standby": timeout_us = 20.0;
+            "unaligned": timeout_us = 20.0;
             "regs": timeout_us = 60.0;
             "prbs": timeout_us = 50.0;
             "adapt": timeout_us = 40.0;
@@ -2595,6 +2860,8 @@ module rxdsp_top_tb;
 
         bring_up();
         case (test_name)
+            "adapt_in_standby": adapt_in_standby();
+            "unaligned": unaligned_accesses();
             "regs": test_regs();
             "prbs": test_prbs();
             "adapt": test_adapt();
