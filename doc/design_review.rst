@@ -312,14 +312,19 @@ R26 to R33.
        old setting. This is 1.0 behaviour.
      - m
      - The interface states the window. No design change in 1.1.
-     - not tested; listed among the known weaknesses
+     - top ``+test=standby``, whose last task ``adapt_in_standby`` (alone as
+       ``+test=adapt_in_standby``) freezes and releases every group by ADAPT
+       writes in standby and counts the updates of tiles 0, 7, 8 and 15
+       against the window
    * - R30
      - The outcome of a word transfer to FREEZE's address plus 1, 2 or 3 was
        not stated.
      - m
      - The interface states that core registers decode ``ahb_haddr[15:2]``
        and fabric registers the whole address.
-     - not tested by a dedicated check
+     - top ``+test=regs``, whose task ``unaligned_accesses`` (alone as
+       ``+test=unaligned``) reads and writes ADAPT, FLOOR, DESKEW, a tile's
+       T[1], ID and STATUS at offsets 1 to 3
    * - R31
      - The chain and position of the new flops, the chain lengths and the
        scan enable of the top's own clock gates were not stated.

@@ -177,6 +177,8 @@ versions and calls are kept.
   offset as 0, so they cannot fail on the 1.0 RTL; each was seen to fail on
   a copy of the patched RTL with a planted fault instead
   ([runs/eco_1_1.rst](runs/eco_1_1.rst)).
-- No test writes ADAPT in standby and measures when each tile takes it
-  (design review finding R29, 1.0 behaviour now stated in the interface), and
-  no test makes a word transfer whose `ahb_haddr[1:0]` is not 0 (R30).
+- The test of design review finding R29 (ADAPT written in standby) holds
+  each checked tile's update count to the bounds that the interface states.
+  Those bounds leave open how long a tile adapts with its old setting after
+  its lane restarts, so a settings stage that took the new setting while its
+  lane was stopped would still pass.
