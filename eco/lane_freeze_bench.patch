@@ -1,5 +1,5 @@
 diff --git a/tb/rxdsp_top_tb.sv b/tb/rxdsp_top_tb.sv
-index db9df6b..30a6f7f 100644
+index 1798fc0..02c4c24 100644
 --- a/tb/rxdsp_top_tb.sv
 +++ b/tb/rxdsp_top_tb.sv
 @@ -18,13 +18,14 @@ module rxdsp_top_tb;
@@ -18,7 +18,7 @@ index db9df6b..30a6f7f 100644
      localparam int LANE_CAPTURE_OFFSET = 'h20;
  
      localparam int COEF_T = 'h20;
-@@ -2496,6 +2497,854 @@ module rxdsp_top_tb;
+@@ -2759,6 +2760,854 @@ module rxdsp_top_tb;
          end
      endtask
  
@@ -873,7 +873,7 @@ index db9df6b..30a6f7f 100644
      // WORKLOAD
      task automatic test_workload();
          int window = 2000;
-@@ -2592,13 +3441,14 @@ module rxdsp_top_tb;
+@@ -2857,13 +3706,14 @@ module rxdsp_top_tb;
              "core_reset": timeout_us = 200.0;
              "fabric_reset": timeout_us = 60.0;
              "equalizer": timeout_us = 30.0;
@@ -890,7 +890,7 @@ index db9df6b..30a6f7f 100644
          set_skews(test_name == "workload" || test_name == "prbs" || test_name == "standby" ||
                    test_name == "core_reset");
          link.model_on = 1'b1;
-@@ -2620,6 +3470,7 @@ module rxdsp_top_tb;
+@@ -2887,6 +3737,7 @@ module rxdsp_top_tb;
              "fabric_reset": test_fabric_reset();
              "workload": test_workload();
              "equalizer": test_equalizer();
