@@ -324,7 +324,8 @@ R26 to R33.
        and fabric registers the whole address.
      - top ``+test=regs``, whose task ``unaligned_accesses`` (alone as
        ``+test=unaligned``) reads and writes ADAPT, FLOOR, DESKEW, a tile's
-       T[1], ID and STATUS at offsets 1 to 3
+       T[1], ID and STATUS at offsets 1 to 3; FREEZE itself at offsets 1 to
+       3 in ``+test=lane_freeze`` (release 1.1's testbench patch)
    * - R31
      - The chain and position of the new flops, the chain lengths and the
        scan enable of the top's own clock gates were not stated.

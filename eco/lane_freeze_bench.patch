@@ -1,5 +1,5 @@
 diff --git a/tb/rxdsp_top_tb.sv b/tb/rxdsp_top_tb.sv
-index 1798fc0..02c4c24 100644
+index 1798fc0..4680eeb 100644
 --- a/tb/rxdsp_top_tb.sv
 +++ b/tb/rxdsp_top_tb.sv
 @@ -18,13 +18,14 @@ module rxdsp_top_tb;
@@ -18,7 +18,7 @@ index 1798fc0..02c4c24 100644
      localparam int LANE_CAPTURE_OFFSET = 'h20;
  
      localparam int COEF_T = 'h20;
-@@ -2759,6 +2760,854 @@ module rxdsp_top_tb;
+@@ -2759,6 +2760,870 @@ module rxdsp_top_tb;
          end
      endtask
  
@@ -354,6 +354,22 @@ index 1798fc0..02c4c24 100644
 +        end
 +        expect_read(32'h0114, 32'h0, 32'hFFFF_FFFF, "unmapped global offset 0x14");
 +        expect_read(32'h0014, 32'h0, 32'hFFFF_FFFF, "unmapped fabric offset 0x14");
++
++        // Byte offsets 1 to 3 reach FREEZE itself, since a core register is decoded from ahb_haddr[15:2]
++        for (int offset = 1; offset < 4; offset++) begin
++            int l = 5 * offset;
++            bit [4:0] value = offset == 1 ? 5'h15 : offset == 2 ? 5'h0A : 5'h13;
++            expect_write(lane_address(l, FREEZE_OFFSET) + offset, 32'hFFFF_FFE0 | 32'(value),
++                         $sformatf("FREEZE %0d at offset %0d", l, offset));
++            expect_read(lane_address(l, FREEZE_OFFSET), 32'(value), 32'hFFFF_FFFF,
++                        $sformatf("FREEZE %0d after a write at offset %0d", l, offset));
++            expect_read(lane_address(l, FREEZE_OFFSET) + offset, 32'(value), 32'hFFFF_FFFF,
++                        $sformatf("FREEZE %0d read at offset %0d", l, offset));
++            expect_read(lane_address(l - 1, FREEZE_OFFSET), freeze_pattern(l - 1), 32'hFFFF_FFFF,
++                        $sformatf("FREEZE %0d beside a write at offset %0d", l - 1, offset));
++            expect_read(lane_address(l, 'h18), 32'h0, 32'hFFFF_FFFF,
++                        $sformatf("lane %0d offset 0x18 above a write at offset %0d", l, offset));
++        end
 +
 +        for (int l = 0; l < lane_slots; l++)
 +            expect_write(lane_address(l, FREEZE_OFFSET), 32'hFFFF_FFE0, $sformatf("FREEZE %0d", l));
@@ -873,7 +889,7 @@ index 1798fc0..02c4c24 100644
      // WORKLOAD
      task automatic test_workload();
          int window = 2000;
-@@ -2857,13 +3706,14 @@ module rxdsp_top_tb;
+@@ -2857,13 +3722,14 @@ module rxdsp_top_tb;
              "core_reset": timeout_us = 200.0;
              "fabric_reset": timeout_us = 60.0;
              "equalizer": timeout_us = 30.0;
@@ -890,7 +906,7 @@ index 1798fc0..02c4c24 100644
          set_skews(test_name == "workload" || test_name == "prbs" || test_name == "standby" ||
                    test_name == "core_reset");
          link.model_on = 1'b1;
-@@ -2887,6 +3737,7 @@ module rxdsp_top_tb;
+@@ -2887,6 +3753,7 @@ module rxdsp_top_tb;
              "fabric_reset": test_fabric_reset();
              "workload": test_workload();
              "equalizer": test_equalizer();
