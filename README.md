@@ -120,6 +120,32 @@ KLayout, Python 3 with pytest, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), where their
 versions and calls are kept.
 
+## Tests
+
+| Bench | Runs | What they check |
+|---|---|---|
+| Tile testbench | `+case=basic`, `rates`, `saturation`, `access`, `floors`, `convergence`, `latency` | the tile's ports cycle by cycle against the model's vectors in `tests/cases`: adaptation at every rate and slot, saturation, coefficient accesses, adaptation floors, convergence from offset weights, latency |
+| | `+case=registers`, `latency_ports`, `datapath`, `adapt` | directed runs: every coefficient's reset value and access, the 8-cycle latency from port to port, the datapath against the bench's own model with random and extreme coefficients, the direction and number of updates |
+| Top testbench | `+test=workload` | sustained PRBS31 traffic on all 16 lanes at 192 bits per cycle, and the full-load and standby windows for power |
+| | `+test=regs` | register map, reset values, read-only and unmapped addresses, back-to-back and illegal transfers, word transfers at byte offsets 1 to 3 (R30) |
+| | `+test=prbs` | the 48 checkers, their counters, inversion and history capture |
+| | `+test=adapt` | adaptation rate, freeze and floors set through the top's registers |
+| | `+test=standby` | standby entry, withdrawal, exit, lane order and timing, no false PRBS errors, ADAPT written in standby (R29) |
+| | `+test=standby_access` | lane and tile accesses and capture commands in every cycle of entry and exit |
+| | `+test=core_reset` | core reset alone in traffic, in every phase of an access and in standby, and requests and accesses in the first cycles after it |
+| | `+test=fabric_reset`, and again with `clk_fabric` at 2.49 ns and a 1.3 ns offset | fabric reset alone in traffic and in every phase of an access, and an access in the first cycle after it |
+| | `+test=equalizer` | every lane's decisions against the bench's datapath model with random coefficients |
+| | `+test=lane_freeze` (release 1.1) | the FREEZE register: decode, reset, each group held, ADAPT and coefficient writes, standby, both resets, byte offsets |
+| Own checks | `scan-shift`, `xstate`, `flat-timing`, `level-report`, `idle-power` | scan chains flushed through every chain, no unknown control output after reset, flat timing with the DFE loop report, port-register skew and SLVT share, the idle-to-full-load power ratio |
+| Model and floorplan tests | `model/test_*.py`, `tests/flow` | the models' latency, access, slot, PRBS count and deskew rules, that the committed vectors are current, and the placed levels against the floorplan and scan settings |
+
+Every bench takes the core period as `+period_ns` and passes from 0.800 to
+0.889 ns with `clk_fabric` at 2.5 ns. The four-state benches also take
+`+fabric_ns`, and the scan shift benches `+shift_ns`. `make bench-periods`
+runs the sign-off command's bench and gate-level checks of the tile, the
+1.0 top and the 1.1 top at 0.800, 0.845 and 0.889 ns, and the four-state
+reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
+
 ## Layout of the repository
 
 | Folder | Content |
