@@ -366,7 +366,7 @@ PERIODS := 0.800 0.845 0.889
 PERIOD_RUNS := $(BUILD)/periods
 PERIOD_CONFIGS := signoff/rxdsp_tile.toml signoff/rxdsp_top.toml signoff/rxdsp_top_eco.toml
 
-bench-periods: $(TILE)/final.def $(TOP)/final.def $(ECO_TOP)/final.def eco-sources
+bench-periods: $(TILE)/final.def $(TOP)/final.def eco eco-sources
 	python3 scripts/period_configs.py --out $(PERIOD_RUNS) --periods "$(PERIODS)" $(PERIOD_CONFIGS)
 	@for config in $(basename $(notdir $(PERIOD_CONFIGS))); do \
 	  for period in $(subst .,_,$(PERIODS)); do \
