@@ -274,3 +274,15 @@ only once the level is routed. Area is the standard-cell area.
      - 40,111
      - 5,334
      - eco_1_1.rst
+
+Other records
+=============
+
+Records of runs that time or simulate finished layouts and sources, with no
+new layout:
+
+- ``own_checks.rst``: the project's own checks.
+- ``make_signoff.rst``, ``release_1_0.rst`` and ``release_1_1.rst``: the
+  clean-checkout sign-off runs and the releases.
+- ``bench_periods.rst``: the benches and gate-level runs at core periods of
+  0.800 to 0.889 ns, and the tests of design review findings R29 and R30.

@@ -190,7 +190,12 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
   complete inside REFILL, so the ERROR-at-issue case at the ends of the strip
   is caught by fewer streams. After a standby entered right after a core
   reset, the restart order is timed for lanes 4 to 15 only, since lanes 0 to
-  3 stop while their own reset stage is still asserted.
+  3 stop while their own reset stage is still asserted. A lane whose data
+  repeats a word just as it stops is left untimed on that stop and the
+  restart after it, since its data cannot show the cycle. The streams that
+  wait for STATUS after a core reset each have one access refused at issue
+  at every core period from 0.800 to 0.889 ns, not more
+  ([runs/bench_periods.rst](runs/bench_periods.rst)).
 - Four of the top's 30 drawn mutants survive its testbench, and four of the
   changed top's 51 (of the same four kinds): two forward a request past its
   lane, one holds a bus activity gate open, and one sets a lane's tile
@@ -207,4 +212,8 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
   each checked tile's update count to the bounds that the interface states.
   Those bounds leave open how long a tile adapts with its old setting after
   its lane restarts, so a settings stage that took the new setting while its
-  lane was stopped would still pass.
+  lane was stopped would still pass (seen on a planted copy of the RTL). It
+  reads one coefficient of each group in tiles 0, 7, 8 and 15.
+- The top testbench's runs take 25.8 s together in the sign-off command's
+  simulator for release 1.0 and 30.5 s for release 1.1 (function runs on
+  this testbench), against the 40 s that the command asks for.
