@@ -1,10 +1,12 @@
 # LIBRARIES AND NETLISTS
 # The top, when given, is linked with the tile's own routed netlist, so that every register of the sixteen
-# copies is timed.
+# copies is timed. Without a tile netlist the tiles are blocks, timed by the view among the libraries.
 foreach library $env(DESIGN_LIBERTY) {
     read_liberty $library
 }
-read_verilog $env(DESIGN_TILE_NETLIST)
+if {$env(DESIGN_TILE_NETLIST) ne ""} {
+    read_verilog $env(DESIGN_TILE_NETLIST)
+}
 if {$env(DESIGN_TOP_NETLIST) ne ""} {
     read_verilog $env(DESIGN_TOP_NETLIST)
     link_design rxdsp_top
@@ -18,8 +20,10 @@ puts "DESIGN tiles [llength $tiles]"
 # PARASITICS
 if {$env(DESIGN_TOP_NETLIST) ne ""} {
     read_spef $env(DESIGN_TOP_SPEF)
-    foreach tile $tiles {
-        read_spef -path [get_full_name $tile] $env(DESIGN_TILE_SPEF)
+    if {$env(DESIGN_TILE_SPEF) ne ""} {
+        foreach tile $tiles {
+            read_spef -path [get_full_name $tile] $env(DESIGN_TILE_SPEF)
+        }
     }
 } else {
     read_spef $env(DESIGN_TILE_SPEF)
