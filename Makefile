@@ -354,6 +354,13 @@ idle-power: tile-final top-final
 level-report: tile-final top-final
 	$(run_level_report)
 
+# Release 1.1's layouts at the speed grade's core clock, as built (make eco first), with the failing paths by class.
+.PHONY: grade-timing
+GRADE_PERIOD ?= 800
+
+grade-timing:
+	python3 scripts/grade_timing.py --build $(ECO) --out $(BUILD)/grade_timing --period $(GRADE_PERIOD) --sessions $(THREADS)
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, tile first since the top's levels check
 # reads the tile's run, the project's own checks, the hand-off views and the two reports. The hand-off comes
