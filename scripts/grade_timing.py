@@ -6,6 +6,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+import cell_models
 import extracted
 import level_report
 
@@ -91,6 +92,7 @@ def session(level, corner, period, layout, views, folder, timeout):
         "FLAT_OUT": str(prefix),
         "FLAT_DFE": "1" if (level, corner) == ("flat", "SS") else "0",
         "GRADE_MARGIN": str(NEAR_PS),
+        "GRADE_SWAP": "1" if level != "flat" and corner == "SS" and period != RELEASED_PERIOD else "0",
     }
     if level == "top":
         environment["DESIGN_LIBERTY"] = " ".join(extracted.liberty(corner) + views[corner])
@@ -112,16 +114,18 @@ def session(level, corner, period, layout, views, folder, timeout):
     ends = []
     near = []
     counts = {}
+    swaps = {}
     groups = []
     finished = False
     for words in extracted.tagged(log, "GRADE"):
-        if words[0] == "end" and len(words) in (15, 16):
+        if words[0] == "end" and len(words) == 17:
             path = dict(zip(("check", "slack", "start", "end", "start_cell", "end_cell", "kind", "cells", "cell_ps",
                              "net_ps", "wire_ff", "pin_ff", "launch", "capture"), words[1:15]))
             for key in ("slack", "cell_ps", "net_ps", "wire_ff", "pin_ff"):
                 path[key] = float(path[key])
             path["cells"] = int(path["cells"])
-            path["report"] = int(words[15]) if len(words) == 16 else None
+            path["report"] = None if words[15] == "-" else int(words[15])
+            path["members"] = dict(item.split("=", 1) for item in words[16].split(","))
             path["level"] = level
             path["class"] = classify(path)
             ends.append(path)
@@ -133,6 +137,8 @@ def session(level, corner, period, layout, views, folder, timeout):
             near.append(path)
         elif words[0] == "failing" and len(words) == 3:
             counts[words[1]] = int(words[2])
+        elif words[0] == "swap" and len(words) == 5:
+            swaps[int(words[1])] = (number(words[2]), int(words[3]), int(words[4]))
         elif words[0] == "group" and len(words) == 6:
             groups.append(words[1:])
         elif words == ["done"]:
@@ -141,6 +147,10 @@ def session(level, corner, period, layout, views, folder, timeout):
             faults.append(f"unread line: GRADE {' '.join(words)}")
     if not finished:
         faults.append("the session did not finish")
+    if environment["GRADE_SWAP"] == "1":
+        reported = {path["report"] for path in ends if path["check"] == "setup" and path["report"] is not None}
+        if reported - set(swaps):
+            faults.append(f"{len(reported - set(swaps))} reported setup paths have no threshold what-if")
     for check in ("setup", "hold"):
         found = sum(1 for path in ends if path["check"] == check)
         if counts.get(check) != found:
@@ -151,7 +161,7 @@ def session(level, corner, period, layout, views, folder, timeout):
     if level == "flat" and corner == "SS" and len(loops) != TILES[level] * SUBCHANNELS:
         faults.append(f"{len(loops)} DFE loops timed, not {TILES[level] * SUBCHANNELS}")
     return {"level": level, "corner": corner, "period": period, "figures": figures, "loops": loops, "ends": ends,
-            "near": near,
+            "near": near, "swaps": swaps,
             "groups": groups, "faults": faults, "seconds": seconds, "log": log,
             "reports": prefix.with_name(prefix.name + ".classes.rpt")}
 
@@ -176,6 +186,18 @@ def path_reports(file):
     return {key: "\n".join(lines).strip("\n") for key, lines in reports.items()}
 
 
+# Instances on the worst paths of a class's failing endpoints, by threshold flavour.
+def path_cells(members):
+    instances = {}
+    for path in members:
+        instances.update(path["members"])
+    counts = {flavour: 0 for flavour in cell_models.FLAVOURS}
+    for cell in instances.values():
+        if match := level_report.SUFFIX.search(cell):
+            counts[match.group(1)] += 1
+    return counts
+
+
 # Failing endpoints of each class with the figures of the worst, and the worst slack of a class that passes
 # by less than the margin.
 def class_rows(result, check):
@@ -192,6 +214,7 @@ def class_rows(result, check):
         delay = worst["cell_ps"] + worst["net_ps"]
         load = worst["wire_ff"] + worst["pin_ff"]
         rows.append({"class": name, "count": len(members), "close": len(close), "worst": worst,
+                     "flavours": path_cells(members),
                      "net_share": worst["net_ps"] / delay if delay else 0.0,
                      "wire_share": worst["wire_ff"] / load if load else 0.0})
     return rows
@@ -296,7 +319,8 @@ def main():
         counts = level_report.flavour_counts(layout[level]["netlist"])
         cells = sum(counts.values())
         lines.append(f"{level:5s} {cells:6d} cells, {counts['SL']:5d} SLVT, {counts['SL'] / cells * 100:.2f}% "
-                     f"against the specification's {level_report.SLVT_LIMIT * 100:.0f}%")
+                     f"against the specification's {level_report.SLVT_LIMIT * 100:.0f}%, room for "
+                     f"{int(level_report.SLVT_LIMIT * cells) - counts['SL']} more")
 
     # CLASSES
     details = []
@@ -306,9 +330,13 @@ def main():
     lines.append("worst slack. Depth counts the cells between the registers; net is the delay from driver pin to load "
                  "pin, the rest being cells")
     lines.append("(clock to output included); wire is the wire's share of the capacitance that the path's drivers "
-                 "see; all of the class's worst failing path")
+                 "see; all of the class's worst failing path.")
+    lines.append("Path cells are the instances on the worst paths of all the class's failing endpoints, registers "
+                 "included, and how many of them are not SLVT.")
+    lines.append("All SLVT is the worst path's slack with every cell on it swapped to SLVT, timed in the tile's and the "
+                 "top's own sessions")
     lines.append(f"level check class                                         failing  under {NEAR_PS}  worst (ps)  "
-                 "depth  cells (ps)  net (ps)  net share  wire share")
+                 "depth  cells (ps)  net (ps)  net share  wire share  path cells  not SLVT  all SLVT (ps)")
     for level in reversed(LEVELS):
         for corner, check in (("SS", "setup"), ("FF", "hold")):
             result = find[(level, corner, args.period)]
@@ -322,8 +350,12 @@ def main():
                 if not row["count"]:
                     lines.append(text)
                     continue
+                flavours = row["flavours"]
+                swap = result["swaps"].get(worst["report"])
+                what_if = "-" if swap is None or swap[0] is None else f"{swap[0]:.1f}"
                 lines.append(f"{text}  {worst['cells']:5d}  {worst['cell_ps']:10.1f}  {worst['net_ps']:8.1f}  "
-                             f"{row['net_share'] * 100:8.1f}%  {row['wire_share'] * 100:9.1f}%")
+                             f"{row['net_share'] * 100:8.1f}%  {row['wire_share'] * 100:9.1f}%  "
+                             f"{sum(flavours.values()):10d}  {flavours['L'] + flavours['R']:8d}  {what_if:>13}")
                 details.append(f"{LEVEL_NAMES[level]}, {check} at {corner}, {args.period} ps: {row['class']}, "
                                f"{row['count']} endpoints, worst {worst['slack']:.1f} ps")
                 details.append(f"launch clock {worst['launch']} ps, capture clock {worst['capture']} ps, wire "

@@ -62,7 +62,8 @@ proc launch_clock {end side} {
 
 # PATH FIGURES
 # Cells between the launching and capturing register, the delay of cells (clock to output included) against
-# that of nets from driver pin to load pin, and the wire and pin capacitance that the path's drivers see.
+# that of nets from driver pin to load pin, the wire and pin capacitance that the path's drivers see, and
+# every instance of the path with its cell, registers included.
 proc stages {end side} {
     set points [get_property $end points]
     set first [get_property [lindex $points 0] pin]
@@ -74,6 +75,7 @@ proc stages {end side} {
         }
     }
     set cells [dict create]
+    set members [dict create]
     set cell_time 0.0
     set net_time 0.0
     set wire_load 0.0
@@ -98,6 +100,9 @@ proc stages {end side} {
         if {$instance ne "" && $instance ni $skip} {
             dict set cells $instance 1
         }
+        if {$instance ne ""} {
+            dict set members $instance [get_property [$pin instance] ref_name]
+        }
         if {$pin ne $last && [sta::pin_direction $pin] in {output input} && [$pin net] ne "NULL"
             && ([$pin is_top_level_port] || [sta::pin_direction $pin] eq "output")} {
             set wire_load [expr {$wire_load + [[$pin net] wire_capacitance [sta::cmd_scene] $side]}]
@@ -107,7 +112,8 @@ proc stages {end side} {
     }
     set latency [expr {$clock eq "" ? "port" : [picoseconds $clock]}]
     list [dict size $cells] [format %.2f $cell_time] [format %.2f $net_time] [format %.3f [expr {$wire_load * 1e15}]] \
-        [format %.3f [expr {$pin_load * 1e15}]] $latency
+        [format %.3f [expr {$pin_load * 1e15}]] $latency \
+        [join [lmap {name cell} $members { string cat $name = $cell }] ,]
 }
 
 proc kind {end} {
@@ -131,6 +137,7 @@ proc kind {end} {
 set written [dict create]
 set index 0
 set lines {}
+set reported {}
 sta::redirect_file_begin $env(FLAT_OUT).classes.rpt
 foreach side {max min} check {setup hold} margin [list $env(GRADE_MARGIN) 0] {
     set ends [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 10000000 \
@@ -149,15 +156,28 @@ foreach side {max min} check {setup hold} margin [list $env(GRADE_MARGIN) 0] {
         }
         incr count
         set pair "$check [family $start] [family $finish]"
-        set number ""
+        set number -
         if {![dict exists $written $pair]} {
             set number [incr index]
             dict set written $pair $number
             puts "PATH $number"
             sta::report_path_end $end
+            if {$check eq "setup"} {
+                set instances [dict create]
+                foreach point [get_property $end points] {
+                    set pin [get_property $point pin]
+                    if {![$pin is_top_level_port]} {
+                        dict set instances [plain [$pin instance]] [$pin instance]
+                    }
+                }
+                set from [expr {[$start_pin is_top_level_port] ? $start_pin : [$start_pin instance]}]
+                lappend reported [list $number $from $end_pin [dict values $instances]]
+            }
         }
+        lassign [stages $end $side] cells cell_time net_time wire_load pin_load latency members
         lappend lines [list end $check [picoseconds [$end slack]] $start $finish [cell_of $start_pin] \
-            [cell_of $end_pin] [kind $end] {*}[stages $end $side] [picoseconds [$end target_clk_delay]] {*}$number]
+            [cell_of $end_pin] [kind $end] $cells $cell_time $net_time $wire_load $pin_load $latency \
+            [picoseconds [$end target_clk_delay]] $number $members]
     }
     lappend lines [list failing $check $count]
 }
@@ -174,4 +194,32 @@ foreach side {max min} check {setup hold} {
             [plain [get_property $end endpoint]]
     }
 }
+
+# THRESHOLD WHAT-IF
+# Each reported setup path timed again with every cell on it, registers included, swapped to its SLVT twin,
+# then swapped back: what the threshold alone can give that path, with its sizes and placement as they are.
+if {$env(GRADE_SWAP)} {
+    foreach entry $reported {
+        lassign $entry number from end_pin instances
+        set swapped {}
+        foreach instance $instances {
+            set cell [get_property $instance ref_name]
+            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $cell -> base]} {
+                continue
+            }
+            if {[get_lib_cells -quiet */${base}SL] eq ""} {
+                continue
+            }
+            replace_cell $instance ${base}SL
+            lappend swapped $instance $cell
+        }
+        set ends [find_timing_paths -path_delay max -from $from -to $end_pin]
+        set slack [expr {[llength $ends] ? [picoseconds [[lindex $ends 0] slack]] : "none"}]
+        foreach {instance cell} $swapped {
+            replace_cell $instance $cell
+        }
+        grade swap $number $slack [expr {[llength $swapped] / 2}] [llength $instances]
+    }
+}
+
 grade done
