@@ -274,3 +274,12 @@ only once the level is routed. Area is the standard-cell area.
      - 40,111
      - 5,334
      - eco_1_1.rst
+
+Analyses
+========
+
+These read released layouts and build none, so they have no row above.
+
+- ``timing_800ps.rst``: release 1.1's layouts (runs 18 and 23) timed with
+  ``clk_core`` at 800 ps for a faster speed grade (``make grade-timing``),
+  with the failing endpoints by class.
