@@ -386,6 +386,13 @@ bench-periods: $(TILE)/final.def $(TOP)/final.def eco eco-sources
 	@! grep -L 'SIGNOFF PARTIAL' $(PERIOD_RUNS)/rxdsp_*.log | grep . || { echo 'bench-periods: a run did not pass'; exit 1; }
 	@! grep -L 'XSTATE PASS' $(PERIOD_RUNS)/xstate_*.log | grep . || { echo 'bench-periods: a four-state run did not pass'; exit 1; }
 
+# Release 1.1's layouts at the speed grade's core clock, with the failing paths by class.
+.PHONY: grade-timing
+GRADE_PERIOD ?= 800
+
+grade-timing: eco tile-final
+	python3 scripts/grade_timing.py --build $(ECO) --out $(BUILD)/grade_timing --period $(GRADE_PERIOD) --sessions $(THREADS)
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, tile first since the top's levels check
 # reads the tile's run, the project's own checks, the hand-off views and the two reports. The hand-off comes

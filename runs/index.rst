@@ -279,10 +279,13 @@ Other records
 =============
 
 Records of runs that time or simulate finished layouts and sources, with no
-new layout:
+new layout, so they have no row above:
 
 - ``own_checks.rst``: the project's own checks.
 - ``make_signoff.rst``, ``release_1_0.rst`` and ``release_1_1.rst``: the
   clean-checkout sign-off runs and the releases.
 - ``bench_periods.rst``: the benches and gate-level runs at core periods of
   0.800 to 0.889 ns, and the tests of design review findings R29 and R30.
+- ``timing_800ps.rst``: release 1.1's layouts (runs 18 and 23) timed with
+  ``clk_core`` at 800 ps for a faster speed grade (``make grade-timing``),
+  with the failing endpoints by class.
