@@ -229,9 +229,13 @@ figures (``signoff_rxdsp_top_eco.rst``).
      - 1.58%
      - 1.58%
 
-The worst setup path is the same lane bus stage's read path as in 1.0 (lane
-4, ``request`` to ``response_data``), 2.2 ps slower because its decode net
-now also drives the new multiplexer cells. Flat timing of the changed top
+The worst setup path of the sign-off's report is ``link_standby_req`` into
+``u_standby.standby_ack`` (+17.5 ps at SS), the same path as the flat
+timing's. An earlier version of this record named lane 4's bus stage read
+path (``request`` to ``response_data``) instead, which still has +41.0 ps
+of slack with ``clk_core`` at 800 ps (timing_800ps.rst). Run 22's sign-off
+report is not kept in the repository, so its worst path was not read
+again. Flat timing of the changed top
 with its tiles gives +5.0 ps of setup at SS on ``link_standby_req`` (1.0:
 +5.4 ps), +10.9 ps of hold at FF (1.0: +10.4 ps), and +455.1 ps of DFE loop
 slack in every tile, as before.
