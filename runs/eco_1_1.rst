@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 23: the release 1.1 ECO on the top
-=====================================
+======================================
 
 Release 1.1 adds a FREEZE register to each lane and sets the revision in ID
 to 0x02 (the plan's "Release 1.1"). The change was made as an ECO on run 22's
