@@ -245,10 +245,11 @@ Registers
      - RO
      - [0] ``link_standby_ack``, [1] ``link_valid``, [2] sequencer not in
        RUN, [20:16] lanes enabled
-     - 
+     - follows the sequencer
    * - 0x010C
      - CAPTURE
      - core
+     - RW
      - W: capture command (any data); R: [7:0] captures done, wrapping
      - 0
    * - 0x1000 + 0x100*l + 0x00

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 22: the fabric reset, and the tiles' balance point
-=====================================================
+======================================================
 
 Run 22 rebuilt the top after the one RTL change made since the freeze, with
 run 18's tile unchanged. The change has review finding R16 as its reason.
