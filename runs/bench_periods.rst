@@ -206,6 +206,45 @@ lane's tile access flag in every cycle), each in the bus stages' clock
 activity alone. The top bench took 25.8 s of simulation for 1.0 and 30.5 s
 for 1.1, against the 40 s that the command asks for.
 
+Clean rebuild and sign-off
+==========================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran as one command in a
+fresh clone of commit 63ac658, which holds the changed testbench, with an
+empty build folder. It took 1 hour 58 minutes and ended with exit status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Layouts
+     - final DEFs byte-identical to runs 18, 22 and 23 (sha256 ``c7dac1c0...``,
+       ``709ec5b7...``, ``7b1d3007...``); tile and 1.1 top GDS identical to the
+       working build's (``118f30f1...``, ``aef78e84...``)
+   * - Sign-off, ``rxdsp_tile``, ``--release``
+     - SIGNOFF PASS: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   * - Sign-off, ``rxdsp_top`` (1.0), ``--release``
+     - SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   * - Sign-off, ``rxdsp_top_eco`` (1.1), ``--release``
+     - SIGNOFF PASS: 31 passed, frozen 7 of 7 and goals 6 of 6 among them; not applicable: antenna, rebuilt, faults
+   * - Own checks, both tops
+     - SCAN SHIFT, XSTATE, FLAT TIMING, LEVEL REPORT and IDLE POWER PASS
+   * - Hand-off
+     - 24 files and the manifest, gathered at commit 63ac658
+
+Every sign-off figure equals release 1.1's: setup +15.6 ps and hold
++18.3 ps in the tile, setup +19.7 and +17.5 ps and hold +9.8 and +9.5 ps at
+the 1.0 and 1.1 tops, 244.01 and 244.16 mW. Flat timing of the 1.1 top gave
++5.0 ps of setup at SS and +10.9 ps of hold at FF, and the idle power ratio
+is 4.56% (8.301 mW against 182.067 mW at TT). The reports in
+``runs/reports`` were written by this run and differ from release 1.1's only
+in the commit that they name. The top benches took 24.7 s (1.0) and 28.9 s
+(1.1) of simulation in the sign-off runs.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of the same
+commit in 11 minutes 47 seconds.
+
 Commands
 ========
 

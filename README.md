@@ -27,6 +27,23 @@ in `eco/`, and a scripted stage brings the changed cones into the 1.0
 database with no start cell moved ([runs/eco_1_1.rst](runs/eco_1_1.rst)).
 The tile is release 1.0's (run 18).
 
+Since release 1.1 the testbench has been made ready for a faster speed grade
+of the same function, `clk_core` at 800 ps. Every bench builds its scenario
+from the clock periods that it is given and passes from 0.800 to 0.889 ns,
+and tests of design review findings R29 and R30 were added. The sign-off
+command's bench, gate-level, coverage and mutant checks passed again on the
+tile, the 1.0 top and the 1.1 top with the changed testbench, and `make
+bench-periods` passed at 0.800, 0.845 and 0.889 ns. A clean-checkout `make
+signoff THREADS=8 SIGNOFF_FLAGS=--release` of commit 63ac658, with this
+testbench, rebuilt all three layouts byte-identical and gave SIGNOFF PASS at
+every level, and the own checks passed
+([runs/bench_periods.rst](runs/bench_periods.rst)). No RTL, constraint, flow
+script or layout of release 1.0 or 1.1 changed. Release 1.1's layouts timed
+at 800 ps miss setup by 73.4 ps in the tile, 71.6 ps at the top and 84.0 ps
+flat, mostly in the tile's comparator and FFE adder stages, and meet hold
+([runs/timing_800ps.rst](runs/timing_800ps.rst)). The faster grade itself is
+not started.
+
 Release 1.1 (tag `v1.1`, commit 69508df) is signed off. One
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
 that commit rebuilt release 1.0's tile and top and the ECO from their
@@ -59,7 +76,8 @@ to R33).
 
 The table gives release 1.1 from that run at commit 69508df: the tile's
 figures are run 18's and the top's are run 23's. Where a figure moved from
-release 1.0 (run 22), 1.0's is in parentheses.
+release 1.0 (run 22), 1.0's is in parentheses. The clean run of commit
+63ac658 gave the same figures.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -215,5 +233,7 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
   lane was stopped would still pass (seen on a planted copy of the RTL). It
   reads one coefficient of each group in tiles 0, 7, 8 and 15.
 - The top testbench's runs take 25.8 s together in the sign-off command's
-  simulator for release 1.0 and 30.5 s for release 1.1 (function runs on
-  this testbench), against the 40 s that the command asks for.
+  simulator for release 1.0 and 30.5 s for release 1.1, against the 40 s
+  that the command asks for (function reruns in
+  [runs/bench_periods.rst](runs/bench_periods.rst)), so the speed grade's
+  tests have little room left in these runs.
