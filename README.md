@@ -128,6 +128,8 @@ both tops into `runs/reports/` (`SIGNOFF_FLAGS=--release` applies the
 release bars). `make handoff` gathers release 1.1's views (the tile and the
 changed top) with a SHA-256 manifest, and `make handoff-1-0` release 1.0's.
 `make eco-checks` runs the own checks on the changed top alone, `make
+bench-periods` runs the benches at the faster grade's core periods, `make
+grade-timing` times release 1.1's layouts with `clk_core` at 800 ps, `make
 reports` runs and publishes the two reports, `make bump-sources` writes the
 top's IR feed points from its routed DEF, and `make pictures` and `make
 eco-pictures` draw the layout pictures in `doc/images`.
