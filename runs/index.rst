@@ -289,3 +289,7 @@ new layout, so they have no row above:
 - ``timing_800ps.rst``: release 1.1's layouts (runs 18 and 23) timed with
   ``clk_core`` at 800 ps for a faster speed grade (``make grade-timing``),
   with the failing endpoints by class.
+- ``grade_standby.rst``: the patch that makes ``link_standby_req`` the last
+  select before the standby sequencer's registers for the 800 ps grade,
+  proved equal to release 1.1's RTL, with the synthesis timing at 800 ps
+  before and after and the top testbench at 800 ps.
