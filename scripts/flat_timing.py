@@ -52,7 +52,9 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build/ownchecks2/flat_timing")
     parser.add_argument("--sessions", type=int, default=4, help="timing sessions at once, one thread each")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
+    parser.add_argument("--func-sdc", type=Path, default=MODES["func"], help="the top's functional constraints")
     args = parser.parse_args()
+    MODES["func"] = args.func_sdc.resolve()
 
     start = time.monotonic()
     out = args.out.resolve()

@@ -236,7 +236,11 @@ def main():
     parser.add_argument("--corners", default="TT", help="comma-separated; the first is the one judged")
     parser.add_argument("--sessions", type=int, default=4, help="power sessions at once, one thread each")
     parser.add_argument("--timeout", type=int, default=5400, help="seconds for each simulation or session")
+    parser.add_argument("--sdc", type=Path, default=SDC, help="the top's functional constraints")
+    parser.add_argument("--period-ns", type=float, default=0.889, help="clk_core period of the workload")
     args = parser.parse_args()
+    global SDC
+    SDC = args.sdc.resolve()
 
     start = time.monotonic()
     out = args.out.resolve()
@@ -264,7 +268,8 @@ def main():
         # The RTL run of the workload gives the windows, and the netlist run must print the same ones.
         design = json.loads(args.design.read_text())
         cells, _ = simulation.cell_sources(out)
-        rtl = workload(args.simulator, design, cells + [ROOT / name for name in design["files"]], out / "rtl", "",
+        period = f"+period_ns={args.period_ns}"
+        rtl = workload(args.simulator, design, cells + [ROOT / name for name in design["files"]], out / "rtl", period,
                        args.timeout)
         print(f"RTL workload: {rtl['seconds']:.0f} s, exit {rtl['status']}, log {rtl['log']}")
         names = [name for pair in WINDOWS.values() for name in pair]
@@ -273,7 +278,7 @@ def main():
         bounds = {window: [rtl["figures"][name] for name in pair] for window, pair in WINDOWS.items()}
 
         vcd = out / "netlist" / "windows.vcd"
-        plusargs = (f"+dump_file={vcd} +first_from_ns={bounds['full'][0]} +first_to_ns={bounds['full'][1]} "
+        plusargs = (f"{period} +dump_file={vcd} +first_from_ns={bounds['full'][0]} +first_to_ns={bounds['full'][1]} "
                     f"+second_from_ns={bounds['standby'][0]} +second_to_ns={bounds['standby'][1]}")
         netlist = workload(args.simulator, design, cells + [layout["tile"]["netlist"], layout["top"]["netlist"]],
                            out / "netlist", plusargs, args.timeout)
@@ -297,7 +302,7 @@ def main():
     failed = False
     lines.append("Standard-cell power of rxdsp_top with its 16 tiles, from the workload run on the routed netlists")
     for window, (first, last) in bounds.items():
-        lines.append(f"{window} window {first:.0f} to {last:.0f} ns ({(last - first) / 0.889:.0f} core cycles)")
+        lines.append(f"{window} window {first:.0f} to {last:.0f} ns ({(last - first) / args.period_ns:.0f} core cycles)")
     lines.append("")
     lines.append("window   corner  internal (mW)  switching (mW)  leakage (mW)  total (mW)  no activity  minutes")
     power_of = {}

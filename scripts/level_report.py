@@ -111,7 +111,11 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build/ownchecks2/level_report")
     parser.add_argument("--sessions", type=int, default=4, help="timing sessions at once, one thread each")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
+    parser.add_argument("--tile-sdc", type=Path, default=SDC["tile"], help="the tile's functional constraints")
+    parser.add_argument("--top-sdc", type=Path, default=SDC["top"], help="the top's functional constraints")
     args = parser.parse_args()
+    SDC["tile"] = args.tile_sdc.resolve()
+    SDC["top"] = args.top_sdc.resolve()
 
     start = time.monotonic()
     out = args.out.resolve()
