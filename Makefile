@@ -3,6 +3,7 @@ PYTHON_EXE ?= python3
 BUILD := build
 
 include tools/tools.mk
+include tools/grade.mk
 
 # KIT
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -309,7 +310,7 @@ ci-tests: tile-place top-place
 ci-eco: eco-sources
 	signoff run signoff/rxdsp_top_eco.toml --only lock,design,bench --out $(SIGNOFF_CI)/eco-function
 
-ci: ci-function ci-flow ci-early ci-tests ci-eco
+ci: ci-function ci-flow ci-early ci-tests ci-eco ci-grade
 
 # PICTURES
 # The committed pictures in doc/images are made by this target from the routed DEF.
@@ -404,11 +405,13 @@ grade-timing: eco tile-final
 SIGNOFF_FLAGS ?=
 CHECK_THREADS ?= 4
 
-signoff: tile top eco
+signoff: tile top eco grade
 	signoff run signoff/rxdsp_tile.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/rxdsp_top.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/rxdsp_top_eco.toml $(SIGNOFF_FLAGS)
-	$(MAKE) -j2 own-checks-run eco-checks-run THREADS=$(CHECK_THREADS)
+	signoff run signoff/rxdsp_tile_1250.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/rxdsp_top_1250.toml $(SIGNOFF_FLAGS)
+	$(MAKE) -j3 own-checks-run eco-checks-run grade-checks-run THREADS=$(CHECK_THREADS)
 	$(MAKE) handoff
 	$(publish_reports)
 
@@ -610,3 +613,217 @@ eco-pictures: eco
 	  PICTURE_OUT=doc/images/rxdsp_top_1_1.png openroad -no_init -exit scripts/layout_picture.tcl > $(ECO_TOP)/picture.log 2>&1
 	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO_TOP)/final.def --tile-lef $(TILE_LEF) \
 	  --changes $(ECO_TOP)/final.changes --out doc/images/rxdsp_top_1_1_changes.png
+
+# RELEASE 1.2: THE 1.25 GHZ SPEED GRADE
+# Release 1.1's function with clk_core at 800 ps. Both levels are built afresh from synthesis at the grade's
+# period on the released outlines, pins and grid, in build/grade, from the grade's own constraints. The top's
+# sources are a copy of 1.1's with the grade's own patches after the ECO's. Stages whose settings match 1.1's
+# run 1.1's scripts, and the grade's own scripts stand in flow/grade.
+GRADE := $(BUILD)/grade
+GRADE_SRC := $(GRADE)/src
+GRADE_PATCHES := $(ECO_PATCHES) eco/grade_standby_rtl.patch
+GRADE_TILE := $(GRADE)/tile
+GRADE_TOP := $(GRADE)/top
+GRADE_TILE_SDC := constraints/rxdsp_tile_1250.func.sdc
+GRADE_TOP_SDC := constraints/rxdsp_top_1250.func.sdc
+
+.PHONY: grade grade-sources grade-tile grade-top grade-tile-place grade-top-place grade-tile-views grade-ci-flow \
+  grade-checks grade-pictures
+
+grade: grade-tile grade-top
+grade-sources: $(GRADE_SRC)/stamp
+
+$(GRADE_SRC)/inputs.stamp: $(ECO_COPIED) $(GRADE_PATCHES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(GRADE_SRC)/stamp: $(GRADE_SRC)/inputs.stamp
+	@rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb
+	@mkdir -p $(GRADE_SRC)
+	@cp -r --parents $(ECO_COPIED) $(GRADE_SRC)/
+	@for patch in $(GRADE_PATCHES); do patch -s -d $(GRADE_SRC) -p1 < $$patch || exit 1; done
+	@cp $< $@
+
+GRADE_TOP_RTL = $(addprefix $(GRADE_SRC)/,$(TOP_RTL))
+
+# GRADE TILE
+# The tile's RTL is 1.0's, synthesized at the grade's period.
+GRADE_TILE_STAGES := flow/tile/setup.tcl flow/tile/report.tcl $(FLOW_LIB)
+
+$(GRADE_TILE)/synth.stamp: $(TILE_RTL) $(GRADE_TILE_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_SS) $(DONT_USE))
+
+$(GRADE_TILE)/synth.v: $(GRADE_TILE)/synth.stamp
+	@printf '%s\n' $(TILE_RTL) > $(GRADE_TILE)/synth.files
+	$(call run_synth,rxdsp_tile,$(GRADE_TILE),$(GRADE_TILE)/synth.files,$(GRADE_TILE_SDC),$(LIBS_SS),)
+	$(call run_reference,rxdsp_tile,$(GRADE_TILE),$(GRADE_TILE)/synth.files,$(LIBS_SS),)
+
+$(GRADE_TILE)/floorplan.stamp: $(GRADE_TILE)/synth.v $(GRADE_TILE_SDC) flow/grade/tile/floorplan.tcl flow/tile/pdn.tcl $(GRADE_TILE_STAGES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(STRAP_PITCH) $(STRIP_CHANNEL))
+
+$(GRADE_TILE)/floorplan.odb: $(GRADE_TILE)/floorplan.stamp
+	$(call run_layout,flow/grade/tile/floorplan.tcl,$(GRADE_TILE)/floorplan.log,FLOW_NETLIST=$(GRADE_TILE)/synth.v FLOW_SDC=$(GRADE_TILE_SDC) FLOW_OUT=$(GRADE_TILE)/floorplan)
+
+$(GRADE_TILE)/global.stamp: $(GRADE_TILE)/floorplan.odb $(GRADE_TILE_SDC) flow/grade/tile/global.tcl $(GRADE_TILE_STAGES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(GRADE_TILE)/global.odb: $(GRADE_TILE)/global.stamp
+	$(call run_layout,flow/grade/tile/global.tcl,$(GRADE_TILE)/global.log,FLOW_DB=$(GRADE_TILE)/floorplan.odb FLOW_SDC=$(GRADE_TILE_SDC) FLOW_OUT=$(GRADE_TILE)/global)
+
+# Placement, clock tree, global and detailed routing and fill run 1.0's scripts, each stage from the database
+# of the one before.
+define grade_tile_stage
+$(GRADE_TILE)/$(1).stamp: $(GRADE_TILE)/$(2).odb $(GRADE_TILE_SDC) flow/tile/$(1).tcl $(3) $(GRADE_TILE_STAGES) FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LIBS_FF))
+
+$(GRADE_TILE)/$(1).odb $(4): $(GRADE_TILE)/$(1).stamp
+	$$(call run_layout,flow/tile/$(1).tcl,$(GRADE_TILE)/$(1).log,FLOW_DB=$(GRADE_TILE)/$(2).odb FLOW_SDC=$(GRADE_TILE_SDC) FLOW_OUT=$(GRADE_TILE)/$(1))
+endef
+
+$(eval $(call grade_tile_stage,place,global,,))
+$(eval $(call grade_tile_stage,cts,place,,))
+$(eval $(call grade_tile_stage,grt,cts,,))
+$(eval $(call grade_tile_stage,route,grt,$(ROUTED_REPAIR_HOOK),))
+$(eval $(call grade_tile_stage,final,route,,$(GRADE_TILE)/final.def $(GRADE_TILE)/final.v &))
+
+grade-tile-place: $(GRADE_TILE)/place.odb
+
+$(GRADE_TILE)/gds.stamp: $(GRADE_TILE)/final.def flow/lib/stream.py FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(CELL_GDS) $(KLAYOUT_TECH))
+
+$(GRADE_TILE)/final.gds: $(GRADE_TILE)/gds.stamp
+	$(call stream_gds,$(GRADE_TILE)/final.def,$@,rxdsp_tile,,)
+
+# Views of the grade's tile, one session for each corner as for 1.0's.
+GRADE_TILE_VIEW_DIR := $(GRADE_TILE)/views
+GRADE_TILE_VIEWS := $(GRADE_TILE_VIEW_DIR)/rxdsp_tile.lef $(foreach corner,slow typical fast, \
+  $(GRADE_TILE_VIEW_DIR)/rxdsp_tile_$(corner).lib $(GRADE_TILE_VIEW_DIR)/rxdsp_tile_$(corner).latency)
+GRADE_TILE_LIB := $(GRADE_TILE_VIEW_DIR)/rxdsp_tile_slow.lib
+GRADE_TILE_LIB_FAST := $(GRADE_TILE_VIEW_DIR)/rxdsp_tile_fast.lib
+
+$(GRADE_TILE)/views.stamp: $(GRADE_TILE)/final.odb $(GRADE_TILE_SDC) flow/tile/views.tcl flow/lib/checks.tcl flow/lib/parasitics.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(GRADE_TILE_VIEWS) &: $(GRADE_TILE)/views.stamp
+	@mkdir -p $(GRADE_TILE_VIEW_DIR)
+	$(call run_layout,flow/tile/views.tcl,$(GRADE_TILE_VIEW_DIR)/slow.log,FLOW_DB=$(GRADE_TILE)/final.odb FLOW_SDC=$(GRADE_TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=slow FLOW_LIBS="$(LIBS_SS)" FLOW_OUT=$(GRADE_TILE_VIEW_DIR)/rxdsp_tile)
+	$(call run_layout,flow/tile/views.tcl,$(GRADE_TILE_VIEW_DIR)/typical.log,FLOW_DB=$(GRADE_TILE)/final.odb FLOW_SDC=$(GRADE_TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=typical FLOW_LIBS="$(LIBS_TT)" FLOW_OUT=$(GRADE_TILE_VIEW_DIR)/rxdsp_tile)
+	$(call run_layout,flow/tile/views.tcl,$(GRADE_TILE_VIEW_DIR)/fast.log,FLOW_DB=$(GRADE_TILE)/final.odb FLOW_SDC=$(GRADE_TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=fast FLOW_LIBS="$(LIBS_FF)" FLOW_OUT=$(GRADE_TILE_VIEW_DIR)/rxdsp_tile)
+
+grade-tile-views: $(GRADE_TILE_VIEWS)
+grade-tile: $(GRADE_TILE)/final.gds $(GRADE_TILE_VIEWS)
+
+# The grade tile through global placement and scan stitching, held to its constraints, macros and supplies,
+# and its netlist proved equal to the RTL.
+grade-ci-flow: $(GRADE_TILE)/global.odb
+	$(call run_layout,flow/tile/check.tcl,$(GRADE_TILE)/check.log,FLOW_DB=$(GRADE_TILE)/global.odb FLOW_SDC=$(GRADE_TILE_SDC))
+	$(call run_equivalence,$(CI)/grade_equivalence,rxdsp_tile,$(GRADE_TILE)/global.v,$(GRADE_TILE),$(LIBS_SS),clk_core)
+
+# GRADE TOP
+# The top's scripts read the tile's views from the environment, so each stage names the grade tile's.
+GRADE_TILE_ENV := TILE_LEF=$(GRADE_TILE_VIEW_DIR)/rxdsp_tile.lef TILE_LIB=$(GRADE_TILE_LIB) \
+  TILE_LIB_FAST=$(GRADE_TILE_LIB_FAST) TILE_LATENCY=$(GRADE_TILE_VIEW_DIR)/rxdsp_tile_slow.latency
+
+$(GRADE_TOP)/synth.stamp: $(GRADE_TILE_LIB) $(GRADE_TOP_SDC) tools/synth.tcl tools/tools.mk FORCE | $(GRADE_SRC)/stamp
+	$(call stamp,$@,$(filter-out FORCE,$^) $(GRADE_TOP_RTL),$(LIBS_SS) $(DONT_USE) $(TOP_KEEP))
+
+$(GRADE_TOP)/synth.v: $(GRADE_TOP)/synth.stamp
+	@printf '%s\n' $(GRADE_TOP_RTL) > $(GRADE_TOP)/synth.files
+	$(call run_synth,rxdsp_top,$(GRADE_TOP),$(GRADE_TOP)/synth.files,$(GRADE_TOP_SDC),$(LIBS_SS) $(GRADE_TILE_LIB),rxdsp_tile,$(TOP_KEEP))
+
+GRADE_TOP_STAGES := $(GRADE_TILE_VIEWS) flow/top/setup.tcl flow/top/report.tcl $(FLOW_LIB)
+
+$(GRADE_TOP)/floorplan.stamp: $(GRADE_TOP)/synth.v $(GRADE_TOP_SDC) flow/top/floorplan.tcl flow/top/pdn.tcl $(GRADE_TOP_STAGES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(STRAP_PITCH) $(STRIP_CHANNEL))
+
+$(GRADE_TOP)/floorplan.odb: $(GRADE_TOP)/floorplan.stamp
+	$(call run_layout,flow/top/floorplan.tcl,$(GRADE_TOP)/floorplan.log,$(GRADE_TILE_ENV) FLOW_NETLIST=$(GRADE_TOP)/synth.v FLOW_SDC=$(GRADE_TOP_SDC) FLOW_OUT=$(GRADE_TOP)/floorplan)
+
+define grade_top_stage
+$(GRADE_TOP)/$(1).stamp: $(GRADE_TOP)/$(2).odb $(GRADE_TOP_SDC) flow/top/$(1).tcl $(3) $(GRADE_TOP_STAGES) FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LIBS_FF))
+
+$(GRADE_TOP)/$(1).odb $(4): $(GRADE_TOP)/$(1).stamp
+	$$(call run_layout,flow/top/$(1).tcl,$(GRADE_TOP)/$(1).log,$(GRADE_TILE_ENV) FLOW_DB=$(GRADE_TOP)/$(2).odb FLOW_SDC=$(GRADE_TOP_SDC) FLOW_OUT=$(GRADE_TOP)/$(1))
+endef
+
+$(eval $(call grade_top_stage,global,floorplan,,))
+$(eval $(call grade_top_stage,place,global,,))
+$(eval $(call grade_top_stage,cts,place,,))
+$(eval $(call grade_top_stage,grt,cts,,))
+$(eval $(call grade_top_stage,route,grt,$(ROUTED_REPAIR_HOOK),))
+$(eval $(call grade_top_stage,final,route,,$(GRADE_TOP)/final.def $(GRADE_TOP)/final.v &))
+
+grade-top-place: $(GRADE_TOP)/place.odb
+
+$(GRADE_TOP)/gds.stamp: $(GRADE_TOP)/final.def $(GRADE_TILE)/final.gds $(GRADE_TILE_VIEW_DIR)/rxdsp_tile.lef flow/lib/stream.py FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(CELL_GDS) $(KLAYOUT_TECH))
+
+$(GRADE_TOP)/final.gds: $(GRADE_TOP)/gds.stamp
+	$(call stream_gds,$(GRADE_TOP)/final.def,$@,rxdsp_top,$(GRADE_TILE_VIEW_DIR)/rxdsp_tile.lef,$(GRADE_TILE)/final.gds)
+
+grade-top: $(GRADE_TOP)/final.gds
+
+# The grade's top against release 1.1's sources. The standby sequencer's change keeps every register and its
+# cycle timing, so the two are equal.
+.PHONY: grade-equivalence
+GRADE_REFERENCE := $(GRADE)/reference_1_1
+
+grade-equivalence: $(GRADE_TOP)/synth.v eco-sources
+	@mkdir -p $(GRADE_REFERENCE)
+	@printf '%s\n' $(ECO_TOP_RTL) > $(GRADE_REFERENCE)/files
+	$(call run_reference,rxdsp_top,$(GRADE_REFERENCE),$(GRADE_REFERENCE)/files,$(LIBS_SS) $(GRADE_TILE_LIB),rxdsp_tile)
+	$(call run_equivalence_to,$(GRADE)/equivalence_1_1,rxdsp_top,$(GRADE_TOP)/synth.v,$(GRADE_TOP),$(GRADE_REFERENCE),$(LIBS_SS) $(abspath $(GRADE_TILE_LIB)),clk_core clk_fabric)
+
+# GRADE IN CI
+# The lock, the design and the testbench of both levels of the grade, and the early check of its placed tile.
+.PHONY: ci-grade
+
+ci-grade: grade-sources $(GRADE_TILE)/place.odb
+	signoff run signoff/rxdsp_tile_1250.toml --only lock,design,bench --out $(SIGNOFF_CI)/grade-tile-function
+	signoff run signoff/rxdsp_top_1250.toml --only lock,design,bench --out $(SIGNOFF_CI)/grade-top-function
+	signoff run signoff/rxdsp_tile_1250.toml --early $(GRADE_TILE)/place.def --out $(SIGNOFF_CI)/grade-tile-early
+
+# OWN CHECKS OF THE GRADE
+# Scan shift through every chain of both placed levels, the reset check of the grade's RTL in four states,
+# flat timing with the DFE loop of every tile, the level report and the idle power ratio from the workload,
+# all at the grade's core period.
+GRADE_CHECKS := $(BUILD)/ownchecks_grade
+GRADE_PERIOD_NS := 0.800
+
+.PHONY: grade-scan-shift grade-xstate grade-flat-timing grade-level-report grade-idle-power grade-checks-run
+
+run_grade_scan_shift = python3 scripts/scan_shift.py --simulator '$(CHECK_SIMULATION)' \
+  --tile-netlist $(GRADE_TILE)/place.v --top-netlist $(GRADE_TOP)/place.v --out $(GRADE_CHECKS)/scan
+run_grade_xstate = python3 scripts/xstate_reset.py --simulator '$(CHECK_SIMULATION)' --source-root $(GRADE_SRC) \
+  --period-ns $(GRADE_PERIOD_NS) --out $(GRADE_CHECKS)/xstate
+run_grade_flat_timing = python3 scripts/flat_timing.py --build $(GRADE) --func-sdc $(GRADE_TOP_SDC) \
+  --out $(GRADE_CHECKS)/flat_timing --sessions $(THREADS)
+run_grade_level_report = python3 scripts/level_report.py --build $(GRADE) --tile-sdc $(GRADE_TILE_SDC) \
+  --top-sdc $(GRADE_TOP_SDC) --out $(GRADE_CHECKS)/level_report --sessions $(THREADS)
+run_grade_idle_power = python3 scripts/idle_power.py --simulator '$(CHECK_SIMULATION)' --build $(GRADE) \
+  --design designs/rxdsp_top_1250.json --sdc $(GRADE_TOP_SDC) --period-ns $(GRADE_PERIOD_NS) \
+  --out $(GRADE_CHECKS)/idle_power --sessions $(THREADS)
+
+grade-scan-shift: grade-tile-place grade-top-place
+	$(run_grade_scan_shift)
+
+grade-xstate: grade-sources
+	$(run_grade_xstate)
+
+grade-flat-timing: grade
+	$(run_grade_flat_timing)
+
+grade-level-report: grade
+	$(run_grade_level_report)
+
+grade-idle-power: grade grade-sources
+	$(run_grade_idle_power)
+
+grade-checks: grade-scan-shift grade-xstate grade-flat-timing grade-level-report grade-idle-power
+
+grade-checks-run:
+	$(run_grade_scan_shift)
+	$(run_grade_xstate)
+	$(run_grade_flat_timing)
+	$(run_grade_level_report)
+	$(run_grade_idle_power)

@@ -1,0 +1,65 @@
+include = "signoff/rxdsp_tile.limits.toml"
+design = "designs/rxdsp_tile_1250.json"
+
+[files]
+synth = "build/grade/tile/synth.v"
+def = "build/grade/tile/final.def"
+gds = "build/grade/tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxdsp_tile_1250.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxdsp_tile.shift.sdc"]
+
+# Tile port budgets at 800 ps, derived in the plan
+[[timing.port]]
+name = ["adc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["cfg_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.12]
+
+[[timing.port]]
+name = ["rx_*"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "each scan chain ends in a lockup latch"
+
+# The speed grade's clock. The specification's limit is the longest period allowed.
+[[goal]]
+figure = "period_ns"
+max = 0.800
