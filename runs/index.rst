@@ -289,3 +289,5 @@ new layout, so they have no row above:
 - ``timing_800ps.rst``: release 1.1's layouts (runs 18 and 23) timed with
   ``clk_core`` at 800 ps for a faster speed grade (``make grade-timing``),
   with the failing endpoints by class.
+- ``tile_budgets_800ps.rst``: the tile's port budgets at 800 ps, measured at
+  every tile pin of release 1.1's layouts timed flat.
