@@ -44,6 +44,7 @@ the sign-off's size check holds synthesis to 1.5 times that (72,000 and
 Clocks are ``clk_core`` (1.125 GHz, 889 ps) and ``clk_fabric`` (400 MHz),
 asynchronous to each other. No clock is divided inside the block. The modes
 are ``func`` and ``shift`` (scan shift with both clocks at 100 MHz).
+The speed grade runs ``clk_core`` at 800 ps (see "Speed grade 1.25 GHz").
 
 Tile
 ====
@@ -693,6 +694,534 @@ the change:
    * - moved
      - 0
      - start cells are locked
+
+Speed grade 1.25 GHz
+====================
+
+Release 1.2 is a speed grade of release 1.1. It runs the same function,
+release 1.0's RTL with release 1.1's lane freeze patch and the tile from
+``rtl/``, with ``clk_core`` at 800 ps, so the 192 bits of each cycle carry
+240 Gb/s per direction. Both levels are implemented afresh from synthesis at
+800 ps on the released floorplans, pin placement and power grid, with the
+grade's settings by stage beside release 1.1's. The sources, constraints,
+configurations and scripts of releases 1.0 and 1.1 stay as they are.
+
+Release 1.1's layouts timed at 800 ps miss setup by 73.4 ps in the tile,
+71.6 ps at the top with the tile's views and 84.0 ps flat, and meet hold
+(the record "Release 1.1's layouts timed at 800 ps"). The tile's misses are
+ripple-carry adders synthesized for 889 ps, in the comparator, the FFE and
+the adaptation accumulators. The top's worst path is ``link_standby_req``
+into the standby sequencer.
+
+Targets
+-------
+
+Only the core clock and what follows from it change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1
+     - Speed grade
+   * - ``clk_core`` period
+     - 889 ps (1.125 GHz)
+     - 800 ps (1.25 GHz)
+   * - Throughput per direction, 192 bits per cycle
+     - 216 Gb/s
+     - 240 Gb/s
+   * - Bound on both clock crossings and on ``rst_core_n``, one core period
+     - 889 ps
+     - 800 ps
+   * - DFE loop, one cycle at SS with no exception
+     - 889 ps
+     - 800 ps
+   * - Port registers around their mean, 5% of the period (sign-off)
+     - 44.45 ps
+     - 40 ps
+   * - Tile port budgets
+     - see "Clocking"
+     - see "Tile port budgets" below
+
+Everything else stays as the specification states it for release 1.1:
+
+- ``clk_fabric`` at 2.5 ns and asynchronous to ``clk_core``, and scan shift
+  at 10 ns.
+- 27 ps setup and 8 ps hold uncertainty. Setup is checked at SS (0.63 V,
+  100 C) with 5% OCV, and hold also at FF.
+- The top's port delays from the mean arrival at the port registers: ADC
+  inputs 355 ps, link ports 445 ps, AHB ports 1.1 ns.
+- The outlines (tile 5,212 um2, top 111,343 um2), sixteen tiles in one row,
+  channels of at most 10 um, and the same pins on the same edges and places.
+- The same scan ports, with eight chains per tile and nine at the top.
+- Tiles on M1 to M5, the top up to M7, M8 and M9 for power alone.
+- Static IR drop of at most 1% in the tile and 2% at the top.
+- SLVT at most 32% of the cells at each level.
+- Idle power at most 15% of full-load power, both from the testbench's
+  activity at 800 ps. Full-load power at 1.25 GHz is reported beside release
+  1.1's.
+- Tile latency of 8 cycles and error latency of 10 cycles, which the tile
+  testbench checks.
+- The DFE loop closed in one cycle with no exception, reported for every
+  tile at SS.
+- The link output registers within 30 ps of their mean.
+
+Cycle budget
+------------
+
+At 800 ps a stage of the tile keeps about 604 ps for its logic at SS, 85 ps
+less than at 889 ps. The table counts what the cycle spends before logic,
+with Liberty's SS figures for the scan flop ``SDFHx1`` (40 ps clock slew,
+2 fF load), and then takes the 5% OCV on the data path out of what is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ps at SS
+     - Tile stage, RVT flops
+     - Tile stage, SLVT flops
+     - Top input port
+     - Top output port
+   * - Period
+     - 800
+     - 800
+     - 800
+     - 800
+   * - Port delay, from the mean
+     -
+     -
+     - 445
+     - 445
+   * - Setup uncertainty
+     - 27
+     - 27
+     - 27
+     - 27
+   * - Skew, and OCV on the clock
+     - 15
+     - 15
+     - 64
+     - 48
+   * - Clock to output
+     - 97
+     - 56
+     -
+     - 97
+   * - Setup
+     - 27
+     - 16
+     - 23
+     -
+   * - Left, with 5% OCV
+     - 634
+     - 686
+     - 241
+     - 183
+   * - Logic and wire at Liberty's delays
+     - 604
+     - 653
+     - 230
+     - 174
+   * - The same at 889 ps
+     - 689
+     - 738
+     - 314
+     - 259
+
+- Inside a tile, launch and capture share the tree down to its last levels.
+  The tree builder bounds the skew at 20 ps (11.3 ps in run 10), and the OCV
+  on the unshared branches adds a few picoseconds.
+- A top port counts from the mean, but its input delay starts at the late
+  arrival of a reference register near the mean, and the capturing register
+  takes its early arrival. With about 480 ps of insertion delay at SS, 5%
+  OCV costs about 24 ps on each side. ``u_standby.standby_ack`` also sits
+  16 ps below the mean, so ``link_standby_req`` loses 64 ps to the clock.
+- The worst tile stage of release 1.1 needs 73 ps more than its row gives.
+  ``link_standby_req`` takes 312 ps (18 ps into the port, 97 ps of buffers to
+  the centre and 197 ps of five sequencer cells) against 241 ps. The link
+  outputs pass by 61.9 ps.
+- The top's registers within a lane see the tile's row. The PRBS counters
+  miss by 46.0 ps and the lane bus stage by 12.9 ps, both mostly RVT and LVT,
+  and both pass by more than 250 ps with every cell of the path in SLVT.
+- The DFE loop (register, four selects, register) has +366.1 ps in every
+  tile at 800 ps and needs no change.
+
+Tile port budgets
+-----------------
+
+The tile is signed off alone, with budgets counted from the mean clock
+arrival of its own registers, so each budget must cover what the top's side
+of the path gives or needs in flat timing. We timed release 1.1's layouts
+flat at 800 ps and measured at every pin of all sixteen tiles (the record
+"Tile port budgets at 800 ps, flat"):
+
+- for an input, the latest arrival at SS and the earliest at FF, from the
+  mean arrival of that tile's registers,
+- for an output, what the top's side needs after the pin, from the same
+  mean: wire, top cells, and setup and clock at the capturing register. It
+  is stated as an output delay, since the tile's own timing takes the 27 ps
+  and 8 ps uncertainty itself.
+
+A second measure takes the delay at which the tile's own timing of the same
+path gives exactly the flat slack. It also carries what the tile alone
+cannot see: OCV on the top's trunk, the falling edge's lag through the top's
+tree, and the credit that flat timing gives for the clock path common to
+both ends. Each maximum is the worse of the two measures over the sixteen
+tiles plus 25 ps, and each minimum the earlier less 10 ps, both rounded to
+0.01 ns against the tile. The margins are for the grade's new top. Its tree
+alone can move a tile's mean arrival, and those of release 1.1's sixteen
+tiles spread over 32 ps at SS and 20 ps at FF. Where release 1.0's budget
+already covers the top's side with this margin and leaves the tile what
+release 1.1's tile needs, it is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - Flat, worst tile, setup / hold (ps)
+     - Max (ns)
+     - Min (ns)
+     - Derivation
+   * - ``adc_data``
+     - 538 / -11
+     - 0.57
+     - -0.03
+     - the top's 355 ps count from the late arrival of a reference near the
+       mean, and the south band adds the port buffer and about 110 ps of the
+       top's hold buffers
+   * - ``rst_n``
+     - 349 / +24
+     - 0.38
+     - 0
+     - lane 2's reset stage reaches the pin through six repair buffers, where
+       lane 8's arrives after 130 ps
+   * - ``cfg_`` inputs
+     - 372 / +8
+     - 0.40
+     - -0.01
+     - the worst is ``cfg_freeze``, through the OR after the lane's registers
+   * - ``scan_in``
+     - 559 / +398
+     - 0.59
+     - 0
+     - every chain enters from a lockup latch that launches on the falling
+       edge, 400 ps into the cycle
+   * - ``rx_data``, ``rx_error``
+     - 89 / -28
+     - 0.30
+     - -0.04
+     - a wire into the lane's receive register, below release 1.0's 0.30 ns,
+       which is kept. ``rx_error`` drives nothing at the top
+   * - ``cfg_ack``
+     - 539 / +3
+     - 0.57
+     - -0.01
+     - the lane fans ``cfg_ack`` out to the 32 cells of its response
+       multiplexer
+   * - ``cfg_rdata``
+     - 215 / -7
+     - 0.30
+     - -0.02
+     - below release 1.0's 0.30 ns, which is kept
+   * - ``scan_out``
+     - 226 / +8
+     - 0.26
+     - -0.01
+     - the hop ends in the next tile's first scan flop, behind that tile's own
+       input and hold buffers
+   * - all ports in ``shift``
+     - not measured
+     - 2.5
+     - 0
+     - unchanged, a quarter of the 10 ns shift period
+
+The tile and the top share 773 ps of each boundary path (800 ps less the
+setup uncertainty). What a budget leaves to the tile is set against what
+release 1.1's tile needs at 800 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - Budget (ps)
+     - Left for the tile (ps)
+     - Release 1.1's tile needs (ps)
+   * - ``adc_data``
+     - 570
+     - 203
+     - 176
+   * - ``rst_n``
+     - 380
+     - 393
+     - 435
+   * - ``cfg_`` inputs
+     - 400
+     - 373
+     - 178
+   * - ``scan_in``
+     - 590
+     - 183
+     - 174
+   * - ``rx_data``, ``rx_error``
+     - 300
+     - 473
+     - 226
+   * - ``cfg_ack``
+     - 570
+     - 203
+     - 175
+   * - ``cfg_rdata``
+     - 300
+     - 473
+     - 192
+   * - ``scan_out``
+     - 260
+     - 513
+     - 490
+
+Release 1.1's tile fits every budget but ``rst_n``, whose synchronous reset
+reaches the control registers and accumulators through six cells in 435 ps.
+The grade's tile must bring it under 393 ps. It must also meet hold with ADC
+samples 30 ps ahead of its mean, 12 ps earlier than release 1.1's tile
+allows. ``scan_out`` leaves the tile 490 ps after the mean, since its lockup
+latch launches at 400 ps, which is why release 1.0's 0.30 ns misses at
+800 ps. With these budgets the tile's own timing gives less slack than flat
+timing on every boundary path of release 1.1, by at least 31.3 ps at SS and
+11.7 ps at FF.
+
+Arrivals launched on the rising edge do not depend on the period. Release
+1.0's input budgets on ``adc_data``, ``rst_n`` and the ``cfg_`` inputs were
+therefore already below the arrivals that flat timing shows at 889 ps. The
+top's timing against the tile's views and the flat timing covered those
+paths and passed.
+
+Clock trees
+-----------
+
+Both trees keep release 1.1's structure, and its figures are the targets at
+800 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1
+     - Speed grade
+   * - Tile insertion delay, mean register latency from the clock pin
+     - 115.4 ps at SS, 86.0 ps at TT, 69.7 ps at FF (run 18's views)
+     - at most release 1.1's
+   * - Tile tree skew
+     - bound 20 ps, 11.3 ps in run 10
+     - bound 20 ps
+   * - Top insertion delay at the port registers
+     - 0.480 ns at SS, 0.367 ns at TT, 0.303 ns at FF (run 23)
+     - at most release 1.1's
+   * - Port registers around their mean
+     - 22.3 ps (run 23), limit 44.45 ps
+     - within 40 ps
+   * - Link output registers around their mean
+     - 16.9 ps at SS, 13.8 ps at TT, 12.1 ps at FF (run 23)
+     - within 30 ps at every corner
+   * - Mean arrival of each tile's registers, flat at SS
+     - 464.8 to 496.9 ps (runs 18 and 23)
+     - no wider than 32 ps
+   * - Lockup latches of the top's core chains
+     - 30 ps before the registers' mean
+     - 30 ps before the registers' mean
+
+Every 10 ps of insertion delay costs about 1 ps of OCV on each side of a port
+path, so neither tree may grow. The top is balanced to the grade tile's slow
+view: each tile's branch is padded so that the pin's arrival plus the view's
+mean register latency meets the mean of the top's registers, and flat timing
+of both levels confirms it. A grade tile with a longer insertion delay would
+raise that target and pad every other branch. The spread of the tiles' means
+is what the port budgets' margin assumes. The lockup latches' 30 ps stays
+inside the 40 ps.
+
+Threshold flavours and leakage
+------------------------------
+
+Synthesis at 800 ps puts a price on leakage, so that SLVT goes only where
+slack needs it. The trial synthesis of the tile chose 16.8% SLVT. In release
+1.0 the tile went from 18.0% at synthesis to 12.2% routed, as repair resized
+cells and the hold and repair buffers came in RVT and LVT. At 800 ps repair
+keeps more SLVT, so we expect the routed tile at about 17%, some 4,700 of
+27,900 cells, against a cap of about 8,900. The worst paths of the top's
+failing endpoints at 800 ps hold 680 cells that are not SLVT. With them and
+their neighbours we expect the top at about 4% (1,600 of 40,000 cells), from
+1.7% today.
+
+SLVT leaks far more than the other flavours. From Liberty's leakage at TT
+over the netlists of runs 18 and 23, a tile cell leaks 6.4 nW on average in
+SLVT, 0.79 nW in LVT and 0.079 nW in RVT, so the tile's 12.2% of SLVT cells
+give 74% of its leakage. With the LVT share of each level kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leakage at TT, Liberty
+     - Release 1.1
+     - Speed grade, expected
+     - Speed grade, both levels at 32% SLVT
+   * - Tile
+     - 23.0 uW at 12.2% SLVT
+     - 38 uW at 17%
+     - 64 uW
+   * - Top, own cells
+     - 11.5 uW at 1.7%
+     - 19 uW at 4%
+     - 113 uW
+   * - Block, sixteen tiles and the top
+     - 0.38 mW
+     - 0.62 mW (1.65 times)
+     - 1.14 mW (3.0 times)
+
+These are Liberty's default leakages. The power checks report leakage by
+state, 0.575 mW at full load and 0.734 mW in standby for release 1.1, and
+we scale those by the same factors.
+
+Power and IR drop
+-----------------
+
+We estimate full-load power at 1.25 GHz from release 1.1's measured figures
+at TT. Dynamic power grows with the clock at the same activity per cycle
+(889/800, 1.111 times). The tile's logic also grows with its logic area,
+2,537 um2 in the trial synthesis against 1,978 um2 in release 1.0's (1.28
+times), taking the 841 um2 of release 1.0's 2,887 registers and clock gates,
+which the RTL keeps, out of both. We allow
+the top's own logic 10% more for repair at 800 ps, and leakage as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at TT
+     - Release 1.1, measured
+     - 1.25 GHz, estimate
+     - Rests on
+   * - Tile, sign-off power (tile testbench)
+     - 14.13 mW (run 18)
+     - 17.7 mW
+     - clock 1.65 mW and registers 6.20 mW times 1.111, logic 6.28 mW times
+       1.111 and 1.28 (run 18's split)
+   * - Top with sixteen tiles, sign-off power
+     - 244.2 mW (run 23)
+     - 304 mW
+     - own cells 18.0 mW (clock 4.32, registers 8.71, logic 5.00 mW) times
+       1.111, logic also times 1.10, and sixteen tiles at 17.7 mW, as the
+       sign-off counts each tile at its own run's power
+   * - Full load, idle power check (workload, flat)
+     - 182.1 mW
+     - 223 mW
+     - clock 25.4 mW and registers 88.2 mW times 1.111, logic 68.0 mW times
+       1.111 and 1.27 (tile and top logic weighted as in the sign-off power),
+       leakage 0.575 mW times 1.65
+   * - Standby, idle power check
+     - 8.30 mW
+     - 11.2 mW
+     - clock 1.44 mW and registers 0.80 mW times 1.111, logic 5.33 mW times
+       1.111 and 1.27 (its split by level is not known, so the tile's growth
+       is taken), leakage 0.734 mW times 1.65
+   * - Idle ratio
+     - 4.56%
+     - 5.0%, 5.5% with both levels at 32% SLVT
+     - the two lines above, against the specification's 15%
+   * - Static IR drop, tile
+     - 0.31% (run 18)
+     - 0.39%
+     - the drop in proportion to the tile's power on the same grid
+   * - Static IR drop, top
+     - 1.58% (run 23)
+     - 1.97%
+     - the drop in proportion to the top's power on the same grid and bump
+       feed
+
+The top's IR drop is the thinnest of the grade's estimates. The sign-off
+takes each tile at its own run's power, so every 0.1 mW of tile power adds
+about 0.01 points at the top, and 2% is reached at about 18.0 mW per tile.
+We read the tile's power on its first routed database. With the grid as
+released, the margin has to come from the tile's logic power, and a change
+to the top's M6 and M7 straps over the tiles would leave the released grid,
+so it comes back to this plan and its review first.
+
+Changes that reach the period
+-----------------------------
+
+Synthesis at 800 ps, sizing and threshold within the 32% share, and
+placement come first. Each change is judged at placement or global route at
+SS with scan flops, clock gates, OCV and uncertainty in. Detailed routing
+starts with no overflow and timing nearly met, and the scripted ECO stage
+fixes the last violations on the routed database. An RTL change keeps the
+cycle timing at every port and register that the interface document states,
+and so the tile's 8-cycle latency. It is a patch in ``eco/`` that make
+applies to a copy, with the path report that calls for it.
+
+1. Synthesis for speed at 800 ps, with a price on leakage. The tile's
+   ripple-carry adders (comparator products and sums, tap products, the tap
+   sum with saturation, the accumulators) become faster adders within the
+   SLVT share. A trial synthesis at 800 ps gave about 25,700 cells and
+   3,378 um2 with 16.8% SLVT and +99 ps of estimated slack, against 20,138
+   cells and 2,819 um2 for release 1.0's tile at 889 ps. The estimate has no
+   wires. Release 1.0's tile met 889 ps in synthesis and kept +12.0 ps
+   placed (run 05) and +15.6 ps routed (run 18). What the larger tile means
+   for its floorplan and routing is below.
+
+2. The standby sequencer's registers worked out for both values of
+   ``link_standby_req``. In release 1.1 the request selects between two
+   next states, but ``standby_ack``, ``link_valid`` and ``after_reset`` are
+   decoded from the selected state, and synthesis did not keep the request
+   last for the others. It passes five cells (197 ps) into ``standby_ack``,
+   and SLVT alone leaves the path at -33.8 ps. The grade's sequencer works
+   out each register's next value, the state, the lane enables,
+   ``after_reset``, ``link_valid`` and ``standby_ack``, for both values of
+   the request with the synchronous reset included, and the request is the
+   last select beside each register. One select of 30 to 40 ps in place of
+   the five cells gains about 160 ps against the -71.6 ps with the tile's
+   views (-84.0 ps flat). The registers and their next values are unchanged,
+   so the standby timing of the interface document ("Standby") stays, and
+   equivalence with release 1.1's RTL is proved. The grade's synthesis is
+   checked on its path report to keep the select last.
+
+3. Register duplication at the source for the lane enables, if needed.
+   ``lane_enable[0]`` crosses half the strip to lane 0's fill counter
+   through fourteen buffers (76.5 fF of wire against 29.6 fF of pins) and
+   misses by 29.1 ps. With every cell on it in SLVT it passes by 205 ps, so
+   threshold and sizing on the repeaters come first. If the path still
+   fails, the sequencer holds a second copy of a far lane's enable register,
+   loaded with the same next value at the same edge and placed part way
+   along the strip, so that the wire is split between the cycle before the
+   register and the cycle after it. Every lane enable still changes at the
+   edge that the interface document states, and each copy is proved equal
+   to its original. A register in the lane would delay every restart by a
+   cycle, which the interface would have to state, so it is not used.
+
+4. The tile's port budgets derived again for 800 ps, as above. The
+   grade's tile constraints and sign-off configuration take them, the
+   grade's tile must meet them (``rst_n`` within 393 ps, ADC hold from
+   -30 ps), and the grade's flat timing measures the top's side again on
+   the new top.
+
+Tile floorplan and routing
+--------------------------
+
+The tile's outline stays 63.072 x 82.620 um, with 302 rows of 1,148 sites
+(5,055 um2 of rows). The scan swap adds 208 um2, as in release 1.0 (2,819 to
+3,027 um2), so the grade's tile starts at 3,586 um2, 70.9% of the rows
+against 60%. Release 1.0's tile grew by 180 um2 in layout (taps, clock
+tree, repair and hold buffers) to 63.4%. With more hold repair against
+faster cells we expect about 3,800 um2, 75% routed, which leaves a quarter
+of the rows to fill and decap. Global placement's target density of 0.70
+lies below the start and rises to 0.80.
+
+Run 18's global route used 30.4% of the M2 to M5 capacity that the router
+derates by 0.20 (M2 23.4%, M3 32.3%, M4 37.7%, M5 26.2%), with its tightest
+area at 97% and 95,813 um of routed wire. The grade's tile has about 28%
+more nets, each about 8% shorter in a placement 18% denser (the square root
+of 60/71 is 0.92). The faster adders' carry trees also span their width, so
+we plan for 20 to 30% more demand. That puts 36 to 40% of the capacity in
+use on average and 45 to 49% on M4, with 115,000 to 125,000 um of wire. The
+layers keep room, but the adder regions that were already the tightest will
+not. Congestion is therefore judged at global route and spread by placement,
+with padding in the adders, before detailed routing.
 
 Verification
 ============
