@@ -39,8 +39,9 @@ we took two measures at SS (setup) and FF (hold):
   path gives exactly the flat slack, that is the present budget plus the
   tile-alone slack less the flat slack (hold: the flat slack less the
   tile-alone slack). It carries what the tile alone does not see: OCV on the
-  top's 350 ps of trunk, the falling edge's lag through the top's tree, and
-  the credit for the clock path that flat timing finds common to both ends.
+  top's tree ahead of the tile (about 350 ps at SS), the falling edge's lag
+  through that tree, and the credit for the clock path that flat timing
+  finds common to both ends.
 
 The sixteen tiles' mean arrivals lie from 464.8 to 496.9 ps at SS (mean
 481.3 ps) and from 292.0 to 312.3 ps at FF.
