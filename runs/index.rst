@@ -293,3 +293,5 @@ new layout, so they have no row above:
   select before the standby sequencer's registers for the 800 ps grade,
   proved equal to release 1.1's RTL, with the synthesis timing at 800 ps
   before and after and the top testbench at 800 ps.
+- ``tile_budgets_800ps.rst``: the tile's port budgets at 800 ps, measured at
+  every tile pin of release 1.1's layouts timed flat.
