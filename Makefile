@@ -670,20 +670,22 @@ $(GRADE_TILE)/global.odb: $(GRADE_TILE)/global.stamp
 	$(call run_layout,flow/grade/tile/global.tcl,$(GRADE_TILE)/global.log,FLOW_DB=$(GRADE_TILE)/floorplan.odb FLOW_SDC=$(GRADE_TILE_SDC) FLOW_OUT=$(GRADE_TILE)/global)
 
 # Placement, clock tree, global and detailed routing and fill run 1.0's scripts, each stage from the database
-# of the one before.
+# of the one before. The grade's scripted ECO stage repairs the last misses on the routed database ahead of
+# the fill. Arguments: stage, script, stage before, more inputs, more results.
 define grade_tile_stage
-$(GRADE_TILE)/$(1).stamp: $(GRADE_TILE)/$(2).odb $(GRADE_TILE_SDC) flow/tile/$(1).tcl $(3) $(GRADE_TILE_STAGES) FORCE
+$(GRADE_TILE)/$(1).stamp: $(GRADE_TILE)/$(3).odb $(GRADE_TILE_SDC) $(2) $(4) $(GRADE_TILE_STAGES) FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LIBS_FF))
 
-$(GRADE_TILE)/$(1).odb $(4): $(GRADE_TILE)/$(1).stamp
-	$$(call run_layout,flow/tile/$(1).tcl,$(GRADE_TILE)/$(1).log,FLOW_DB=$(GRADE_TILE)/$(2).odb FLOW_SDC=$(GRADE_TILE_SDC) FLOW_OUT=$(GRADE_TILE)/$(1))
+$(GRADE_TILE)/$(1).odb $(5): $(GRADE_TILE)/$(1).stamp
+	$$(call run_layout,$(2),$(GRADE_TILE)/$(1).log,FLOW_DB=$(GRADE_TILE)/$(3).odb FLOW_SDC=$(GRADE_TILE_SDC) FLOW_OUT=$(GRADE_TILE)/$(1))
 endef
 
-$(eval $(call grade_tile_stage,place,global,,))
-$(eval $(call grade_tile_stage,cts,place,,))
-$(eval $(call grade_tile_stage,grt,cts,,))
-$(eval $(call grade_tile_stage,route,grt,$(ROUTED_REPAIR_HOOK),))
-$(eval $(call grade_tile_stage,final,route,,$(GRADE_TILE)/final.def $(GRADE_TILE)/final.v &))
+$(eval $(call grade_tile_stage,place,flow/tile/place.tcl,global,,))
+$(eval $(call grade_tile_stage,cts,flow/tile/cts.tcl,place,,))
+$(eval $(call grade_tile_stage,grt,flow/tile/grt.tcl,cts,,))
+$(eval $(call grade_tile_stage,route,flow/tile/route.tcl,grt,$(ROUTED_REPAIR_HOOK),))
+$(eval $(call grade_tile_stage,eco,flow/grade/tile/eco.tcl,route,,))
+$(eval $(call grade_tile_stage,final,flow/tile/final.tcl,eco,,$(GRADE_TILE)/final.def $(GRADE_TILE)/final.v &))
 
 grade-tile-place: $(GRADE_TILE)/place.odb
 

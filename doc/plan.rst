@@ -1041,15 +1041,15 @@ inside the 40 ps.
 Threshold flavours and leakage
 ------------------------------
 
-Synthesis at 800 ps puts a price on leakage, so that SLVT goes only where
-slack needs it. The trial synthesis of the tile chose 16.8% SLVT. In release
-1.0 the tile went from 18.0% at synthesis to 12.2% routed, as repair resized
-cells and the hold and repair buffers came in RVT and LVT. At 800 ps repair
-keeps more SLVT, so we expect the routed tile at about 17%, some 4,700 of
-27,900 cells, against a cap of about 8,900. The worst paths of the top's
-failing endpoints at 800 ps hold 680 cells that are not SLVT. With them and
-their neighbours we expect the top at about 4% (1,600 of 40,000 cells), from
-1.7% today.
+Synthesis and repair choose the threshold flavour by slack, with a small
+price on leakage. The grade's tile synthesizes with 17.6% SLVT (3,585 of
+20,372 cells) and its first routed build holds 12.5% (2,764 of 22,146), as
+repair resizes cells and the hold and repair buffers come in RVT and LVT. In
+release 1.0 the tile went the same way, from 18.0% to 12.2%. We keep about
+17% as the tile's upper estimate, some 3,800 cells against a cap of about
+7,100. The worst paths of the top's failing endpoints at 800 ps hold 680
+cells that are not SLVT. With them and their neighbours we expect the top at
+about 4% (1,600 of 40,000 cells), from 1.7% today.
 
 SLVT leaks far more than the other flavours. From Liberty's leakage at TT
 over the netlists of runs 18 and 23, a tile cell leaks 6.4 nW on average in
@@ -1135,6 +1135,11 @@ the top's own logic 10% more for repair at 800 ps, and leakage as above.
      - the drop in proportion to the top's power on the same grid and bump
        feed
 
+The tile's logic growth of 1.28 is the trial synthesis's, so the figures
+above are upper estimates. The grade's chosen tile synthesizes to 1% more
+area than release 1.0's, and its measured power replaces them in the
+results.
+
 The top's IR drop is the thinnest of the grade's estimates. The sign-off
 takes each tile at its own run's power, so every 0.1 mW of tile power adds
 about 0.01 points at the top, and 2% is reached at about 18.0 mW per tile.
@@ -1155,15 +1160,15 @@ cycle timing at every port and register that the interface document states,
 and so the tile's 8-cycle latency. It is a patch in ``eco/`` that make
 applies to a copy, with the path report that calls for it.
 
-1. Synthesis for speed at 800 ps, with a price on leakage. The tile's
-   ripple-carry adders (comparator products and sums, tap products, the tap
-   sum with saturation, the accumulators) become faster adders within the
-   SLVT share. A trial synthesis at 800 ps gave about 25,700 cells and
-   3,378 um2 with 16.8% SLVT and +99 ps of estimated slack, against 20,138
-   cells and 2,819 um2 for release 1.0's tile at 889 ps. The estimate has no
-   wires. Release 1.0's tile met 889 ps in synthesis and kept +12.0 ps
-   placed (run 05) and +15.6 ps routed (run 18). What the larger tile means
-   for its floorplan and routing is below.
+1. Synthesis at 800 ps. Synthesis builds for the clock that the
+   constraints give, so at 800 ps the comparator's and the FFE's adders and
+   the accumulators come out as faster adders in place of release 1.0's
+   ripple-carry chains, with no change of goal or setting. The grade's tile
+   synthesizes to 20,372 cells and 2,847 um2 (release 1.0's at 889 ps:
+   20,138 cells and 2,819 um2) and meets 800 ps at placement. A trial for
+   speed with a price on leakage gave 25,717 cells and 3,378 um2 with +99 ps
+   of estimated slack, which would start the tile at 70.9% of its rows, and
+   was not taken (the record "Speed grade 1.25 GHz: the tile").
 
 2. The standby sequencer's registers worked out for both values of
    ``link_standby_req``. In release 1.1 the request selects between two
@@ -1200,28 +1205,27 @@ applies to a copy, with the path report that calls for it.
    -30 ps), and the grade's flat timing measures the top's side again on
    the new top.
 
+5. The scripted ECO stage on the routed tile. After detailed routing the
+   tile keeps a few picoseconds of misses: setup in the FFE's tap sums, and
+   hold at the ADC inputs, whose budget lets a sample come 30 ps before the
+   mean and 570 ps after it. Of the ADC capture's 800 ps only about 150 ps
+   remain for the spread between the slow and the fast corner, so an added
+   hold buffer costs more setup than the pin has. The ECO stage repairs setup
+   and hold on the extracted wires, then gives each buffer ahead of a pin
+   that still misses hold the size that leaves the most of the smaller of
+   its two slacks, and routes the changed nets again.
+
 Tile floorplan and routing
 --------------------------
 
 The tile's outline stays 63.072 x 82.620 um, with 302 rows of 1,148 sites
-(5,055 um2 of rows). The scan swap adds 208 um2, as in release 1.0 (2,819 to
-3,027 um2), so the grade's tile starts at 3,586 um2, 70.9% of the rows
-against 60%. Release 1.0's tile grew by 180 um2 in layout (taps, clock
-tree, repair and hold buffers) to 63.4%. With more hold repair against
-faster cells we expect about 3,800 um2, 75% routed, which leaves a quarter
-of the rows to fill and decap. Global placement's target density of 0.70
-lies below the start and rises to 0.80.
+(5,055 um2 of rows). With the scan swap the grade's tile starts at
+3,055 um2, 60.4% of the rows, as release 1.0's did (60%), and routing demand
+stays close to release 1.0's, since the cell count barely grows. Global
+placement packs to a density of 0.80 in place of 0.70. Both were routed, and
+the denser placement left the smaller misses for the ECO stage (-4.6 ps of
+setup and -1.4 ps of hold, against -6.8 ps and -4.6 ps).
 
-Run 18's global route used 30.4% of the M2 to M5 capacity that the router
-derates by 0.20 (M2 23.4%, M3 32.3%, M4 37.7%, M5 26.2%), with its tightest
-area at 97% and 95,813 um of routed wire. The grade's tile has about 28%
-more nets, each about 8% shorter in a placement 18% denser (the square root
-of 60/71 is 0.92). The faster adders' carry trees also span their width, so
-we plan for 20 to 30% more demand. That puts 36 to 40% of the capacity in
-use on average and 45 to 49% on M4, with 115,000 to 125,000 um of wire. The
-layers keep room, but the adder regions that were already the tightest will
-not. Congestion is therefore judged at global route and spread by placement,
-with padding in the adders, before detailed routing.
 
 Verification
 ============

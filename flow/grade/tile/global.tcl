@@ -1,7 +1,7 @@
 source flow/tile/setup.tcl
 
 # GLOBAL PLACEMENT
-# The grade's netlist starts near 71% of the released outline, so the target density sits above it.
+# A denser placement than 1.0's leaves the routed tile fewer misses for the ECO stage at 800 ps.
 global_placement -timing_driven -density 0.80
 
 # SCAN CHAINS
