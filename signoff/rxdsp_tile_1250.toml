@@ -14,28 +14,46 @@ sdc = ["constraints/rxdsp_tile_1250.func.sdc"]
 name = "shift"
 sdc = ["constraints/rxdsp_tile.shift.sdc"]
 
-# Tile port budgets at 800 ps, derived in the plan
+# Tile port budgets at 800 ps, derived in the plan from flat timing of the top
 [[timing.port]]
 name = ["adc_*"]
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [-0.03, 0.57]
 
 [[timing.port]]
-name = ["cfg_*", "rst_n"]
+name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.30]
-output_ns = [0.0, 0.30]
+input_ns = [0.0, 0.38]
 
 [[timing.port]]
-name = ["scan_*"]
+name = ["cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*", "cfg_rate*", "cfg_freeze*", "cfg_floor_*"]
 modes = ["func"]
-input_ns = [0.0, 0.60]
-output_ns = [0.0, 0.12]
+input_ns = [-0.01, 0.40]
 
 [[timing.port]]
 name = ["rx_*"]
 modes = ["func"]
-output_ns = [0.0, 0.30]
+output_ns = [-0.04, 0.30]
+
+[[timing.port]]
+name = ["cfg_ack"]
+modes = ["func"]
+output_ns = [-0.01, 0.57]
+
+[[timing.port]]
+name = ["cfg_rdata*"]
+modes = ["func"]
+output_ns = [-0.02, 0.30]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.01, 0.26]
 
 [[timing.port]]
 name = ["*"]
