@@ -303,7 +303,7 @@ ci-early: tile-place top-place
 	signoff run signoff/rxdsp_tile.toml --early $(TILE)/place.def --out $(SIGNOFF_CI)/tile-early
 	signoff run signoff/rxdsp_top.toml --early $(TOP)/place.def --out $(SIGNOFF_CI)/top-early
 
-ci-tests: tile-place top-place
+ci-tests: tile-place top-place grade-tile-place
 	python3 -m pytest -q model tests
 
 # The ECO's configuration on the patched copy of the sources: the lock, the design and its testbench.
@@ -829,3 +829,34 @@ grade-checks-run:
 	$(run_grade_flat_timing)
 	$(run_grade_level_report)
 	$(run_grade_idle_power)
+
+# VIEWS, HAND-OFF AND PICTURES OF THE GRADE
+# The grade's top views, one session for each corner with the grade tile's view of that corner, and the
+# hand-off of both levels with the grade's functional constraints.
+GRADE_TOP_VIEW_DIR := $(GRADE_TOP)/views
+GRADE_TOP_VIEWS := $(GRADE_TOP_VIEW_DIR)/rxdsp_top.lef $(foreach corner,slow typical fast,$(GRADE_TOP_VIEW_DIR)/rxdsp_top_$(corner).lib)
+
+.PHONY: grade-top-views handoff-1-2
+
+$(GRADE_TOP)/views.stamp: $(GRADE_TOP)/final.odb $(GRADE_TOP_SDC) $(GRADE_TILE_VIEWS) flow/top/views.tcl flow/lib/checks.tcl flow/lib/parasitics.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(GRADE_TOP_VIEWS) &: $(GRADE_TOP)/views.stamp
+	@mkdir -p $(GRADE_TOP_VIEW_DIR)
+	$(call run_layout,flow/top/views.tcl,$(GRADE_TOP_VIEW_DIR)/slow.log,FLOW_DB=$(GRADE_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=slow FLOW_LIBS="$(LIBS_SS) $(GRADE_TILE_LIB)" FLOW_OUT=$(GRADE_TOP_VIEW_DIR)/rxdsp_top)
+	$(call run_layout,flow/top/views.tcl,$(GRADE_TOP_VIEW_DIR)/typical.log,FLOW_DB=$(GRADE_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=typical FLOW_LIBS="$(LIBS_TT) $(GRADE_TILE_VIEW_DIR)/rxdsp_tile_typical.lib" FLOW_OUT=$(GRADE_TOP_VIEW_DIR)/rxdsp_top)
+	$(call run_layout,flow/top/views.tcl,$(GRADE_TOP_VIEW_DIR)/fast.log,FLOW_DB=$(GRADE_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=fast FLOW_LIBS="$(LIBS_FF) $(GRADE_TILE_LIB_FAST)" FLOW_OUT=$(GRADE_TOP_VIEW_DIR)/rxdsp_top)
+
+grade-top-views: $(GRADE_TOP_VIEWS)
+
+handoff-1-2: grade $(GRADE_TOP_VIEWS)
+	python3 scripts/handoff.py --build $(GRADE) --out $(BUILD)/handoff_1_2 --work $(BUILD)/handoff_1_2_extraction \
+	  --sessions $(THREADS) --release 1.2 --grade 1250
+
+# The committed pictures of the grade in doc/images, from the routed DEFs.
+grade-pictures: grade
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="" PICTURE_DEF=$(GRADE_TILE)/final.def PICTURE_RESOLUTION=0.12 \
+	  PICTURE_OUT=doc/images/rxdsp_tile_1250.png openroad -no_init -exit scripts/layout_picture.tcl > $(GRADE_TILE)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(GRADE_TILE_VIEW_DIR)/rxdsp_tile.lef" PICTURE_DEF=$(GRADE_TOP)/final.def \
+	  PICTURE_RESOLUTION=0.6 PICTURE_OUT=doc/images/rxdsp_top_1250.png openroad -no_init -exit scripts/layout_picture.tcl \
+	  > $(GRADE_TOP)/picture.log 2>&1

@@ -345,3 +345,105 @@ R26 to R33.
      - m
      - Wording fixed.
      - the power grid and LVS checks of both tops
+
+Third round: speed grade 1.25 GHz
+=================================
+
+The plan's section on the speed grade was reviewed against the requirements
+and the plan alone, after the first trial layouts and before the grade's
+layouts were signed off. The review recomputed the cycle budget, the tile
+port budgets and the power, leakage and IR estimates, worked the boundary
+paths at SS and FF, the standby request's paths and the ADC capture window
+with Liberty's figures, and found R34 to R41. The cycle budget, the fit of
+the tile budgets in 773 ps, the latencies, the throughput and the DFE loop
+recomputed without fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 5 32 27
+
+   * - Id
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - R34
+     - The tile budgets' margins (25 ps at SS, 10 ps at FF) are smaller than
+       the spread of the tiles' mean arrivals in release 1.1 (32 ps and
+       20 ps), and no target anchors a tile's mean at FF. A tile at the late
+       end of the FF spread sees ADC samples 31 ps before its mean, past the
+       -30 ps budget, and passes alone while flat timing fails.
+     - S
+     - The plan states that the budgets do not stand alone: flat timing of
+       all sixteen tiles at SS and FF judges every boundary path, and a
+       budget that it finds exceeded is derived again and the tile signed
+       off again.
+     - flat timing of the grade (runs 27 and 31), both corners and both
+       modes
+   * - R35
+     - The plan counted the sequencer's new select as one cell of 30 to
+       40 ps. The kit has no 2:1 multiplexer, so it is an AO22 or AO32 cell
+       with the request's complement, and the request drives 22 of them,
+       about 95 ps at SS. The claimed gain of 160 ps is about 75 ps too much.
+     - m
+     - The plan gives the select as it is built and the measured slack.
+     - run 31 (+23.1 ps on ``link_standby_req``), and the sign-off of the
+       grade's top
+   * - R36
+     - A copy of a lane enable register part way along the strip takes the
+       request's select as its input, so it sits in the request's cycle, and
+       at half the strip (about 300 ps of wire) that path fails by about
+       225 ps.
+     - m
+     - The option is dropped. Synthesized and placed for 800 ps, every lane
+       enable meets without a copy.
+     - run 31 (lane enables into the fill counters +80.4 ps)
+   * - R37
+     - The plan stated no minimum delay for the top's inputs, while the
+       tile's ADC hold budget and the top's hold buffers on the ADC inputs
+       and ``link_standby_req`` follow from it.
+     - m
+     - The plan states every top input's and output's minimum delay as 0
+       from the mean, as release 1.0's constraints have it, since the
+       specification gives no hold time for the front end or the link
+       layer.
+     - the sign-off's port check of the grade's top
+   * - R38
+     - In shift mode a chain's hop into the next tile comes after the
+       lockup latch's falling edge at 5 ns, later than the tile's 2.5 ns
+       shift budget on ``scan_in``, so that budget is kinder than flat
+       timing. In func mode the ``scan_in`` minimum of 0 is stricter than
+       flat timing's +398 ps and costs hold buffers on a path with 9 ps of
+       setup to spare.
+     - m
+     - Not adopted. The shift budgets stay release 1.0's, since the shift
+       clock is unchanged, and flat timing of the shift mode covers the hop
+       (the tile has about 4.8 ns in hand). The func minimum of 0 stays, as
+       the grade's tile meets setup on ``scan_in`` with it.
+     - flat timing of the grade in shift mode, and the tile's sign-off
+       timing of ``scan_in``
+   * - R39
+     - The leakage table did not follow from the plan's own leakage per
+       cell: the tile at 17% SLVT comes to 29.6 uW, not 38, and the block to
+       1.31 times release 1.1's, not 1.65 times. The idle ratio estimate
+       moves from 5.0% to 4.9%.
+     - m
+     - Table and power estimates corrected.
+     - the grade's idle power check, which measures the ratio
+   * - R40
+     - The plan gave the outlines as 5,212 and 111,343 um2, which are the
+       limits; the drawn outlines are 5,211.0 and 111,342.3 um2. The grade's
+       tile starts at 60.4% of its rows, above the specification's 60%.
+     - m
+     - The plan gives both figures. The start utilization follows from the
+       released outline and the netlist that synthesis at 800 ps gives; the
+       plan states it, and the floorplan check holds the placed tile to its
+       range.
+     - the sign-off's die-area goal, and the floorplan check on the grade's
+       placed tile
+   * - R41
+     - "Every 10 ps of insertion delay costs about 1 ps of OCV on each
+       side": 5% of 10 ps is 0.5 ps on each side.
+     - m
+     - Wording fixed.
+     - none needed

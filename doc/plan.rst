@@ -750,8 +750,13 @@ Everything else stays as the specification states it for release 1.1:
 - 27 ps setup and 8 ps hold uncertainty. Setup is checked at SS (0.63 V,
   100 C) with 5% OCV, and hold also at FF.
 - The top's port delays from the mean arrival at the port registers: ADC
-  inputs 355 ps, link ports 445 ps, AHB ports 1.1 ns.
-- The outlines (tile 5,212 um2, top 111,343 um2), sixteen tiles in one row,
+  inputs 355 ps, link ports 445 ps, AHB ports 1.1 ns. The specification
+  gives no hold time for the front end or the link layer, so every input's
+  minimum delay is 0 from the mean and every output's minimum 0, as in
+  release 1.0's constraints. These minimums set the top's hold buffers on
+  the ADC inputs and on ``link_standby_req``.
+- The outlines (tile at most 5,212 um2, 5,211.0 um2 drawn, and top at most
+  111,343 um2, 111,342.3 um2 drawn), sixteen tiles in one row,
   channels of at most 10 um, and the same pins on the same edges and places.
 - The same scan ports, with eight chains per tile and nine at the top.
 - Tiles on M1 to M5, the top up to M7, M8 and M9 for power alone.
@@ -870,7 +875,12 @@ both ends. Each maximum is the worse of the two measures over the sixteen
 tiles plus 25 ps, and each minimum the earlier less 10 ps, both rounded to
 0.01 ns against the tile. The margins are for the grade's new top. Its tree
 alone can move a tile's mean arrival, and those of release 1.1's sixteen
-tiles spread over 32 ps at SS and 20 ps at FF. Where release 1.0's budget
+tiles spread over 32 ps at SS and 20 ps at FF, more than the margins. The
+top's tree pads each tile's branch to the mean of the top's registers at SS
+alone, so a tile's mean can still move further at FF. The budgets therefore
+do not stand alone: the grade's flat timing judges every boundary path of
+all sixteen tiles at SS and FF, and a budget that flat timing finds exceeded
+is derived again and the tile signed off again. Where release 1.0's budget
 already covers the top's side with this margin and leaves the tile what
 release 1.1's tile needs, it is kept.
 
@@ -1029,8 +1039,8 @@ Both trees keep release 1.1's structure, and its figures are the targets at
      - 30 ps before the registers' mean
      - 30 ps before the registers' mean
 
-Every 10 ps of insertion delay costs about 1 ps of OCV on each side of a port
-path, so neither tree may grow. The top is balanced to the grade tile's slow
+Every 10 ps of insertion delay costs about 1 ps of OCV on a port path, half
+of it on each side, so neither tree may grow. The top is balanced to the grade tile's slow
 view: each tile's branch is padded so that the pin's arrival plus the view's
 mean register latency meets the mean of the top's registers, and flat timing
 of both levels confirms it. A grade tile with a longer insertion delay would
@@ -1065,16 +1075,16 @@ give 74% of its leakage. With the LVT share of each level kept:
      - Speed grade, both levels at 32% SLVT
    * - Tile
      - 23.0 uW at 12.2% SLVT
-     - 38 uW at 17%
-     - 64 uW
+     - 29.6 uW at 17%
+     - 50.3 uW
    * - Top, own cells
      - 11.5 uW at 1.7%
-     - 19 uW at 4%
-     - 113 uW
+     - 17.3 uW at 4%
+     - 88.1 uW
    * - Block, sixteen tiles and the top
      - 0.38 mW
-     - 0.62 mW (1.65 times)
-     - 1.14 mW (3.0 times)
+     - 0.50 mW (1.31 times)
+     - 0.90 mW (2.38 times)
 
 These are Liberty's default leakages. The power checks report leakage by
 state, 0.575 mW at full load and 0.734 mW in standby for release 1.1, and
@@ -1114,16 +1124,16 @@ the top's own logic 10% more for repair at 800 ps, and leakage as above.
      - 223 mW
      - clock 25.4 mW and registers 88.2 mW times 1.111, logic 68.0 mW times
        1.111 and 1.27 (tile and top logic weighted as in the sign-off power),
-       leakage 0.575 mW times 1.65
+       leakage 0.575 mW times 1.31
    * - Standby, idle power check
      - 8.30 mW
-     - 11.2 mW
+     - 11.0 mW
      - clock 1.44 mW and registers 0.80 mW times 1.111, logic 5.33 mW times
        1.111 and 1.27 (its split by level is not known, so the tile's growth
-       is taken), leakage 0.734 mW times 1.65
+       is taken), leakage 0.734 mW times 1.31
    * - Idle ratio
      - 4.56%
-     - 5.0%, 5.5% with both levels at 32% SLVT
+     - 4.9%, 5.3% with both levels at 32% SLVT
      - the two lines above, against the specification's 15%
    * - Static IR drop, tile
      - 0.31% (run 18)
@@ -1179,25 +1189,24 @@ applies to a copy, with the path report that calls for it.
    out each register's next value, the state, the lane enables,
    ``after_reset``, ``link_valid`` and ``standby_ack``, for both values of
    the request with the synchronous reset included, and the request is the
-   last select beside each register. One select of 30 to 40 ps in place of
-   the five cells gains about 160 ps against the -71.6 ps with the tile's
-   views (-84.0 ps flat). The registers and their next values are unchanged,
+   last select beside each register. The kit has no 2:1 multiplexer, so
+   each select is an AO22 or AO32 cell fed by the request and its
+   complement, and the request drives 22 of them behind one inverter: about
+   95 ps at SS by Liberty, not a single cell of 30 to 40 ps. The routed top
+   meets with +23.1 ps on the request's worst path (run 31), against -71.6 ps
+   for release 1.1 with the tile's views. The registers and their next values are unchanged,
    so the standby timing of the interface document ("Standby") stays, and
    equivalence with release 1.1's RTL is proved. The grade's synthesis is
    checked on its path report to keep the select last.
 
-3. Register duplication at the source for the lane enables, if needed.
+3. The lane enables into the lanes' fill counters. In release 1.1's layout
    ``lane_enable[0]`` crosses half the strip to lane 0's fill counter
-   through fourteen buffers (76.5 fF of wire against 29.6 fF of pins) and
-   misses by 29.1 ps. With every cell on it in SLVT it passes by 205 ps, so
-   threshold and sizing on the repeaters come first. If the path still
-   fails, the sequencer holds a second copy of a far lane's enable register,
-   loaded with the same next value at the same edge and placed part way
-   along the strip, so that the wire is split between the cycle before the
-   register and the cycle after it. Every lane enable still changes at the
-   edge that the interface document states, and each copy is proved equal
-   to its original. A register in the lane would delay every restart by a
-   cycle, which the interface would have to state, so it is not used.
+   through fourteen buffers and misses 800 ps by 29.1 ps. Synthesized and
+   placed for 800 ps, every lane enable meets, the worst by +80.4 ps (lane
+   14, run 31), so no register is added. A copy of an enable register part
+   way along the strip would not serve anyway: its input is the request's
+   select, so it would sit in the request's cycle, which has no room for
+   the wire.
 
 4. The tile's port budgets derived again for 800 ps, as above. The
    grade's tile constraints and sign-off configuration take them, the

@@ -274,6 +274,95 @@ only once the level is routed. Area is the standard-cell area.
      - 40,111
      - 5,334
      - eco_1_1.rst
+   * - 24
+     - tile
+     - synthesis at 800 ps, four ways; two placed
+     - +2.2 (placed)
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 21,406 synthesized, 22,294 placed
+     - 3,212
+     - grade_tile.rst
+   * - 25
+     - tile
+     - routed at 800 ps, first scan budgets, sign-off
+     - +6.8
+     - 0
+     - +18.7
+     - 0
+     - 0
+     - 23,104
+     - 3,294
+     - grade_tile.rst
+   * - 26
+     - tile
+     - routed at 800 ps, budgets from flat timing, density 0.80 (0.70)
+     - -4.6 (-6.8)
+     - -28.7 (-14.3)
+     - -1.4 (-4.6)
+     - 0
+     - 0
+     - 22,146 (22,274)
+     - 3,216 (3,218)
+     - grade_tile.rst
+   * - 27
+     - tile
+     - run 26 and the scripted ECO stage, GDS, sign-off
+     - +0.3
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 22,146
+     - 3,217
+     - grade_tile.rst
+   * - 28
+     - top
+     - routed at 800 ps, release 1.1's RTL, tile of run 25
+     - -25.75
+     - -199.3
+     - +11.07
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - grade_top.rst
+   * - 29
+     - top
+     - routed, sequencer patch, core scan outputs' budget, tile of run 25
+     - +24.05
+     - 0
+     - +10.19
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - grade_top.rst
+   * - 30
+     - top
+     - routed, tile of run 26
+     - +33.58
+     - 0
+     - +11.40
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - grade_top.rst
+   * - 31
+     - top
+     - routed, tile of run 27, GDS, sign-off
+     - +23.06
+     - 0
+     - +11.12
+     - 0
+     - 0
+     - 39,350
+     - 5,274
+     - grade_top.rst
+
 
 Other records
 =============

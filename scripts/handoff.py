@@ -14,7 +14,7 @@ CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 
 # INPUTS
 # Every file of one level that is copied as it stands, by its name in the hand-off.
-def sources(level, name, build):
+def sources(level, name, build, grade=""):
     folder = build / level
     files = {
         f"{name}.odb": folder / "final.odb",
@@ -25,6 +25,8 @@ def sources(level, name, build):
         files[f"{name}_{view}.lib"] = folder / "views" / f"{name}_{view}.lib"
     for mode in MODES:
         files[f"{name}.{mode}.sdc"] = ROOT / "constraints" / f"{name}.{mode}.sdc"
+    if grade:
+        files[f"{name}.func.sdc"] = ROOT / "constraints" / f"{name}_{grade}.func.sdc"
     return files
 
 
@@ -59,12 +61,13 @@ def main():
                         help="folder for the extraction of each level")
     parser.add_argument("--sessions", type=int, default=2, help="extractions at once, one thread each")
     parser.add_argument("--release", default="", help="the release that the views make up, for the manifest")
+    parser.add_argument("--grade", default="", help="the speed grade whose functional constraints are handed off")
     args = parser.parse_args()
 
     build = args.build.resolve()
     out = args.out.resolve()
     work = args.work.resolve()
-    copies = {name: sources(level, name, build) for level, name in extracted.LEVELS.items()}
+    copies = {name: sources(level, name, build, args.grade) for level, name in extracted.LEVELS.items()}
 
     # CHECKS
     missing = [str(path) for files in copies.values() for path in files.values() if not path.is_file()]

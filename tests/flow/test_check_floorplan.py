@@ -7,6 +7,7 @@ ROOT = Path(__file__).resolve().parents[2]
 CHECK = ROOT / "scripts" / "check_floorplan.py"
 TILE_DEF = ROOT / "build" / "tile" / "place.def"
 TOP_DEF = ROOT / "build" / "top" / "place.def"
+GRADE_TILE_DEF = ROOT / "build" / "grade" / "tile" / "place.def"
 
 
 def run_check(level, path):
@@ -21,6 +22,11 @@ def test_placed_tile_meets_the_plan():
 
 def test_placed_top_meets_the_plan():
     code, output = run_check("top", TOP_DEF)
+    assert code == 0, output
+
+
+def test_placed_grade_tile_meets_the_plan():
+    code, output = run_check("tile", GRADE_TILE_DEF)
     assert code == 0, output
 
 
