@@ -395,12 +395,13 @@ grade-timing: eco tile-final
 	python3 scripts/grade_timing.py --build $(ECO) --out $(BUILD)/grade_timing --period $(GRADE_PERIOD) --sessions $(THREADS)
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each, tile first since the top's levels check
-# reads the tile's run, the project's own checks, the hand-off views and the two reports. The hand-off comes
-# before the reports, whose copies change the working tree that its manifest describes.
+# Every level of releases 1.0, 1.1 and 1.2 from its sources to GDS, the sign-off command on each, each tile
+# before its top since the top's levels check reads the tile's run, the grade's top against 1.1's RTL, the
+# project's own checks, the hand-off views and the two reports. The hand-off comes before the reports, whose
+# copies change the working tree that its manifest describes.
 .PHONY: signoff handoff handoff-1-0
 
-# SIGNOFF_FLAGS=--release applies the release bars. The own checks of both tops run side by side, each
+# SIGNOFF_FLAGS=--release applies the release bars. The own checks of the three tops run side by side, each
 # with CHECK_THREADS sessions.
 SIGNOFF_FLAGS ?=
 CHECK_THREADS ?= 4
@@ -411,8 +412,9 @@ signoff: tile top eco grade
 	signoff run signoff/rxdsp_top_eco.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/rxdsp_tile_1250.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/rxdsp_top_1250.toml $(SIGNOFF_FLAGS)
+	$(MAKE) grade-equivalence
 	$(MAKE) -j3 own-checks-run eco-checks-run grade-checks-run THREADS=$(CHECK_THREADS)
-	$(MAKE) handoff
+	$(MAKE) handoff handoff-1-2
 	$(publish_reports)
 
 # The own checks of each top in order, with no prerequisites, so that make signoff runs both tops' checks
@@ -459,14 +461,16 @@ REPORTS := runs/reports
 
 # The reports of the current release come from the changed top, and those of release 1.0 stay beside them.
 define publish_reports
-@mkdir -p $(REPORTS)/release_1_0
+@mkdir -p $(REPORTS)/release_1_0 $(REPORTS)/release_1_2
 cp $(ECO_CHECKS)/flat_timing/dfe_loop.txt $(REPORTS)/dfe_loop_slack.txt
 cp $(ECO_CHECKS)/idle_power/idle_ratio.txt $(REPORTS)/idle_power_ratio.txt
 cp $(ROUTED_CHECKS)/flat_timing/dfe_loop.txt $(REPORTS)/release_1_0/dfe_loop_slack.txt
 cp $(ROUTED_CHECKS)/idle_power/idle_ratio.txt $(REPORTS)/release_1_0/idle_power_ratio.txt
+cp $(GRADE_CHECKS)/flat_timing/dfe_loop.txt $(REPORTS)/release_1_2/dfe_loop_slack.txt
+cp $(GRADE_CHECKS)/idle_power/idle_ratio.txt $(REPORTS)/release_1_2/idle_power_ratio.txt
 endef
 
-reports: flat-timing idle-power eco-flat-timing eco-idle-power
+reports: flat-timing idle-power eco-flat-timing eco-idle-power grade-flat-timing grade-idle-power
 	$(publish_reports)
 
 # ECO: RELEASE 1.1
