@@ -12,6 +12,19 @@ rxdsp_tile,setup_slack_ns,0.015596
 rxdsp_tile,synth_cells,20138
 rxdsp_tile,timed_endpoints,11570
 rxdsp_tile,wire_length_um,95813.5
+rxdsp_tile_1250,bench_latency_cycles,8
+rxdsp_tile_1250,cell_area_um2,3217.19
+rxdsp_tile_1250,core_area_um2,5054.83
+rxdsp_tile_1250,die_area_um2,5211.01
+rxdsp_tile_1250,excepted_endpoints,0
+rxdsp_tile_1250,exceptions,2
+rxdsp_tile_1250,hold_slack_ns,0.000576
+rxdsp_tile_1250,period_ns,0.8
+rxdsp_tile_1250,power_mw,15.8033
+rxdsp_tile_1250,setup_slack_ns,0.001074
+rxdsp_tile_1250,synth_cells,20372
+rxdsp_tile_1250,timed_endpoints,11570
+rxdsp_tile_1250,wire_length_um,90053.6
 rxdsp_top,bench_bits_per_cycle,192
 rxdsp_top,bench_cycles,9963
 rxdsp_top,bench_full_load_end_ns,3990
@@ -31,6 +44,25 @@ rxdsp_top,setup_slack_ns,0.019743
 rxdsp_top,synth_cells,23564
 rxdsp_top,timed_endpoints,31240
 rxdsp_top,wire_length_um,214706
+rxdsp_top_1250,bench_bits_per_cycle,192
+rxdsp_top_1250,bench_cycles,10291
+rxdsp_top_1250,bench_full_load_end_ns,3712
+rxdsp_top_1250,bench_full_load_start_ns,2112
+rxdsp_top_1250,bench_standby_end_ns,6667
+rxdsp_top_1250,bench_standby_start_ns,5067
+rxdsp_top_1250,cell_area_um2,5274.1
+rxdsp_top_1250,core_area_um2,111342
+rxdsp_top_1250,die_area_um2,111342
+rxdsp_top_1250,excepted_endpoints,288
+rxdsp_top_1250,exceptions,14
+rxdsp_top_1250,hold_slack_ns,0.011228
+rxdsp_top_1250,max_delays_ns,13.3
+rxdsp_top_1250,period_ns,0.8
+rxdsp_top_1250,power_mw,272.914
+rxdsp_top_1250,setup_slack_ns,0.024154
+rxdsp_top_1250,synth_cells,23892
+rxdsp_top_1250,timed_endpoints,31560
+rxdsp_top_1250,wire_length_um,238561
 rxdsp_top_eco,bench_bits_per_cycle,192
 rxdsp_top_eco,bench_cycles,9963
 rxdsp_top_eco,bench_full_load_end_ns,3990

@@ -226,6 +226,7 @@ def split_report(bounds, results, ratios):
 
 
 def main():
+    global SDC
     parser = argparse.ArgumentParser(description="Standby over full-load power of the routed block, from the workload.")
     parser.add_argument("--build", type=Path, default=ROOT / "build", help="folder that holds tile/ and top/")
     parser.add_argument("--design", type=Path, default=ROOT / "designs/rxdsp_top.json",
@@ -239,7 +240,6 @@ def main():
     parser.add_argument("--sdc", type=Path, default=SDC, help="the top's functional constraints")
     parser.add_argument("--period-ns", type=float, default=0.889, help="clk_core period of the workload")
     args = parser.parse_args()
-    global SDC
     SDC = args.sdc.resolve()
 
     start = time.monotonic()
