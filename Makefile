@@ -798,16 +798,19 @@ GRADE_PERIOD_NS := 0.800
 
 .PHONY: grade-scan-shift grade-xstate grade-flat-timing grade-level-report grade-idle-power grade-checks-run
 
+# The checks that read the top's layout take the grade tile's abstract from TILE_LEF.
+GRADE_CHECK_ENV := TILE_LEF=$(GRADE_TILE_VIEW_DIR)/rxdsp_tile.lef
+
 run_grade_scan_shift = python3 scripts/scan_shift.py --simulator '$(CHECK_SIMULATION)' \
   --tile-netlist $(GRADE_TILE)/place.v --top-netlist $(GRADE_TOP)/place.v --out $(GRADE_CHECKS)/scan
 run_grade_xstate = python3 scripts/xstate_reset.py --simulator '$(CHECK_SIMULATION)' --source-root $(GRADE_SRC) \
   --period-ns $(GRADE_PERIOD_NS) --out $(GRADE_CHECKS)/xstate
-run_grade_flat_timing = python3 scripts/flat_timing.py --build $(GRADE) --func-sdc $(GRADE_TOP_SDC) \
-  --out $(GRADE_CHECKS)/flat_timing --sessions $(THREADS)
-run_grade_level_report = python3 scripts/level_report.py --build $(GRADE) --tile-sdc $(GRADE_TILE_SDC) \
-  --top-sdc $(GRADE_TOP_SDC) --out $(GRADE_CHECKS)/level_report --sessions $(THREADS)
-run_grade_idle_power = python3 scripts/idle_power.py --simulator '$(CHECK_SIMULATION)' --build $(GRADE) \
-  --design designs/rxdsp_top_1250.json --sdc $(GRADE_TOP_SDC) --period-ns $(GRADE_PERIOD_NS) \
+run_grade_flat_timing = $(GRADE_CHECK_ENV) python3 scripts/flat_timing.py --build $(GRADE) \
+  --func-sdc $(GRADE_TOP_SDC) --out $(GRADE_CHECKS)/flat_timing --sessions $(THREADS)
+run_grade_level_report = $(GRADE_CHECK_ENV) python3 scripts/level_report.py --build $(GRADE) \
+  --tile-sdc $(GRADE_TILE_SDC) --top-sdc $(GRADE_TOP_SDC) --out $(GRADE_CHECKS)/level_report --sessions $(THREADS)
+run_grade_idle_power = $(GRADE_CHECK_ENV) python3 scripts/idle_power.py --simulator '$(CHECK_SIMULATION)' \
+  --build $(GRADE) --design designs/rxdsp_top_1250.json --sdc $(GRADE_TOP_SDC) --period-ns $(GRADE_PERIOD_NS) \
   --out $(GRADE_CHECKS)/idle_power --sessions $(THREADS)
 
 grade-scan-shift: grade-tile-place grade-top-place
@@ -854,7 +857,8 @@ $(GRADE_TOP_VIEWS) &: $(GRADE_TOP)/views.stamp
 grade-top-views: $(GRADE_TOP_VIEWS)
 
 handoff-1-2: grade $(GRADE_TOP_VIEWS)
-	python3 scripts/handoff.py --build $(GRADE) --out $(BUILD)/handoff_1_2 --work $(BUILD)/handoff_1_2_extraction \
+	$(GRADE_CHECK_ENV) python3 scripts/handoff.py --build $(GRADE) --out $(BUILD)/handoff_1_2 \
+	  --work $(BUILD)/handoff_1_2_extraction \
 	  --sessions $(THREADS) --release 1.2 --grade 1250
 
 # The committed pictures of the grade in doc/images, from the routed DEFs.
