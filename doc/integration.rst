@@ -450,6 +450,176 @@ gives the number of flops ahead of the first of them, counted from
 In shift mode the worst flat setup slack is 2.400 ns at SS and the worst
 hold slack 11.8 ps at FF (11.9 ps), from the flat timing of the changed top.
 
+Speed grade 1.25 GHz (release 1.2)
+==================================
+
+Release 1.2 runs release 1.1's function with ``clk_core`` at 800 ps, so the
+192 bits of each cycle carry 240 Gb/s per direction. Both levels were built
+afresh (runs 27 and 31), and the sections above describe release 1.1. For
+the chip, the grade keeps:
+
+- the outline, the tile row and channels, every pin on the same edge and
+  place and layer, the routing layers, the power grid and the assumed bump
+  array,
+- the ports, the register map and the behaviour at the ports and
+  registers. The standby sequencer was rewritten for timing and proved equal
+  to release 1.1's RTL, so standby and reset keep their cycle timing. ID
+  reads 0x02 as in release 1.1, so software cannot tell the grade from it
+  by a register.
+- ``clk_fabric`` at 2.5 ns, scan shift at 100 MHz, the scan ports and the
+  chain order (eight core chains through the sixteen tiles and the fabric
+  chain), and the top's port budgets (ADC inputs 355 ps, link ports 445 ps,
+  AHB 1.1 ns, minimum delays 0).
+
+What changes:
+
+- ``clk_core`` is 800 ps, and the bounds on both clock crossings and on
+  ``rst_core_n`` are one core period, 800 ps.
+- The clock tree is a little longer. The chip balances to the mean of the
+  port registers:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock
+       - Corner
+       - Port registers
+       - Mean insertion (ns)
+       - Earliest (ns)
+       - Latest (ns)
+       - Skew (ps)
+     * - ``clk_core``
+       - SS
+       - 1,759
+       - 0.496
+       - 0.468
+       - 0.507
+       - 38.5
+     * - ``clk_core``
+       - TT
+       - 1,759
+       - 0.379
+       - 0.357
+       - 0.388
+       - 31.1
+     * - ``clk_core``
+       - FF
+       - 1,759
+       - 0.312
+       - 0.293
+       - 0.321
+       - 27.3
+     * - ``clk_fabric``
+       - SS
+       - 67
+       - 0.069
+       - 0.068
+       - 0.071
+       - 3.1
+     * - ``clk_fabric``
+       - TT
+       - 67
+       - 0.050
+       - 0.048
+       - 0.052
+       - 3.9
+     * - ``clk_fabric``
+       - FF
+       - 67
+       - 0.040
+       - 0.037
+       - 0.041
+       - 4.5
+
+  The link output registers lie within 10.7 ps of their mean at SS, 9.0 ps
+  at TT and 7.6 ps at FF. The tiles' registers arrive 20.0 ps after the mean
+  of the top's own at SS, 14.9 ps at TT and 12.8 ps at FF.
+
+- In the functional mode the core chain outputs ``scan_out[0]`` to
+  ``scan_out[7]`` leave lockup latches that open on the falling edge, so
+  their functional budget is 0.12 ns, that of a hop from one tile into the
+  next, in place of 0.30 ns. The chip continues a chain into a scan input,
+  as the tiles do. ``scan_out[8]`` keeps 1.1 ns.
+- Port timing at 800 ps, worst slack of each group in the functional mode:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Ports
+       - Budget (ns)
+       - Setup SS (ns)
+       - Setup TT (ns)
+       - Setup FF (ns)
+       - Hold SS (ns)
+       - Hold TT (ns)
+       - Hold FF (ns)
+     * - ``adc_*`` in
+       - 0.355
+       - 0.056
+       - 0.179
+       - 0.242
+       - 0.078
+       - 0.044
+       - 0.022
+     * - ``link_standby_req`` in
+       - 0.445
+       - 0.003
+       - 0.101
+       - 0.155
+       - 0.077
+       - 0.045
+       - 0.029
+     * - ``link_*`` out
+       - 0.445
+       - 0.130
+       - 0.196
+       - 0.233
+       - 0.069
+       - 0.046
+       - 0.033
+     * - ``ahb_*`` in
+       - 1.1
+       - 0.686
+       - 0.926
+       - 1.055
+       - 0.037
+       - 0.021
+       - 0.014
+     * - ``rst_fabric_n`` in
+       - 1.1
+       - 0.918
+       - 1.069
+       - 1.151
+       - 0.103
+       - 0.066
+       - 0.047
+     * - ``ahb_*`` out
+       - 1.1
+       - 1.110
+       - 1.200
+       - 1.251
+       - 0.121
+       - 0.077
+       - 0.053
+
+  ``link_standby_req`` keeps 3.2 ps at SS in flat timing, the thinnest port
+  of the grade, and 24.2 ps in the sign-off's timing with the tile's views.
+  The ADC inputs keep 56 ps at the top, while inside each tile the ADC
+  capture registers keep 1.1 ps of setup and 0.6 ps of hold against the
+  tile's own budgets.
+- Power rises with the clock. The sign-off's power at TT is 272.9 mW for
+  the top with its sixteen tiles (release 1.1: 244.2 mW) and 15.8 mW for a
+  tile (14.1 mW). The static IR drop is 1.77% at the top (1.58%) and 0.30%
+  in a tile (0.31%), fed at the same assumed bumps.
+- The scan chains hold 6,512 to 6,532 flops (816 to 820 of the top's own),
+  and the fabric chain 88. In shift mode the worst flat setup slack is
+  2.396 ns at SS and the worst hold slack 12.0 ps at FF.
+- ``make handoff-1-2`` gathers the grade's views as ``make handoff`` does
+  release 1.1's. The functional SDC in the hand-off is the grade's
+  (``rxdsp_top_1250.func.sdc`` and ``rxdsp_tile_1250.func.sdc``, handed off
+  under the levels' own names), and the tile's own port budgets are those
+  of the plan's section on the grade.
+
 Views and how to rebuild them
 =============================
 

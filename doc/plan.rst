@@ -1009,7 +1009,8 @@ Clock trees
 -----------
 
 Both trees keep release 1.1's structure, and its figures are the targets at
-800 ps:
+800 ps. The last column gives what the grade's layouts measured (runs 27
+and 31, views and level report):
 
 .. list-table::
    :header-rows: 1
@@ -1017,27 +1018,41 @@ Both trees keep release 1.1's structure, and its figures are the targets at
    * - Target
      - Release 1.1
      - Speed grade
+     - Speed grade, measured
    * - Tile insertion delay, mean register latency from the clock pin
      - 115.4 ps at SS, 86.0 ps at TT, 69.7 ps at FF (run 18's views)
      - at most release 1.1's
+     - 115.8, 86.8 and 70.4 ps, 0.4 to 0.8 ps over
    * - Tile tree skew
-     - bound 20 ps, 11.3 ps in run 10
+     - bound 20 ps, 10.8 ps in run 18
      - bound 20 ps
+     - 7.0 ps
    * - Top insertion delay at the port registers
      - 0.480 ns at SS, 0.367 ns at TT, 0.303 ns at FF (run 23)
      - at most release 1.1's
+     - 0.496, 0.379 and 0.312 ns, 9 to 16 ps over
    * - Port registers around their mean
      - 22.3 ps (run 23), limit 44.45 ps
      - within 40 ps
+     - 28.0 ps at SS
    * - Link output registers around their mean
      - 16.9 ps at SS, 13.8 ps at TT, 12.1 ps at FF (run 23)
      - within 30 ps at every corner
+     - 10.7, 9.0 and 7.6 ps
    * - Mean arrival of each tile's registers, flat at SS
      - 464.8 to 496.9 ps (runs 18 and 23)
      - no wider than 32 ps
+     - not measured tile by tile; all tiles' registers 20.0 ps after the
+       top's own on average
    * - Lockup latches of the top's core chains
      - 30 ps before the registers' mean
      - 30 ps before the registers' mean
+     - as set by the clock tree stage
+
+The grade misses its aim of no growth in both trees. The top's port
+registers sit 16 ps later at SS, which costs about 1.6 ps of OCV on each
+port path, and every port path still meets (the sign-off and flat timing of
+runs 27 and 31).
 
 Every 10 ps of insertion delay costs about 1 ps of OCV on a port path, half
 of it on each side, so neither tree may grow. The top is balanced to the grade tile's slow

@@ -1,7 +1,8 @@
 # Shetland-RXDSP
 
 Shetland-RXDSP is the receive DSP of one direction of a die-to-die chiplet
-link, implemented on ASAP7 at 1.125 GHz. Sixteen copies of one hardened tile
+link, implemented on ASAP7 at 1.125 GHz (releases 1.0 and 1.1) and at
+1.25 GHz (release 1.2, a speed grade of release 1.1). Sixteen copies of one hardened tile
 (`rxdsp_tile`) each equalize one 4-wire group: a comparator network recovers
 the three subchannels of the orthogonal code, a 4-tap FFE and a loop-unrolled
 one-tap DFE decide four symbols per cycle, and sign-sign LMS adapts every
@@ -10,7 +11,7 @@ checkers, aligns the 192 decided bits per cycle for the link layer, serves an
 AHB-Lite register bank on the fabric clock and stops the tile clocks in link
 standby.
 
-![Routed top of release 1.1: sixteen tiles in one row under the lane logic](doc/images/rxdsp_top_1_1.png)
+![Routed top of release 1.2: sixteen tiles in one row under the lane logic](doc/images/rxdsp_top_1250.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the design review's findings
@@ -18,6 +19,62 @@ in [doc/design_review.rst](doc/design_review.rst), and notes for chip
 integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
+
+| Release | `clk_core` | Content | State |
+|---|---|---|---|
+| 1.2 | 800 ps (1.25 GHz) | speed grade of 1.1: both levels built afresh at 800 ps, the standby sequencer's change | SIGNOFF PASS at both levels (runs 27 and 31); release run below |
+| 1.1 | 889 ps (1.125 GHz) | lane FREEZE register, an ECO on 1.0's routed top | signed off, tag `v1.1` |
+| 1.0 | 889 ps (1.125 GHz) | the block | signed off, tag `v1.0` |
+
+Release 1.2 runs release 1.1's function with `clk_core` at 800 ps, so the
+192 bits of each cycle carry 240 Gb/s per direction. Every other target is
+release 1.1's. Both levels were built afresh from synthesis at 800 ps on the
+released outlines, pins and grid, with the grade's own constraints,
+configurations (`signoff/rxdsp_tile_1250.toml`, `signoff/rxdsp_top_1250.toml`)
+and build folder (`make grade`), beside releases 1.0 and 1.1, whose files
+are unchanged. Synthesis at 800 ps builds the tile's adders for the clock,
+which closed the tile's 73 ps miss without an RTL change; the tile's port
+budgets were derived again from flat timing, and a scripted ECO stage on the
+routed tile fixes its last few picoseconds
+([runs/grade_tile.rst](runs/grade_tile.rst)). At the top,
+`eco/grade_standby_rtl.patch` makes `link_standby_req` the last select
+before each standby sequencer register, proved equal to release 1.1's RTL
+([runs/grade_standby.rst](runs/grade_standby.rst),
+[runs/grade_top.rst](runs/grade_top.rst)). The plan's section "Speed grade
+1.25 GHz" derives the budgets, and design review findings R34 to R41 were
+worked into it before sign-off. The sign-off command gave SIGNOFF PASS for
+`rxdsp_tile_1250` (run 27) and `rxdsp_top_1250` (run 31), and the own
+checks passed on the grade (scan shift, four-state reset, flat timing with
+the DFE loop, level report). Release 1.2 is not yet released: its
+clean-checkout release run is recorded in
+[runs/release_1_2.rst](runs/release_1_2.rst) once it has ended, and the
+grade's idle power ratio comes from that run.
+
+The table gives the grade's figures from runs 27 and 31 at commit 959b49d
+(sign-off, flat timing and level report), beside release 1.1's at 889 ps.
+
+| Target | Specification | Release 1.2 at 800 ps | Release 1.1 at 889 ps | State |
+|---|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 800 ps (1.2), 889 ps (1.1) | tile +1.1 ps, top +24.2 ps (sign-off); flat +3.2 ps | tile +15.6 ps, top +17.5 ps; flat +5.0 ps | met |
+| Hold at FF, 8 ps uncertainty | no negative slack | tile +0.6 ps, top +11.2 ps (sign-off); flat +11.2 ps | tile +18.3 ps, top +9.5 ps; flat +10.9 ps | met |
+| Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode at both levels and flat | met | met |
+| Throughput | 192 bits per cycle | 192, 240 Gb/s | 192, 216 Gb/s | met |
+| Latency, tile port to tile port | at most 10 cycles | 8 (tile testbench at 800 ps) | 8 | met |
+| DFE loop at SS, every tile | one cycle, no exception | +315.2 ps in each tile (flat) | +455.1 ps | met |
+| SLVT share | at most 32% | tile 12.9%, top 3.9% | tile 12.2%, top 1.7% | met |
+| Tile utilization | 60% at the start | 60.4% at the floorplan, 64.2% routed | 60%, 63.4% | see below |
+| Outline, channels | 5,212 and 111,343 um2, at most 10 um | 5,211 and 111,342 um2, 8.208 um | the same | met |
+| Static IR drop | 1% tile, 2% top | tile 0.30%, top 1.77% | tile 0.31%, top 1.58% | met |
+| Sign-off power at TT, workload | reported | top with tiles 272.9 mW, tile 15.8 mW | 244.2 mW, 14.1 mW | reported |
+| Idle power | at most 15% of full load | from the release run | 4.56% | open |
+| Link output registers | within 30 ps of their mean | 10.7 ps SS, 9.0 ps TT, 7.6 ps FF | 16.9, 13.8, 12.1 ps | met |
+| Tile cells | about 24,000 | 20,372 synthesized, 22,146 routed | 20,138, 21,841 | see below |
+
+The grade's tile starts at 60.4% of the released outline's rows, since the
+outline is kept and synthesis at 800 ps gives 1% more area (design review
+finding R40). The tile meets its timing by about a picosecond, at its ADC
+capture registers, whose margin is set by the width of the ADC input window
+(see Known weaknesses).
 
 Release 1.1 adds a FREEZE register to each lane, so that one wire group's
 equalizer can be held while the other fifteen keep adapting, and sets the
@@ -41,8 +98,7 @@ every level, and the own checks passed
 script or layout of release 1.0 or 1.1 changed. Release 1.1's layouts timed
 at 800 ps miss setup by 73.4 ps in the tile, 71.6 ps at the top and 84.0 ps
 flat, mostly in the tile's comparator and FFE adder stages, and meet hold
-([runs/timing_800ps.rst](runs/timing_800ps.rst)). The faster grade itself is
-not started.
+([runs/timing_800ps.rst](runs/timing_800ps.rst)).
 
 Release 1.1 (tag `v1.1`, commit 69508df) is signed off. One
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
@@ -114,25 +170,34 @@ It runs the sign-off command's function checks on both levels (design,
 testbench, coverage and mutants), takes the tile through synthesis, floorplan
 and global placement with scan and proves that netlist equal to the RTL,
 places the top, runs the early sign-off of both placed levels, and runs the
-project's own tests (the models and the floorplan and scan check).
+project's own tests (the models and the floorplan and scan check), and
+runs the lock, design and testbench checks of both of release 1.2's
+configurations and the early check of its placed tile.
 
 `make tile top` builds release 1.0's two levels to GDS, and `make eco`
 builds release 1.1's top from them: it applies the patches in `eco/` to a
 copy of the sources, synthesizes the patched top and runs the ECO stage on
-1.0's routed top. `make signoff` builds all three, runs the sign-off command
-on the tile, the 1.0 top and the changed top in that order (the tops'
-checks read the tile's run), runs the project's own checks (`scan-shift`,
-`xstate`, `flat-timing`, `level-report` and `idle-power`) on both tops,
-gathers the hand-off and publishes the DFE loop and idle power reports of
-both tops into `runs/reports/` (`SIGNOFF_FLAGS=--release` applies the
-release bars). `make handoff` gathers release 1.1's views (the tile and the
-changed top) with a SHA-256 manifest, and `make handoff-1-0` release 1.0's.
+1.0's routed top. `make grade` builds release 1.2's tile and top in
+`build/grade` from a copy of 1.1's sources with `eco/grade_standby_rtl.patch`,
+and `make grade-equivalence` proves that top equal to 1.1's RTL. `make
+signoff` builds all five levels, runs the sign-off command on the tile, the
+1.0 top, the changed top, the grade's tile and the grade's top in that order
+(each top's checks read its tile's run), proves the grade's top against
+1.1's RTL, runs the project's own checks (`scan-shift`, `xstate`,
+`flat-timing`, `level-report` and `idle-power`) on the three tops, gathers
+the hand-offs and publishes the DFE loop and idle power reports into
+`runs/reports/` (`SIGNOFF_FLAGS=--release` applies the release bars).
+`make handoff` gathers release 1.1's views (the tile and the changed top)
+with a SHA-256 manifest, `make handoff-1-0` release 1.0's and `make
+handoff-1-2` release 1.2's. `make grade-checks` runs the own checks on the
+grade alone at 800 ps.
 `make eco-checks` runs the own checks on the changed top alone, `make
 bench-periods` runs the benches at the faster grade's core periods, `make
 grade-timing` times release 1.1's layouts with `clk_core` at 800 ps, `make
 reports` runs and publishes the two reports, `make bump-sources` writes the
 top's IR feed points from its routed DEF, and `make pictures` and `make
-eco-pictures` draw the layout pictures in `doc/images`.
+eco-pictures` and `make grade-pictures` draw the layout pictures in
+`doc/images`.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform of OpenROAD-flow-scripts under `/opt/orfs`, OpenROAD and
@@ -175,8 +240,8 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
 | `tb/` | self-checking testbenches of both levels |
 | `tests/` | vectors written by the generator (`cases/`) and the project's own tests |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts |
-| `eco/` | release 1.1's RTL and testbench changes, as patches on a copy of the 1.0 sources |
+| `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts; `flow/grade/` the speed grade's own |
+| `eco/` | release 1.1's RTL and testbench changes, as patches on a copy of the 1.0 sources, and release 1.2's standby sequencer patch |
 | `tools/` | the tool layer: every call of the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration of both levels and the specification's limits |
 | `designs/` | the design descriptions that the sign-off reads |
@@ -185,6 +250,25 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
 
 ## Known weaknesses
 
+- Release 1.2's tile meets 800 ps by 1.1 ps of setup and 0.6 ps of hold
+  (sign-off), both at its ADC capture registers. The tile's ADC budget
+  (samples from 30 ps before to 570 ps after the mean) leaves each capture
+  path only the spread between its SS and FF delays, so the margin is set by
+  the input window, not the logic, and the scripted ECO stage sizes each
+  path's buffers to split it. A change in the top's ADC paths moves the flat
+  figures that the budget rests on, and the grade's flat timing checks them
+  again (design review finding R34).
+- Timed flat, release 1.2 keeps 3.2 ps of setup on `link_standby_req` into
+  the standby sequencer at SS (24.2 ps with the tile's views), and the
+  tiles' registers arrive 20.0 ps after the top's own at SS.
+- Release 1.2's clock trees are slightly longer than release 1.1's (the
+  top's port registers 16 ps later at SS), which the plan aimed to avoid;
+  every port path meets.
+- The functional budget of release 1.2's core chain outputs (0.12 ns, the
+  budget of a hop between tiles) is the project's own, since the limits
+  leave it open; the chip must continue each chain into a scan input. The
+  tile's 2.5 ns shift budget on `scan_in` is kinder than the hop that flat
+  timing shows in shift mode, which covers that hop (R38, not adopted).
 - The top balances its tree to the tile's register latency at the slow
   corner. Timed flat, the tiles' registers arrive 11.7 ps after the changed
   top's own at SS, 8.8 ps at TT and 8.0 ps at FF (run 23; 12.2, 9.1 and
@@ -216,8 +300,10 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
   wait for STATUS after a core reset each have one access refused at issue
   at every core period from 0.800 to 0.889 ns, not more
   ([runs/bench_periods.rst](runs/bench_periods.rst)).
-- Four of the top's 30 drawn mutants survive its testbench, and four of the
-  changed top's 51 (of the same four kinds): two forward a request past its
+- Four of the top's 30 drawn mutants survive its testbench, four of the
+  changed top's 51 and four of release 1.2's top's 30 (of the same four
+  kinds, none in the standby sequencer's change, whose two drawn mutants
+  were caught): two forward a request past its
   lane, one holds a bus activity gate open, and one sets a lane's tile
   access flag in every cycle. Each changes only the bus stages' clock
   activity, and no test at the ports can observe it. The top's mutant draw
@@ -237,5 +323,6 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
 - The top testbench's runs take 25.8 s together in the sign-off command's
   simulator for release 1.0 and 30.5 s for release 1.1, against the 40 s
   that the command asks for (function reruns in
-  [runs/bench_periods.rst](runs/bench_periods.rst)), so the speed grade's
-  tests have little room left in these runs.
+  [runs/bench_periods.rst](runs/bench_periods.rst)). Release 1.2's top
+  bench at 800 ps took 37.8 s of wall time in run 31's sign-off, on a
+  loaded machine, so the runs have little room left.
