@@ -108,6 +108,19 @@ the request's minimum delay of 0 at FF asks for.
      - sequencer
      - ``u_standby.after_reset``
 
+Equivalence with release 1.1
+============================
+
+``make grade-equivalence`` proves the grade's synthesized top against a
+reference written from release 1.1's sources, with the tiles as boxes
+compared at their pins, ``scan_en`` held at 0 and the control rule off for
+the two clocks. On run 31's netlist it ended equivalent. It was seen to fail
+twice: once when the tile's Liberty view was named by a relative path, which
+the checker could not open from its own folder (the call now gives it in
+full), and once on a copy of the netlist in which ``u_standby.standby_ack``
+took ``link_valid``'s next value, which it found not equivalent and make
+stopped.
+
 Not run or not checked
 ======================
 

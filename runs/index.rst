@@ -384,3 +384,7 @@ new layout, so they have no row above:
   before and after and the top testbench at 800 ps.
 - ``tile_budgets_800ps.rst``: the tile's port budgets at 800 ps, measured at
   every tile pin of release 1.1's layouts timed flat.
+- ``signoff_rxdsp_tile_1250.rst`` and ``signoff_rxdsp_top_1250.rst``:
+  excerpts of the sign-off runs of the speed grade's tile and top.
+- ``release_1_2.rst``: the clean-checkout release run of release 1.2 at
+  800 ps, with releases 1.0 and 1.1 rebuilt beside it.
