@@ -401,8 +401,9 @@ grade-timing: eco tile-final
 # copies change the working tree that its manifest describes.
 .PHONY: signoff handoff handoff-1-0
 
-# SIGNOFF_FLAGS=--release applies the release bars. The own checks of the three tops run side by side, each
-# with CHECK_THREADS sessions.
+# SIGNOFF_FLAGS=--release applies the release bars. The own checks of releases 1.0 and 1.1 run side by side,
+# each with CHECK_THREADS sessions, and the grade's after them: the flat timing sessions of three tops at once
+# took more memory than the machine has, and the kernel ended the grade's.
 SIGNOFF_FLAGS ?=
 CHECK_THREADS ?= 4
 
@@ -413,7 +414,8 @@ signoff: tile top eco grade
 	signoff run signoff/rxdsp_tile_1250.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/rxdsp_top_1250.toml $(SIGNOFF_FLAGS)
 	$(MAKE) grade-equivalence
-	$(MAKE) -j3 own-checks-run eco-checks-run grade-checks-run THREADS=$(CHECK_THREADS)
+	$(MAKE) -j2 own-checks-run eco-checks-run THREADS=$(CHECK_THREADS)
+	$(MAKE) grade-checks-run THREADS=$(CHECK_THREADS)
 	$(MAKE) handoff handoff-1-2
 	$(publish_reports)
 
