@@ -609,8 +609,10 @@ What changes:
   tile's own budgets.
 - Power rises with the clock. The sign-off's power at TT is 272.9 mW for
   the top with its sixteen tiles (release 1.1: 244.2 mW) and 15.8 mW for a
-  tile (14.1 mW). The static IR drop is 1.77% at the top (1.58%) and 0.30%
-  in a tile (0.31%), fed at the same assumed bumps.
+  tile (14.1 mW). The idle power check's workload draws 202.9 mW at full
+  load and 8.98 mW in standby at TT, 4.42% (182.1 mW, 8.30 mW and 4.56%).
+  The static IR drop is 1.77% at the top (1.58%) and 0.30% in a tile
+  (0.31%), fed at the same assumed bumps.
 - The scan chains hold 6,512 to 6,532 flops (816 to 820 of the top's own),
   and the fabric chain 88. In shift mode the worst flat setup slack is
   2.396 ns at SS and the worst hold slack 12.0 ps at FF.

@@ -22,7 +22,7 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 | Release | `clk_core` | Content | State |
 |---|---|---|---|
-| 1.2 | 800 ps (1.25 GHz) | speed grade of 1.1: both levels built afresh at 800 ps, the standby sequencer's change | SIGNOFF PASS at both levels (runs 27 and 31); release run below |
+| 1.2 | 800 ps (1.25 GHz) | speed grade of 1.1: both levels built afresh at 800 ps, the standby sequencer's change | SIGNOFF PASS with the release bars at both levels (runs 27 and 31); not released, see below |
 | 1.1 | 889 ps (1.125 GHz) | lane FREEZE register, an ECO on 1.0's routed top | signed off, tag `v1.1` |
 | 1.0 | 889 ps (1.125 GHz) | the block | signed off, tag `v1.0` |
 
@@ -45,13 +45,25 @@ before each standby sequencer register, proved equal to release 1.1's RTL
 worked into it before sign-off. The sign-off command gave SIGNOFF PASS for
 `rxdsp_tile_1250` (run 27) and `rxdsp_top_1250` (run 31), and the own
 checks passed on the grade (scan shift, four-state reset, flat timing with
-the DFE loop, level report). Release 1.2 is not yet released: its
-clean-checkout release run is recorded in
-[runs/release_1_2.rst](runs/release_1_2.rst) once it has ended, and the
-grade's idle power ratio comes from that run.
+the DFE loop, level report, idle power).
 
-The table gives the grade's figures from runs 27 and 31 at commit 959b49d
-(sign-off, flat timing and level report), beside release 1.1's at 889 ps.
+Release 1.2 is not released yet. Its first clean-checkout `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`, of commit a826f41, rebuilt all five
+layouts byte-identical and gave SIGNOFF PASS with the release bars at every
+level of releases 1.0, 1.1 and 1.2, but it stopped in the own checks: run
+side by side on three tops, the flat timing sessions took more memory than
+the machine has and the kernel ended the grade's, and then the disk filled
+during releases 1.0's and 1.1's idle power checks. The checks that did not
+pass were run again in the same clone and passed, which is not a release
+run. `make signoff` now runs the grade's checks after the others, and the
+release needs one clean run, started early in a session
+([runs/release_1_2.rst](runs/release_1_2.rst)). CI passed on commit
+a826f41 in 14 minutes 9 seconds.
+
+The table gives the grade's figures from runs 27 and 31: the sign-off's from
+the release run of commit a826f41, and the own checks' from their runs in
+that run's clone, beside release 1.1's at 889 ps. The same figures came from
+commit 959b49d.
 
 | Target | Specification | Release 1.2 at 800 ps | Release 1.1 at 889 ps | State |
 |---|---|---|---|---|
@@ -60,13 +72,13 @@ The table gives the grade's figures from runs 27 and 31 at commit 959b49d
 | Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode at both levels and flat | met | met |
 | Throughput | 192 bits per cycle | 192, 240 Gb/s | 192, 216 Gb/s | met |
 | Latency, tile port to tile port | at most 10 cycles | 8 (tile testbench at 800 ps) | 8 | met |
-| DFE loop at SS, every tile | one cycle, no exception | +315.2 ps in each tile (flat) | +455.1 ps | met |
+| DFE loop at SS, every tile | one cycle, no exception | +315.2 ps in each tile (flat, [report](runs/reports/release_1_2/dfe_loop_slack.txt)) | +455.1 ps | met |
 | SLVT share | at most 32% | tile 12.9%, top 3.9% | tile 12.2%, top 1.7% | met |
 | Tile utilization | 60% at the start | 60.4% at the floorplan, 64.2% routed | 60%, 63.4% | see below |
 | Outline, channels | 5,212 and 111,343 um2, at most 10 um | 5,211 and 111,342 um2, 8.208 um | the same | met |
 | Static IR drop | 1% tile, 2% top | tile 0.30%, top 1.77% | tile 0.31%, top 1.58% | met |
-| Sign-off power at TT, workload | reported | top with tiles 272.9 mW, tile 15.8 mW | 244.2 mW, 14.1 mW | reported |
-| Idle power | at most 15% of full load | from the release run | 4.56% | open |
+| Power at TT, workload | reported | sign-off: top with tiles 272.9 mW, tile 15.8 mW; idle check's full load 202.9 mW | 244.2 mW, 14.1 mW; 182.1 mW | reported |
+| Idle power | at most 15% of full load | 8.975 mW against 202.940 mW at TT, 4.42% ([report](runs/reports/release_1_2/idle_power_ratio.txt)) | 4.56% | met |
 | Link output registers | within 30 ps of their mean | 10.7 ps SS, 9.0 ps TT, 7.6 ps FF | 16.9, 13.8, 12.1 ps | met |
 | Tile cells | about 24,000 | 20,372 synthesized, 22,146 routed | 20,138, 21,841 | see below |
 
