@@ -2,8 +2,8 @@
 
 Shetland-RXDSP is the receive DSP of one direction of a die-to-die chiplet
 link, implemented on ASAP7 at 1.125 GHz (releases 1.0 and 1.1) and at
-1.25 GHz (release 1.2, a speed grade of release 1.1). Sixteen copies of one hardened tile
-(`rxdsp_tile`) each equalize one 4-wire group: a comparator network recovers
+1.25 GHz (release 1.2, a speed grade of release 1.1). Sixteen copies of one
+hardened tile (`rxdsp_tile`) each equalize one 4-wire group: a comparator network recovers
 the three subchannels of the orthogonal code, a 4-tap FFE and a loop-unrolled
 one-tap DFE decide four symbols per cycle, and sign-sign LMS adapts every
 coefficient. A thin top (`rxdsp_top`) checks the 48 subchannels with PRBS31
@@ -62,8 +62,8 @@ a826f41 in 14 minutes 9 seconds.
 
 The table gives the grade's figures from runs 27 and 31: the sign-off's from
 the release run of commit a826f41, and the own checks' from their runs in
-that run's clone, beside release 1.1's at 889 ps. The same figures came from
-commit 959b49d.
+that run's clone, beside release 1.1's at 889 ps. The working build, on the
+same layouts, gave the same figures.
 
 | Target | Specification | Release 1.2 at 800 ps | Release 1.1 at 889 ps | State |
 |---|---|---|---|---|
