@@ -18,7 +18,9 @@ What was run
 The command ran in a fresh clone of commit a826f41 with an empty build
 folder, started at 20:06 and ended after 102 minutes with exit status 2.
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of the same
-commit in 14 minutes 9 seconds while the layouts were built.
+commit in 14 minutes 9 seconds while the layouts were built, and on commit
+200fcde, which holds this record's fixes, in 10 minutes 22 seconds on an
+idle machine.
 
 .. list-table::
    :header-rows: 1

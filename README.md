@@ -58,7 +58,8 @@ pass were run again in the same clone and passed, which is not a release
 run. `make signoff` now runs the grade's checks after the others, and the
 release needs one clean run, started early in a session
 ([runs/release_1_2.rst](runs/release_1_2.rst)). CI passed on commit
-a826f41 in 14 minutes 9 seconds.
+a826f41 in 14 minutes 9 seconds, beside the release run, and on commit
+200fcde in 10 minutes 22 seconds.
 
 The table gives the grade's figures from runs 27 and 31: the sign-off's from
 the release run of commit a826f41, and the own checks' from their runs in
