@@ -386,5 +386,7 @@ new layout, so they have no row above:
   every tile pin of release 1.1's layouts timed flat.
 - ``signoff_rxdsp_tile_1250.rst`` and ``signoff_rxdsp_top_1250.rst``:
   excerpts of the sign-off runs of the speed grade's tile and top.
-- ``release_1_2.rst``: the clean-checkout release run of release 1.2 at
-  800 ps, with releases 1.0 and 1.1 rebuilt beside it.
+- ``release_1_2.rst``: release 1.2 (tag ``v1.2``, commit 1481777): its
+  clean-checkout release run at 800 ps, with releases 1.0 and 1.1 rebuilt
+  beside it, and the earlier run of commit a826f41 that stopped in the own
+  checks.

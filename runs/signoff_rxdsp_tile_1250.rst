@@ -3,41 +3,41 @@ Sign-off of the speed grade's tile (run 27, excerpt)
 ====================================================
 
 The release run of ``rxdsp_tile_1250`` (``--release``) in the clean-checkout
-``make signoff`` of commit a826f41, on run 27's layout, as the command
+``make signoff`` of commit 1481777 (tagged ``v1.2``), on run 27's layout, as the command
 printed its check lines, figures and verdict. Notes are left out.
 
 ::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
     N/A   macros       the layout holds no macro
-    PASS  placement    4 of 4 items passed, 10 s
-    PASS  grid         7 of 7 items passed, 18 s
-    PASS  size         2 of 2 items passed, 21 s
-    PASS  structure    7 of 7 items passed, 22 s
-    PASS  design       14 of 14 items passed, 22 s
-    PASS  bench        14 of 14 items passed, 42 s
-    PASS  crossings    2 of 2 items passed, 45 s
+    PASS  placement    4 of 4 items passed, 12 s
+    PASS  grid         7 of 7 items passed, 20 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  design       14 of 14 items passed, 24 s
+    PASS  structure    7 of 7 items passed, 25 s
+    PASS  crossings    2 of 2 items passed, 43 s
+    PASS  bench        14 of 14 items passed, 49 s
     PASS  equiv        5 of 5 items passed, 52 s
-    PASS  coverage     3 of 3 items passed, 52 s
-    PASS  parasitics   3 of 3 items passed, 60 s
-    PASS  electrical   13 of 13 items passed, 62 s
-    PASS  slack        30 of 30 items passed, 63 s
-    PASS  corners      11 of 11 items passed, 66 s
-    PASS  routing      6 of 6 items passed, 82 s
-    PASS  lvs          7 of 7 items passed, 87 s
-    PASS  exceptions   3 of 3 items passed, 138 s
-    PASS  constrained  19 of 19 items passed, 138 s
-    PASS  clocks       10 of 10 items passed, 138 s
-    PASS  sdc          20 of 20 items passed, 138 s
-    PASS  gatesim      22 of 22 items passed, 142 s
-    PASS  mutants      2 of 2 items passed, 168 s
-    PASS  power        3 of 3 items passed, 169 s
-    PASS  ir           2 of 2 items passed, 190 s
-    PASS  drc          3 of 3 items passed, 193 s
-    PASS  rtl          6 of 6 items passed, 341 s
+    PASS  electrical   13 of 13 items passed, 58 s
+    PASS  parasitics   3 of 3 items passed, 58 s
+    PASS  slack        30 of 30 items passed, 60 s
+    PASS  corners      11 of 11 items passed, 62 s
+    PASS  coverage     3 of 3 items passed, 70 s
+    PASS  mutants      2 of 2 items passed, 76 s
+    PASS  routing      6 of 6 items passed, 83 s
+    PASS  lvs          7 of 7 items passed, 92 s
+    PASS  exceptions   3 of 3 items passed, 155 s
+    PASS  constrained  19 of 19 items passed, 155 s
+    PASS  clocks       10 of 10 items passed, 155 s
+    PASS  sdc          20 of 20 items passed, 156 s
+    PASS  power        3 of 3 items passed, 185 s
+    PASS  gatesim      22 of 22 items passed, 185 s
+    PASS  ir           2 of 2 items passed, 209 s
+    PASS  drc          3 of 3 items passed, 210 s
+    PASS  rtl          6 of 6 items passed, 368 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run

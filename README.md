@@ -22,7 +22,7 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 | Release | `clk_core` | Content | State |
 |---|---|---|---|
-| 1.2 | 800 ps (1.25 GHz) | speed grade of 1.1: both levels built afresh at 800 ps, the standby sequencer's change | SIGNOFF PASS with the release bars at both levels (runs 27 and 31); not released, see below |
+| 1.2 | 800 ps (1.25 GHz) | speed grade of 1.1: both levels built afresh at 800 ps, the standby sequencer's change | signed off, tag `v1.2` (commit 1481777) |
 | 1.1 | 889 ps (1.125 GHz) | lane FREEZE register, an ECO on 1.0's routed top | signed off, tag `v1.1` |
 | 1.0 | 889 ps (1.125 GHz) | the block | signed off, tag `v1.0` |
 
@@ -47,24 +47,24 @@ worked into it before sign-off. The sign-off command gave SIGNOFF PASS for
 checks passed on the grade (scan shift, four-state reset, flat timing with
 the DFE loop, level report, idle power).
 
-Release 1.2 is not released yet. Its first clean-checkout `make signoff
-THREADS=8 SIGNOFF_FLAGS=--release`, of commit a826f41, rebuilt all five
-layouts byte-identical and gave SIGNOFF PASS with the release bars at every
-level of releases 1.0, 1.1 and 1.2, but it stopped in the own checks: run
-side by side on three tops, the flat timing sessions took more memory than
-the machine has and the kernel ended the grade's, and then the disk filled
-during releases 1.0's and 1.1's idle power checks. The checks that did not
-pass were run again in the same clone and passed, which is not a release
-run. `make signoff` now runs the grade's checks after the others, and the
-release needs one clean run, started early in a session
-([runs/release_1_2.rst](runs/release_1_2.rst)). CI passed on commit
-a826f41 in 14 minutes 9 seconds, beside the release run, and on commit
-200fcde in 10 minutes 22 seconds.
+Release 1.2 is commit 1481777, tagged `v1.2`. One clean-checkout `make
+signoff THREADS=8 SIGNOFF_FLAGS=--release` of that commit rebuilt all five
+layouts of releases 1.0, 1.1 and 1.2 byte-identical to runs 18, 22, 23, 27
+and 31, gave SIGNOFF PASS with the release bars at all five levels, passed
+every own check of the three tops, gathered the hand-offs of releases 1.1
+and 1.2 and published the reports, in 179 minutes with exit status 0
+([runs/release_1_2.rst](runs/release_1_2.rst); excerpts of the grade's
+sign-off runs in [runs/signoff_rxdsp_tile_1250.rst](runs/signoff_rxdsp_tile_1250.rst)
+and [runs/signoff_rxdsp_top_1250.rst](runs/signoff_rxdsp_top_1250.rst)). An earlier release run,
+of commit a826f41, stopped in the own checks for want of memory and disk;
+the same record gives it. CI passed on commit 1481777 in 11 minutes 2
+seconds, beside the release run. Later commits on main add records and
+documents only.
 
-The table gives the grade's figures from runs 27 and 31: the sign-off's from
-the release run of commit a826f41, and the own checks' from their runs in
-that run's clone, beside release 1.1's at 889 ps. The working build, on the
-same layouts, gave the same figures.
+The table gives the grade's figures from runs 27 and 31, as the release run
+of commit 1481777 gave them (sign-off and own checks), beside release 1.1's
+at 889 ps. The working build and the earlier run of a826f41, on the same
+layouts, gave the same figures.
 
 | Target | Specification | Release 1.2 at 800 ps | Release 1.1 at 889 ps | State |
 |---|---|---|---|---|
