@@ -1251,6 +1251,331 @@ the denser placement left the smaller misses for the ECO stage (-4.6 ps of
 setup and -1.4 ps of hold, against -6.8 ps and -4.6 ps).
 
 
+Spare cells and metal-only changes
+==================================
+
+Release 1.3 is release 1.2 built as a base that a later fix can change in
+metal alone. Releases 1.0 to 1.2 have no spare cells, so any change after
+tape-out needs new base layers. Release 1.3 adds clusters of spare cells to
+every tile and to the top, and drives the revision byte of ID from tie cells
+that a metal change can reconnect. The function is release 1.2's: ID still
+reads 0x52584402, and every port and register behaves as the interface
+document states. Every target is release 1.2's ("Speed grade 1.25 GHz"),
+with ``clk_core`` at 800 ps. The tile starts from release 1.2's netlist at
+60.4% of its rows, and the spares count in the routed figure only.
+
+Both levels are built afresh in ``build/release_1_3`` from release 1.2's
+sources and constraints, with the spares added after global placement and
+before the clock tree, and have their own sign-off configurations
+(``signoff/rxdsp_tile_1_3.toml``, ``signoff/rxdsp_top_1_3.toml``). The top
+takes the 1.3 tile's views.
+
+Changes that a metal fix makes
+------------------------------
+
+A fix in metal rewires cells that the base layers already hold. In this
+block we expect the following kinds of change, and size the spare mix for
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Change
+     - Example in this block
+     - Spares it takes
+   * - Inverted or gated condition
+     - a lane register's write enable, the sequencer's request qualifier,
+       a PRBS checker's count enable
+     - NAND2, NOR2, inverter
+   * - Changed decode
+     - a global or lane register offset, the tile's coefficient address
+     - NAND3, NOR2, XOR2 (an address bit compared with a constant), AOI22
+   * - Changed reset value or constant
+     - the reset value of a control register (the resets are synchronous,
+       so a gate in front of D), a constant field in a read word
+     - free TIEHI and TIELO, NAND2 or NOR2
+   * - Register bit added
+     - a bit in a lane register, a tile setting, a global register
+     - scan flop on the register's clock, AO22 as its load select, AO22 or
+       AOI22 into the read multiplexer
+   * - Longer wire or hold repair
+     - a fix that reaches a cluster 20 um away
+     - buffer, inverter pair
+
+The kit has no 2:1 multiplexer. A select is an AO22 fed by the select and
+its complement (one spare inverter), or an AOI22 followed by an inverter,
+and an OA21 or AO21 serves a select whose one leg is a constant.
+
+Mix of a cluster
+----------------
+
+Every cluster holds the same logic, select, inverter and tie cells, and
+four scan flops whose clocks follow the region. All spares are LVT, the
+base flavour, so that the SLVT share does not move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 10 14
+
+   * - Kind
+     - Cells
+     - Count
+     - Area, um2
+   * - Logic
+     - NAND2x1 x2, NOR2x1 x2, NAND3x1, XOR2x1
+     - 6
+     - 0.685
+   * - Select
+     - AO22x1, AOI22x1, OA21x2
+     - 3
+     - 0.379
+   * - Inverter and buffer
+     - INVx2 x2, BUFx4
+     - 3
+     - 0.219
+   * - Tie, free
+     - TIEHIx1, TIELOx1
+     - 2
+     - 0.087
+   * - Tie, holding the spare inputs
+     - TIELOx1 x3 (about ten inputs each)
+     - 3
+     - 0.131
+   * - Scan flop
+     - SDFHx1 x4
+     - 4
+     - 1.458
+   * - Cluster
+     -
+     - 21
+     - 2.959
+
+The flops' clocks by region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cluster
+     - Its four spare flops
+   * - Tile (20 a tile)
+     - four on the tile's tree (``clk_core`` at the tile's pin)
+   * - Lane region at the top (two a lane)
+     - two on the lane's gated tree, one on the bus stage's gated tree,
+       one on the lane's free (ungated) leaf
+   * - Central units (four)
+     - two on the ungated core tree, two on ``clk_fabric``
+
+The tile's clock gates (the adaptation groups and the response register)
+take no spare flops of their own. A register bit added behind one of them
+uses a tile-tree spare with an AO22 load select, which holds the bit as the
+gate would.
+
+Clusters and reach
+------------------
+
+The reach of a kind is the longest distance from any register to the
+nearest spare of that kind. It is set by what a fix can afford at 800 ps.
+
+A fix typically puts one spare gate into a register-to-register path and
+adds a detour from the path's wire to the cluster and back. At SS an x1
+gate drives about 0.87 ps per um of signal wire (5.1 ps/fF by Liberty for
+NAND2x1 and 0.173 fF/um), and the distributed resistance adds
+0.0028 ps/um2. At a reach of L the detour is 2L of wire, and the spare gate
+itself takes 20 to 30 ps at light load (NAND2x1 to AO22x1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reach
+     - Wire out and back, ps
+     - Gate, ps
+     - With 5% OCV, ps
+   * - 15 um
+     - 27.4
+     - 30
+     - 60
+   * - 20 um
+     - 37.0
+     - 30
+     - 70
+   * - 25 um
+     - 47.0
+     - 30
+     - 81
+
+We set the budget of a fix at 80 ps, a tenth of the period. In release 1.2's
+routed layouts at SS, 76% of the tile's register endpoints have at least
+80 ps of slack (88% in the adaptation unit, 98% in the configuration unit,
+97% in the DFE), and 99% of the top's. The reach is therefore 20 um in the
+tile, which leaves about 10 ps for the fix's own hold or sizing, and 25 um at
+the top, whose wires are on M4 to M7 and whose paths have more slack. A fix
+on the tile's ADC capture registers, which meet 800 ps by a few
+picoseconds, can afford no detour at any reach and needs new base layers.
+
+Tile. The tile's registers fill its core evenly, 2,860 of them over
+62.0 x 81.5 um, with the data flowing from the ADC capture and the
+comparator in the south through the FFE and the adaptation unit to the DFE
+and the configuration unit in the north. A grid of 4 columns by 5 rows
+gives cells of 15.5 x 16.3 um, and a point is at most 15.9 um from its
+cell's centre. Each cluster stands at the centroid of the registers in its
+grid cell, so that it follows the data flow, and takes the name of the unit
+with most registers there. With the cluster's own spread of about 3 um and
+the pull towards the centroid, the reach comes to 18 to 20 um. 20 clusters
+hold 420 cells and 59.2 um2, 1.8% of the routed tile's 3,217 um2 of cells
+(release 1.2, run 27), which is near the 2% that the mix aims at.
+
+Top. The top's own registers lie in the north band: 397 in each lane's
+region of 71.3 x 6 to 10 um, and 284 in the central units above tiles 7
+and 8 (AHB slave, crossing, global registers and sequencer). Two clusters
+in each lane stand at the centroids of the lane's western and eastern
+halves, about 18 um from the lane's ends, so a lane register is at most
+about 18 + 6 um from its nearest cluster. Four central clusters stand at
+the centroids of the central registers cut into four groups of equal count
+from west to east, and take the name of the unit with most registers in
+their group. 36 clusters hold 756 cells and 106.5 um2, 2.0% of the top's
+5,274 um2 of own cells (release 1.2, run 31).
+
+A spare flop serves registers of its own clock domain at the top: the
+lane's gated tree, the bus stage's gated tree, the ungated core tree (the
+central units and each lane's two free registers) and ``clk_fabric``. Each
+lane's domains have spares in both of its clusters, so the reach holds per
+domain. In the tile every register may take any spare flop, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Logic
+     - Select
+     - Inverter and buffer
+     - Free ties
+     - Flops
+     - Reach
+   * - Tile
+     - 20
+     - 120
+     - 60
+     - 60
+     - 40
+     - 80 on the tile's tree
+     - 20 um
+   * - Top
+     - 36
+     - 216
+     - 108
+     - 108
+     - 72
+     - 64 lane-gated, 32 bus-gated, 40 ungated core, 8 fabric
+     - 25 um
+
+A short own check (``scripts/spare_check.py``) holds each routed level to
+this table: the count of each kind and of clusters, the reach of each kind
+with the register that sets it, and the holding of every spare as below. It
+runs in ``make signoff`` and writes the spare list by cluster for the
+hand-off.
+
+How spares are held
+-------------------
+
+- Every input of a spare gate is tied low by one of its cluster's holding
+  TIELO cells, and its output is left open. A fix that uses a gate moves
+  the inputs that it needs off the tie, and moves an input that must stay
+  high (a NAND2 used as an inverter) to the cluster's free TIEHI.
+- Spare gates and ties are ``dont_touch`` from their insertion, so repair,
+  resizing and the tree leave them as they are. The flops are not
+  ``dont_touch``, since such a flop stops the tree builder.
+- The spare flops are scan flops with D tied low, SE on ``scan_en``, and
+  CLK on their domain's tree from the start, so the tree builder balances
+  them with the registers. They are stitched into the scan chains with the
+  other flops by location, so the chain counts stay 8 a tile and 9 at the
+  top, and the flush of every chain tests them. A fix that uses a spare flop
+  moves only its D from the tie to the new logic and adds loads to its QN:
+  the clock and the chain are already in place, and the scan patterns, not
+  the chains, change. The kit's scan flop has only QN, so a used flop's
+  output is inverted, which the fix's logic takes up.
+- A spare flop has no reset pin. A fix that needs a reset puts the
+  synchronous reset into D through a spare NOR2 or AO22, as the RTL's
+  registers do.
+- A spare flop on the lane's free leaf or on the ungated core tree keeps
+  running in standby, so a register that must work in standby (for
+  example a bit of the sequencer or of a lane's gate control) uses one of
+  those. Lane-gated and tile spares stop with their lane.
+- Leakage and clock load: the spares add about 1.8% of cell area in the
+  tile and 2.0% at the top, so leakage grows about 2%. In full load the 80
+  spare flops of each tile and the 144 at the top add their clock pins to
+  the trees, about 3% of the tile's sinks. In standby only the 48 ungated
+  spare flops at the top (32 on the lanes' free leaves, 8 central core,
+  8 fabric) toggle, about 0.1 mW at TT against the release 1.2's 9.0 mW of
+  standby power, so the idle ratio moves from 4.4% to about 4.5%. Static IR
+  drop grows with the cell count, well inside both levels' shares.
+
+Revision byte
+-------------
+
+Bits 7:0 of ID come from ``metal_constant`` in ``rtl/cells/``, a wrapper
+that holds one TIEHI and one TIELO cell for each bit, with the bit's net on
+one of the two. Both cells of every bit carry ``dont_touch``, and the
+wrapper's instance is kept apart in synthesis, so that no constant reaches
+the read multiplexer of the AHB slave and the idle tie of each bit stays
+in the netlist. A later revision moves a bit's net from one tie to the
+other in metal. ``eco/metal_revision_rtl.patch`` makes the AHB slave take
+the byte from the wrapper, on a copy of release 1.2's sources, and the
+value stays 0x02. The 1.3 top's synthesized netlist is proved equal to
+release 1.2's RTL.
+
+A later metal fix
+-----------------
+
+A fix changes only signal wires and vias: M2 to M5 with V1 to V4 in the
+tile, M2 to M7 with V1 to V6 at the top. M1 holds the cells' own pins and
+the rails and stays, as do the power straps on M4 to M9 and every pin. A
+fix is made as a scripted ECO on release 1.3's routed database, as release
+1.1's was on release 1.0's:
+
+1. The changed RTL is a patch in ``eco/`` on a copy of release 1.3's
+   sources, and synthesis of both gives the changed cones, as in release
+   1.1.
+2. Each new gate is mapped onto the nearest free spare of its function in
+   the cluster nearest its loads, and a new register onto the nearest
+   spare flop of its domain. A function that no spare has directly is built
+   from NAND2, NOR2 and inverters. Cells that the change leaves dead stay
+   in place with their inputs moved to a holding tie.
+3. The touched nets' wires are removed and routed again by incremental
+   global and detailed routing, extraction and the sign-off follow.
+4. The fix's own sign-off configuration has a ``[frozen]`` table that
+   starts from release 1.3's final DEF and keeps ``base_layers`` (the same
+   cells in the same places, fill too), ``ports``, ``pins``, ``pin_order``
+   and ``outline``, with ``layers = ["M1"]`` in the tile, and ``["M1",
+   "M8", "M9"]`` at the top, the layers whose wires must not change. The
+   sign-off compares those layers' wires with the start and fails on any
+   change (a probe on the grade's routed tile, with one M3 wire moved to
+   M4, failed the table with M3 listed and passed it with M2 listed).
+
+Build
+-----
+
+The spares are placed in a fresh build, after global placement and before
+the tree, not inserted into release 1.2's routed database. The flops then
+join the tree and the scan chains like every other flop, legalization,
+repair and the tree see the spares, and timing is closed with them in.
+Inserting them into the routed grade would leave their clocks and chains to
+be routed into a finished tree. The stages are release 1.2's, with one
+change: after global placement the spares are laid out at the cluster
+sites, held in place while the port buffers are placed, and the scan chains
+are stitched with them. The grade's scripted ECO stage runs on the routed
+tile as in release 1.2. The tile's ADC capture registers meet 800 ps by
+about a picosecond in release 1.2, so the 1.3 tile's margin there is checked
+again by its sign-off and by flat timing of the top (R34).
+
+The own checks run on release 1.3 as on release 1.2: scan shift through
+every chain, the four-state reset check of the 1.3 RTL, flat timing with
+the DFE loop of every tile, the level report and the idle power ratio, and
+the spare check of both levels.
+
+
 Verification
 ============
 
