@@ -39,6 +39,9 @@ endef
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
+# The metal-programmable constant of release 1.3. The sources of releases 1.0 to 1.2 leave it out.
+METAL_CELLS := rtl/cells/metal_constant.sv
+
 .PHONY: ci ci-function ci-early ci-tests ci-eco ci-flow all tile top tile-synth tile-floorplan tile-global tile-place tile-cts tile-grt \
   tile-route tile-final tile-gds tile-views tile-chains tile-equivalence \
   top-synth top-floorplan top-global top-place top-cts top-grt top-route top-final top-gds top-views top-chains ci-flow clean-tile clean-top FORCE
@@ -51,7 +54,7 @@ top: top-gds
 # TILE
 TILE := $(BUILD)/tile
 TILE_SDC := constraints/rxdsp_tile.func.sdc
-TILE_RTL = $(sort $(wildcard rtl/cells/*.sv) $(wildcard rtl/tile/*.sv))
+TILE_RTL = $(sort $(filter-out $(METAL_CELLS),$(wildcard rtl/cells/*.sv)) $(wildcard rtl/tile/*.sv))
 export TILE_UTILIZATION ?= 0.60
 export TILE_ASPECT ?= 0.77
 
@@ -182,7 +185,7 @@ clean-tile:
 # TOP
 TOP := $(BUILD)/top
 TOP_SDC := constraints/rxdsp_top.func.sdc
-TOP_RTL = $(sort $(wildcard rtl/cells/*.sv) $(wildcard rtl/top/*.sv))
+TOP_RTL = $(sort $(filter-out $(METAL_CELLS),$(wildcard rtl/cells/*.sv)) $(wildcard rtl/top/*.sv))
 
 # The lanes and central units keep their own modules, so that the floorplan can place each by its name.
 TOP_KEEP := top_lane top_ahb top_cdc top_regs top_standby
@@ -870,3 +873,151 @@ grade-pictures: grade
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(GRADE_TILE_VIEW_DIR)/rxdsp_tile.lef" PICTURE_DEF=$(GRADE_TOP)/final.def \
 	  PICTURE_RESOLUTION=0.6 PICTURE_OUT=doc/images/rxdsp_top_1250.png openroad -no_init -exit scripts/layout_picture.tcl \
 	  > $(GRADE_TOP)/picture.log 2>&1
+
+# RELEASE 1.3: SPARE CELLS AND THE METAL REVISION
+# Release 1.2's function, constraints and clock, built afresh as a base that a fix can change in metal alone.
+# Both levels take the grade's constraints and run its stages, with the spare clusters added after global
+# placement (flow/release_1_3). The top's sources are a copy of 1.2's with the revision byte moved onto the
+# metal-programmable constant.
+R13 := $(BUILD)/release_1_3
+R13_SRC := $(R13)/src
+R13_PATCHES := $(GRADE_PATCHES) eco/metal_revision_rtl.patch
+R13_TILE := $(R13)/tile
+R13_TOP := $(R13)/top
+R13_TOP_KEEP := $(TOP_KEEP) metal_constant
+R13_SPARES := flow/release_1_3/spares.tcl
+
+.PHONY: release-1-3 release-1-3-sources release-1-3-tile release-1-3-top release-1-3-tile-place release-1-3-top-place \
+  release-1-3-tile-views release-1-3-top-views release-1-3-equivalence
+
+release-1-3: release-1-3-tile release-1-3-top
+release-1-3-sources: $(R13_SRC)/stamp
+
+$(R13_SRC)/inputs.stamp: $(ECO_COPIED) $(METAL_CELLS) $(R13_PATCHES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(R13_SRC)/stamp: $(R13_SRC)/inputs.stamp
+	@rm -rf $(R13_SRC)/rtl $(R13_SRC)/tb
+	@mkdir -p $(R13_SRC)
+	@cp -r --parents $(ECO_COPIED) $(METAL_CELLS) $(R13_SRC)/
+	@for patch in $(R13_PATCHES); do patch -s -d $(R13_SRC) -p1 < $$patch || exit 1; done
+	@cp $< $@
+
+R13_TOP_RTL = $(addprefix $(R13_SRC)/,$(sort $(TOP_RTL) $(METAL_CELLS)))
+
+# TILE
+# The tile's RTL is 1.0's, synthesized at 800 ps as for the grade. Stages after global placement run the
+# grade's scripts. Arguments: stage, script, stage before, more inputs, more results.
+R13_TILE_STAGES := flow/tile/setup.tcl flow/tile/report.tcl $(FLOW_LIB)
+
+$(R13_TILE)/synth.stamp: $(TILE_RTL) $(GRADE_TILE_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_SS) $(DONT_USE))
+
+$(R13_TILE)/synth.v: $(R13_TILE)/synth.stamp
+	@printf '%s\n' $(TILE_RTL) > $(R13_TILE)/synth.files
+	$(call run_synth,rxdsp_tile,$(R13_TILE),$(R13_TILE)/synth.files,$(GRADE_TILE_SDC),$(LIBS_SS),)
+	$(call run_reference,rxdsp_tile,$(R13_TILE),$(R13_TILE)/synth.files,$(LIBS_SS),)
+
+$(R13_TILE)/floorplan.stamp: $(R13_TILE)/synth.v $(GRADE_TILE_SDC) flow/grade/tile/floorplan.tcl flow/tile/pdn.tcl $(R13_TILE_STAGES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(STRAP_PITCH) $(STRIP_CHANNEL))
+
+$(R13_TILE)/floorplan.odb: $(R13_TILE)/floorplan.stamp
+	$(call run_layout,flow/grade/tile/floorplan.tcl,$(R13_TILE)/floorplan.log,FLOW_NETLIST=$(R13_TILE)/synth.v FLOW_SDC=$(GRADE_TILE_SDC) FLOW_OUT=$(R13_TILE)/floorplan)
+
+define r13_tile_stage
+$(R13_TILE)/$(1).stamp: $(R13_TILE)/$(3).odb $(GRADE_TILE_SDC) $(2) $(4) $(R13_TILE_STAGES) FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LIBS_FF))
+
+$(R13_TILE)/$(1).odb $(5): $(R13_TILE)/$(1).stamp
+	$$(call run_layout,$(2),$(R13_TILE)/$(1).log,FLOW_DB=$(R13_TILE)/$(3).odb FLOW_SDC=$(GRADE_TILE_SDC) FLOW_OUT=$(R13_TILE)/$(1))
+endef
+
+$(eval $(call r13_tile_stage,global,flow/release_1_3/tile/global.tcl,floorplan,$(R13_SPARES),))
+$(eval $(call r13_tile_stage,place,flow/tile/place.tcl,global,,))
+$(eval $(call r13_tile_stage,cts,flow/tile/cts.tcl,place,,))
+$(eval $(call r13_tile_stage,grt,flow/tile/grt.tcl,cts,,))
+$(eval $(call r13_tile_stage,route,flow/tile/route.tcl,grt,$(ROUTED_REPAIR_HOOK),))
+$(eval $(call r13_tile_stage,eco,flow/grade/tile/eco.tcl,route,,))
+$(eval $(call r13_tile_stage,final,flow/tile/final.tcl,eco,,$(R13_TILE)/final.def $(R13_TILE)/final.v &))
+
+release-1-3-tile-place: $(R13_TILE)/place.odb
+
+$(R13_TILE)/gds.stamp: $(R13_TILE)/final.def flow/lib/stream.py FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(CELL_GDS) $(KLAYOUT_TECH))
+
+$(R13_TILE)/final.gds: $(R13_TILE)/gds.stamp
+	$(call stream_gds,$(R13_TILE)/final.def,$@,rxdsp_tile,,)
+
+# Views of the 1.3 tile, one session for each corner as for 1.0's.
+R13_TILE_VIEW_DIR := $(R13_TILE)/views
+R13_TILE_VIEWS := $(R13_TILE_VIEW_DIR)/rxdsp_tile.lef $(foreach corner,slow typical fast, \
+  $(R13_TILE_VIEW_DIR)/rxdsp_tile_$(corner).lib $(R13_TILE_VIEW_DIR)/rxdsp_tile_$(corner).latency)
+R13_TILE_LIB := $(R13_TILE_VIEW_DIR)/rxdsp_tile_slow.lib
+R13_TILE_LIB_FAST := $(R13_TILE_VIEW_DIR)/rxdsp_tile_fast.lib
+
+$(R13_TILE)/views.stamp: $(R13_TILE)/final.odb $(GRADE_TILE_SDC) flow/tile/views.tcl flow/lib/checks.tcl flow/lib/parasitics.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(R13_TILE_VIEWS) &: $(R13_TILE)/views.stamp
+	@mkdir -p $(R13_TILE_VIEW_DIR)
+	$(call run_layout,flow/tile/views.tcl,$(R13_TILE_VIEW_DIR)/slow.log,FLOW_DB=$(R13_TILE)/final.odb FLOW_SDC=$(GRADE_TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=slow FLOW_LIBS="$(LIBS_SS)" FLOW_OUT=$(R13_TILE_VIEW_DIR)/rxdsp_tile)
+	$(call run_layout,flow/tile/views.tcl,$(R13_TILE_VIEW_DIR)/typical.log,FLOW_DB=$(R13_TILE)/final.odb FLOW_SDC=$(GRADE_TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=typical FLOW_LIBS="$(LIBS_TT)" FLOW_OUT=$(R13_TILE_VIEW_DIR)/rxdsp_tile)
+	$(call run_layout,flow/tile/views.tcl,$(R13_TILE_VIEW_DIR)/fast.log,FLOW_DB=$(R13_TILE)/final.odb FLOW_SDC=$(GRADE_TILE_SDC) TIMING_VIEW=1 FLOW_CORNER=fast FLOW_LIBS="$(LIBS_FF)" FLOW_OUT=$(R13_TILE_VIEW_DIR)/rxdsp_tile)
+
+release-1-3-tile-views: $(R13_TILE_VIEWS)
+release-1-3-tile: $(R13_TILE)/final.gds $(R13_TILE_VIEWS)
+
+# TOP
+# The top's scripts read the tile's views from the environment, so each stage names the 1.3 tile's.
+R13_TILE_ENV := TILE_LEF=$(R13_TILE_VIEW_DIR)/rxdsp_tile.lef TILE_LIB=$(R13_TILE_LIB) \
+  TILE_LIB_FAST=$(R13_TILE_LIB_FAST) TILE_LATENCY=$(R13_TILE_VIEW_DIR)/rxdsp_tile_slow.latency
+
+$(R13_TOP)/synth.stamp: $(R13_TILE_LIB) $(GRADE_TOP_SDC) tools/synth.tcl tools/tools.mk FORCE | $(R13_SRC)/stamp
+	$(call stamp,$@,$(filter-out FORCE,$^) $(R13_TOP_RTL),$(LIBS_SS) $(DONT_USE) $(R13_TOP_KEEP))
+
+$(R13_TOP)/synth.v: $(R13_TOP)/synth.stamp
+	@printf '%s\n' $(R13_TOP_RTL) > $(R13_TOP)/synth.files
+	$(call run_synth,rxdsp_top,$(R13_TOP),$(R13_TOP)/synth.files,$(GRADE_TOP_SDC),$(LIBS_SS) $(R13_TILE_LIB),rxdsp_tile,$(R13_TOP_KEEP))
+
+R13_TOP_STAGES := $(R13_TILE_VIEWS) flow/top/setup.tcl flow/top/report.tcl $(FLOW_LIB)
+
+$(R13_TOP)/floorplan.stamp: $(R13_TOP)/synth.v $(GRADE_TOP_SDC) flow/top/floorplan.tcl flow/top/pdn.tcl $(R13_TOP_STAGES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(STRAP_PITCH) $(STRIP_CHANNEL))
+
+$(R13_TOP)/floorplan.odb: $(R13_TOP)/floorplan.stamp
+	$(call run_layout,flow/top/floorplan.tcl,$(R13_TOP)/floorplan.log,$(R13_TILE_ENV) FLOW_NETLIST=$(R13_TOP)/synth.v FLOW_SDC=$(GRADE_TOP_SDC) FLOW_OUT=$(R13_TOP)/floorplan)
+
+define r13_top_stage
+$(R13_TOP)/$(1).stamp: $(R13_TOP)/$(3).odb $(GRADE_TOP_SDC) $(2) $(4) $(R13_TOP_STAGES) FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LIBS_FF))
+
+$(R13_TOP)/$(1).odb $(5): $(R13_TOP)/$(1).stamp
+	$$(call run_layout,$(2),$(R13_TOP)/$(1).log,$(R13_TILE_ENV) FLOW_DB=$(R13_TOP)/$(3).odb FLOW_SDC=$(GRADE_TOP_SDC) FLOW_OUT=$(R13_TOP)/$(1))
+endef
+
+$(eval $(call r13_top_stage,global,flow/release_1_3/top/global.tcl,floorplan,$(R13_SPARES),))
+$(eval $(call r13_top_stage,place,flow/top/place.tcl,global,,))
+$(eval $(call r13_top_stage,cts,flow/top/cts.tcl,place,,))
+$(eval $(call r13_top_stage,grt,flow/top/grt.tcl,cts,,))
+$(eval $(call r13_top_stage,route,flow/top/route.tcl,grt,$(ROUTED_REPAIR_HOOK),))
+$(eval $(call r13_top_stage,final,flow/top/final.tcl,route,,$(R13_TOP)/final.def $(R13_TOP)/final.v &))
+
+release-1-3-top-place: $(R13_TOP)/place.odb
+
+$(R13_TOP)/gds.stamp: $(R13_TOP)/final.def $(R13_TILE)/final.gds $(R13_TILE_VIEW_DIR)/rxdsp_tile.lef flow/lib/stream.py FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(CELL_GDS) $(KLAYOUT_TECH))
+
+$(R13_TOP)/final.gds: $(R13_TOP)/gds.stamp
+	$(call stream_gds,$(R13_TOP)/final.def,$@,rxdsp_top,$(R13_TILE_VIEW_DIR)/rxdsp_tile.lef,$(R13_TILE)/final.gds)
+
+release-1-3-top: $(R13_TOP)/final.gds
+
+# The 1.3 top against release 1.2's sources: the revision byte moved onto tie cells keeps its value, so the
+# two are equal.
+R13_REFERENCE := $(R13)/reference_1_2
+
+release-1-3-equivalence: $(R13_TOP)/synth.v grade-sources
+	@mkdir -p $(R13_REFERENCE)
+	@printf '%s\n' $(GRADE_TOP_RTL) > $(R13_REFERENCE)/files
+	$(call run_reference,rxdsp_top,$(R13_REFERENCE),$(R13_REFERENCE)/files,$(LIBS_SS) $(R13_TILE_LIB),rxdsp_tile)
+	$(call run_equivalence_to,$(R13)/equivalence_1_2,rxdsp_top,$(R13_TOP)/synth.v,$(R13_TOP),$(R13_REFERENCE),$(LIBS_SS) $(abspath $(R13_TILE_LIB)),clk_core clk_fabric)
