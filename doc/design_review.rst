@@ -447,3 +447,128 @@ recomputed without fault.
      - m
      - Wording fixed.
      - none needed
+
+Fourth round: spare cells and metal-only changes
+================================================
+
+The plan's section on spare cells for release 1.3 was reviewed against the
+requirements, the request for release 1.3 and the plan alone, before the
+1.3 layouts were signed off. The review worked a fix far from its cluster
+in a lane, a spare flop used in standby, scan after a spare flop is used,
+setup and hold of a spare path at 800 ps, and the cell count and area, with
+the kit's LEF and Liberty figures, and found R42 to R52. The cluster areas,
+counts and area shares recomputed without fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 5 32 27
+
+   * - Id
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - R42
+     - The reach priced both legs of a fix's detour at a spare NAND2x1's
+       drive, but the path's own driver takes the outgoing leg. With a
+       fractional-drive driver (NAND2xp33, 10 to 15 ps/fF) a fix 20 um away
+       costs about 100 ps, not 70.
+     - S
+     - Synthesis and repair bar the kit's fractional-drive cells in this
+       block, so the weakest drivers are the x1 gates and the scan flop's
+       QN (6.2 ps/fF). The plan now prices the outgoing leg at the flop's
+       drive: 75 ps for one gate at 20 um.
+     - the routed 1.3 netlists, which hold no fractional-drive cell but
+       fill; the spare check's reach
+   * - R43
+     - The budget allowed one spare gate, but a changed decode (XOR2 then
+       NAND3) or a function built from NAND2, NOR2 and inverters takes two
+       or three: about 122 ps at 20 um.
+     - S
+     - The plan gives a fix's cost by depth (one, two and three gates at
+       15, 20 and 25 um) and the share of each level's endpoints that has
+       that slack. Deeper fixes on paths with less slack need new base
+       layers, as the plan states.
+     - the plan's cost table, from release 1.2's slack at SS
+   * - R44
+     - A readable register bit takes two select cells (load select and
+       read), so a cluster of one AO22, one AOI22 and one OA21 takes one
+       bit, and a lane two. Release 1.1's FREEZE change needed five bits a
+       lane.
+     - S
+     - A second AO22 and an AO21 in every cluster, so a cluster takes two
+       readable bits and a lane four. The plan states that a change of
+       release 1.1's size needs new base layers.
+     - the spare check's counts (100 select cells in the tile, 180 at the
+       top)
+   * - R45
+     - The top's reach of 25 um costs 81 ps by the plan's own table,
+       over its 80 ps budget.
+     - m
+     - Each level's reach now follows its own paths' slack: 99% of the
+       top's endpoints have 86 ps, the cost of one gate at 25 um with the
+       flop as the source.
+     - the spare check's reach at the top
+   * - R46
+     - Spare flops on a lane's free leaf would be clocked ahead of the
+       lane's gated registers (the gate alone takes 46 to 75 ps at SS),
+       which costs setup into them and hold out of them.
+     - m
+     - None needed in the design: the top's clock script moves every
+       register on a lane's leaf, spares included, onto the lane's free
+       branch and delays it to the lanes' mean arrival, as it does the two
+       free lane registers. The plan now says so.
+     - the 1.3 top's clock tree and its sign-off timing, flat timing
+   * - R47
+     - Stitching by location could put a fabric spare and core flops in
+       one chain, a hop between clocks with no lockup latch.
+     - m
+     - None needed: the top stitches by the clock that reaches each flop,
+       core flops into the eight core chains and fabric flops into the
+       ninth, and the chain check holds every chain to one clock. The plan
+       now says so.
+     - the chain check and the scan shift check of the 1.3 levels
+   * - R48
+     - The plan gave no IR figure for the spares.
+     - m
+     - The plan gives release 1.2's measured drops and the estimate with
+       the spares.
+     - the sign-off's IR check of both 1.3 levels
+   * - R49
+     - The frozen table of a later fix holds M1 (and M8, M9 at the top),
+       but the straps on M2 to M7 share layers with the fix's wires, and a
+       tile fix changes the tile's views without a new check of the top.
+     - m
+     - The plan states that the fix routes only the touched signal nets,
+       that the sign-off's grid and IR checks run on the fixed layout, and
+       that a tile fix runs the top's sign-off and flat timing again.
+     - none yet: no fix has been made
+   * - R50
+     - Each revision bit's idle tie has no net, so placement could leave it
+       anywhere; and the plan did not say how the routed netlists, with
+       spare flops that the RTL lacks, are proved.
+     - m
+     - After global placement each bit's two ties are set side by side.
+       The spare check reads the revision (0x02) from the tie that drives
+       the read logic and holds each pair within 2 um. The plan states
+       that the sign-off's equivalence and RTL checks compare the routed
+       netlists with ``scan_en`` held at 0.
+     - the spare check of the 1.3 top; the sign-off's equiv and rtl checks
+   * - R51
+     - Four central clusters at groups of equal register count need not
+       stand at the AHB slave, the crossing and the sequencer, which the
+       request names.
+     - m
+     - Not adopted. The central units interleave over one fence 142 um
+       wide, and clusters at the units' own centroids would leave
+       registers 45 um from a central cluster. Groups of equal count keep
+       every central register, of each of those units, within the reach;
+       each cluster takes the name of its main unit.
+     - the spare check's reach at the top
+   * - R52
+     - The plan left out the spare check's failing case on a bad input,
+       the CI additions and their time, and the holding ties in the
+       check's table.
+     - m
+     - Added to the plan.
+     - ``tests/flow/test_spare_check.py``; CI

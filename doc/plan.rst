@@ -1297,8 +1297,9 @@ them.
      - free TIEHI and TIELO, NAND2 or NOR2
    * - Register bit added
      - a bit in a lane register, a tile setting, a global register
-     - scan flop on the register's clock, AO22 as its load select, AO22 or
-       AOI22 into the read multiplexer
+     - scan flop on the register's clock, AO22 as its load select with an
+       inverter for the select's complement, AO22 or AO21 into the read
+       multiplexer
    * - Longer wire or hold repair
      - a fix that reaches a cluster 20 um away
      - buffer, inverter pair
@@ -1327,9 +1328,9 @@ base flavour, so that the SLVT share does not move.
      - 6
      - 0.685
    * - Select
-     - AO22x1, AOI22x1, OA21x2
-     - 3
-     - 0.379
+     - AO22x1 x2, AOI22x1, OA21x2, AO21x1
+     - 5
+     - 0.598
    * - Inverter and buffer
      - INVx2 x2, BUFx4
      - 3
@@ -1339,7 +1340,7 @@ base flavour, so that the SLVT share does not move.
      - 2
      - 0.087
    * - Tie, holding the spare inputs
-     - TIELOx1 x3 (about ten inputs each)
+     - TIELOx1 x3 (about thirteen inputs each)
      - 3
      - 0.131
    * - Scan flop
@@ -1348,8 +1349,8 @@ base flavour, so that the SLVT share does not move.
      - 1.458
    * - Cluster
      -
-     - 21
-     - 2.959
+     - 23
+     - 3.178
 
 The flops' clocks by region:
 
@@ -1367,6 +1368,12 @@ The flops' clocks by region:
    * - Central units (four)
      - two on the ungated core tree, two on ``clk_fabric``
 
+A cluster takes two added register bits that are read back (a flop, an
+AO22 load select and an inverter, and an AO22 or AO21 into the read word
+each), so a lane takes four and a tile cluster two. A change of release
+1.1's size, five readable bits in every lane with their decode, is beyond
+the spares and needs new base layers.
+
 The tile's clock gates (the adaptation groups and the response register)
 take no spare flops of their own. A register bit added behind one of them
 uses a tile-tree spare with an AO22 load select, which holds the bit as the
@@ -1379,40 +1386,47 @@ The reach of a kind is the longest distance from any register to the
 nearest spare of that kind. It is set by what a fix can afford at 800 ps.
 
 A fix typically puts one spare gate into a register-to-register path and
-adds a detour from the path's wire to the cluster and back. At SS an x1
-gate drives about 0.87 ps per um of signal wire (5.1 ps/fF by Liberty for
-NAND2x1 and 0.173 fF/um), and the distributed resistance adds
-0.0028 ps/um2. At a reach of L the detour is 2L of wire, and the spare gate
-itself takes 20 to 30 ps at light load (NAND2x1 to AO22x1):
+adds a detour from the path's wire to the cluster and back. The path's own
+driver takes the outgoing leg and the spare the return. Synthesis and repair
+bar the kit's fractional-drive cells in this block, so the weakest drivers
+on a signal net are the x1 gates (4.9 to 5.2 ps/fF at SS by Liberty) and the
+scan flop's QN (6.2 ps/fF). With the flop as the source, the outgoing leg
+costs 1.06 ps per um of signal wire (0.173 fF/um), the spare's return
+0.89 ps per um, and the distributed resistance 0.0028 ps/um2 on each leg.
+The spare gate itself takes 20 to 30 ps at light load (NAND2x1 to AO22x1),
+and a second or third gate in the cluster adds as much again with no wire.
+With 5% OCV a fix at a reach of L costs:
 
 .. list-table::
    :header-rows: 1
 
    * - Reach
-     - Wire out and back, ps
-     - Gate, ps
-     - With 5% OCV, ps
+     - One gate, ps
+     - Two gates, ps
+     - Three gates, ps
    * - 15 um
-     - 27.4
-     - 30
-     - 60
+     - 64
+     - 95
+     - 127
    * - 20 um
-     - 37.0
-     - 30
-     - 70
+     - 75
+     - 106
+     - 138
    * - 25 um
-     - 47.0
-     - 30
-     - 81
+     - 86
+     - 118
+     - 149
 
-We set the budget of a fix at 80 ps, a tenth of the period. In release 1.2's
-routed layouts at SS, 76% of the tile's register endpoints have at least
-80 ps of slack (88% in the adaptation unit, 98% in the configuration unit,
-97% in the DFE), and 99% of the top's. The reach is therefore 20 um in the
-tile, which leaves about 10 ps for the fix's own hold or sizing, and 25 um at
-the top, whose wires are on M4 to M7 and whose paths have more slack. A fix
-on the tile's ADC capture registers, which meet 800 ps by a few
-picoseconds, can afford no detour at any reach and needs new base layers.
+We set each level's reach from the slack that its paths have at SS in
+release 1.2's routed layouts (runs 27 and 31). In the tile 76% of the
+register and output endpoints have at least 75 ps (88% in the adaptation
+unit, 98% in the configuration unit, 97% in the DFE), 70% have 106 ps and
+58% have 138 ps, so the tile's reach is 20 um, and a one-gate fix fits on
+three paths in four. At the top 99% of the endpoints have 86 ps, 96% have
+118 ps and 93% have 138 ps, so the top's reach is 25 um. A fix on a path
+with less slack than its depth needs, such as the tile's ADC capture
+registers (a few picoseconds) or the comparator and FFE adder stages, can
+use no spare and needs new base layers.
 
 Tile. The tile's registers fill its core evenly, 2,860 of them over
 62.0 x 81.5 um, with the data flowing from the ADC capture and the
@@ -1422,9 +1436,9 @@ gives cells of 15.5 x 16.3 um, and a point is at most 15.9 um from its
 cell's centre. Each cluster stands at the centroid of the registers in its
 grid cell, so that it follows the data flow, and takes the name of the unit
 with most registers there. With the cluster's own spread of about 3 um and
-the pull towards the centroid, the reach comes to 18 to 20 um. 20 clusters
-hold 420 cells and 59.2 um2, 1.8% of the routed tile's 3,217 um2 of cells
-(release 1.2, run 27), which is near the 2% that the mix aims at.
+the pull towards the centroid, the reach comes to 15 to 20 um. 20 clusters
+hold 460 cells and 63.6 um2, 2.0% of release 1.2's routed tile (3,217 um2
+of cells, run 27).
 
 Top. The top's own registers lie in the north band: 397 in each lane's
 region of 71.3 x 6 to 10 um, and 284 in the central units above tiles 7
@@ -1434,8 +1448,12 @@ halves, about 18 um from the lane's ends, so a lane register is at most
 about 18 + 6 um from its nearest cluster. Four central clusters stand at
 the centroids of the central registers cut into four groups of equal count
 from west to east, and take the name of the unit with most registers in
-their group. 36 clusters hold 756 cells and 106.5 um2, 2.0% of the top's
-5,274 um2 of own cells (release 1.2, run 31).
+their group. 36 clusters hold 828 cells and 114.4 um2, 2.2% of the top's
+5,274 um2 of own cells (release 1.2, run 31). The central units' registers
+interleave over one fence 142 um wide (the crossing's alone span 114 um), so
+clusters at the four units' own centroids would leave the west end's
+registers 45 um from any central cluster, while groups of equal count keep
+every central register within the reach.
 
 A spare flop serves registers of its own clock domain at the top: the
 lane's gated tree, the bus stage's gated tree, the ungated core tree (the
@@ -1457,7 +1475,7 @@ domain. In the tile every register may take any spare flop, as above.
    * - Tile
      - 20
      - 120
-     - 60
+     - 100
      - 60
      - 40
      - 80 on the tile's tree
@@ -1465,7 +1483,7 @@ domain. In the tile every register may take any spare flop, as above.
    * - Top
      - 36
      - 216
-     - 108
+     - 180
      - 108
      - 72
      - 64 lane-gated, 32 bus-gated, 40 ungated core, 8 fabric
@@ -1473,9 +1491,16 @@ domain. In the tile every register may take any spare flop, as above.
 
 A short own check (``scripts/spare_check.py``) holds each routed level to
 this table: the count of each kind and of clusters, the reach of each kind
-with the register that sets it, and the holding of every spare as below. It
-runs in ``make signoff`` and writes the spare list by cluster for the
-hand-off.
+with the register that sets it, and the holding of every spare as below,
+and at the top the revision byte's value and tie pairs. The holding ties
+(three a cluster, 60 in the tile and 108 at the top) are counted apart from
+the spare kinds. The check runs in ``make signoff``, writes the spare list
+by cluster for the hand-off, and its tests
+(``tests/flow/test_spare_check.py``) show it failing on a removed cluster,
+a spare input moved off its tie, a tighter reach, a cut DEF and a missing
+LEF. CI runs those tests on the 1.3 tile's placement, with the lock, design
+and bench checks of both 1.3 configurations and the early check of the
+placed 1.3 tile, which add about three minutes to CI's run.
 
 How spares are held
 -------------------
@@ -1491,7 +1516,10 @@ How spares are held
   CLK on their domain's tree from the start, so the tree builder balances
   them with the registers. They are stitched into the scan chains with the
   other flops by location, so the chain counts stay 8 a tile and 9 at the
-  top, and the flush of every chain tests them. A fix that uses a spare flop
+  top, and the flush of every chain tests them. At the top the chains are
+  stitched by the clock that reaches each flop, core flops into the eight
+  core chains and fabric flops into the ninth, so a spare joins a chain of
+  its own clock, and the chain check holds each chain to one clock. A fix that uses a spare flop
   moves only its D from the tie to the new logic and adds loads to its QN:
   the clock and the chain are already in place, and the scan patterns, not
   the chains, change. The kit's scan flop has only QN, so a used flop's
@@ -1502,15 +1530,22 @@ How spares are held
 - A spare flop on the lane's free leaf or on the ungated core tree keeps
   running in standby, so a register that must work in standby (for
   example a bit of the sequencer or of a lane's gate control) uses one of
-  those. Lane-gated and tile spares stop with their lane.
+  those. Lane-gated and tile spares stop with their lane. The top's clock
+  script moves every register on a lane's leaf, spares included, onto the
+  lane's free branch and delays that branch to the lanes' mean arrival, as
+  for the lane's two free registers ("Clock trees"), so a free spare is
+  balanced with the lane registers that it talks to.
 - Leakage and clock load: the spares add about 1.8% of cell area in the
   tile and 2.0% at the top, so leakage grows about 2%. In full load the 80
   spare flops of each tile and the 144 at the top add their clock pins to
   the trees, about 3% of the tile's sinks. In standby only the 48 ungated
   spare flops at the top (32 on the lanes' free leaves, 8 central core,
   8 fabric) toggle, about 0.1 mW at TT against the release 1.2's 9.0 mW of
-  standby power, so the idle ratio moves from 4.4% to about 4.5%. Static IR
-  drop grows with the cell count, well inside both levels' shares.
+  standby power, so the idle ratio moves from 4.4% to about 4.5%. The spare
+  flops' clock pins and internal clock power add about 0.14 mW a tile in
+  full load. Release 1.2's static IR drop is 0.30% in the tile and 1.77% at
+  the top (runs 27 and 31); in proportion to the added power, release 1.3's
+  comes to about 0.31% and 1.80%, against shares of 1% and 2%.
 
 Revision byte
 -------------
@@ -1520,11 +1555,16 @@ that holds one TIEHI and one TIELO cell for each bit, with the bit's net on
 one of the two. Both cells of every bit carry ``dont_touch``, and the
 wrapper's instance is kept apart in synthesis, so that no constant reaches
 the read multiplexer of the AHB slave and the idle tie of each bit stays
-in the netlist. A later revision moves a bit's net from one tie to the
-other in metal. ``eco/metal_revision_rtl.patch`` makes the AHB slave take
+in the netlist. The idle tie has no net, so after global placement each
+bit's two ties are set side by side on legal sites, and a later revision
+moves the bit's net from one tie to the other in metal by a cell's width.
+The spare check reads the revision from which tie of each bit drives the
+read logic and holds each pair within 2 um. ``eco/metal_revision_rtl.patch`` makes the AHB slave take
 the byte from the wrapper, on a copy of release 1.2's sources, and the
 value stays 0x02. The 1.3 top's synthesized netlist is proved equal to
-release 1.2's RTL.
+release 1.2's RTL. The sign-off's equivalence and RTL checks compare both
+routed 1.3 netlists with ``scan_en`` held at 0, where the spare flops feed
+only their chain's next flop and the spare gates feed nothing.
 
 A later metal fix
 -----------------
@@ -1553,6 +1593,12 @@ fix is made as a scripted ECO on release 1.3's routed database, as release
    sign-off compares those layers' wires with the start and fails on any
    change (a probe on the grade's routed tile, with one M3 wire moved to
    M4, failed the table with M3 listed and passed it with M2 listed).
+   The supply straps on M2 to M7 share layers with the fix's wires, so the
+   table cannot hold them. The fix's stage removes and routes only the
+   touched signal nets, and the sign-off's grid and IR checks run on the
+   fixed layout.
+5. A fix in the tile changes its timing views, so the top's sign-off and
+   flat timing run again with the fixed tile.
 
 Build
 -----
