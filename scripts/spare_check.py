@@ -8,7 +8,7 @@ import tomllib
 from pathlib import Path
 
 KINDS = ("logic", "select", "inverter_buffer", "tie")
-ROLES = ("nand2", "nor2", "nand3", "xor2", "ao22", "aoi22", "oa21", "inv", "buf", "flop", "tiehi", "tielo", "hold")
+ROLES = ("nand2", "nor2", "nand3", "xor2", "ao22", "aoi22", "oa21", "ao21", "inv", "buf", "flop", "tiehi", "tielo", "hold")
 SERVICES = ("level", "domain")
 
 SPARE_NAME = re.compile(r"(?:^|[./])spare_([a-z0-9]+)_([a-z0-9]+)_(\d+)$")
@@ -574,6 +574,48 @@ def check_spare(level, spare, held, faults):
             spare.domain = ""
 
 
+# REVISION CELLS
+# Each bit of the revision byte has a tie-high and a tie-low beside each other, and exactly one of them
+# drives the read logic. The value that the layout gives must be the plan's, and the pair close enough for
+# a metal change to swap the bit.
+REVISION_TIE = re.compile(r"u_revision\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$")
+
+
+def check_revision(level, plan, faults):
+    bits = plan["revision_bits"]
+    ties = {}
+    for instance in level.design.components:
+        match = REVISION_TIE.search(instance)
+        if match:
+            ties[(int(match.group(1)), match.group(2))] = instance
+    value = 0
+    widest = 0.0
+    for bit in range(bits):
+        high, low = ties.get((bit, "high")), ties.get((bit, "low"))
+        if high is None or low is None:
+            faults.append(f"revision bit {bit}: tie-high or tie-low missing")
+            continue
+        used = [instance for instance in (high, low) if output_loads(level, instance)]
+        if len(used) != 1:
+            faults.append(f"revision bit {bit}: {len(used)} of its two ties drive logic, not one")
+            continue
+        value |= (used[0] == high) << bit
+        centres = level.centre(high), level.centre(low)
+        if None in centres:
+            faults.append(f"revision bit {bit}: a tie is not placed")
+            continue
+        apart = distance(*centres)
+        widest = max(widest, apart)
+        if apart > plan["revision_pair_um"]:
+            faults.append(f"revision bit {bit}: ties {apart:.2f} um apart, limit {plan['revision_pair_um']:.2f} um")
+    extra = sorted(key for key in ties if key[0] >= bits)
+    if extra:
+        faults.append(f"revision ties beyond bit {bits - 1}: {ties[extra[0]]}")
+    if value != plan["revision"]:
+        faults.append(f"revision 0x{value:02x} in the layout, plan 0x{plan['revision']:02x}")
+    return value, widest
+
+
 # MEASURES
 
 def distance(first, second):
@@ -609,6 +651,10 @@ def read_plan(path, level):
     for kind in KINDS:
         if not isinstance(plan["count"].get(kind), int):
             raise CheckError(f"plan {path}: [{level}.count] {kind} missing")
+    if "revision" in plan:
+        for key, kind in {"revision": int, "revision_bits": int, "revision_pair_um": (int, float)}.items():
+            if not isinstance(plan.get(key), kind):
+                raise CheckError(f"plan {path}: [{level}] {key} missing or of the wrong type")
     if not plan["flops"] or not all(isinstance(value, int) for value in plan["flops"].values()):
         raise CheckError(f"plan {path}: [{level}.flops] empty or not counts")
     return plan
@@ -687,6 +733,9 @@ def measure(level, plan):
         if flop_classes.get(domain, 0) != plan["flops"].get(domain, 0):
             faults.append(f"count of flops of {domain}: {flop_classes.get(domain, 0)}, plan {plan['flops'].get(domain, 0)}")
 
+    # REVISION CELLS
+    revision = check_revision(level, plan, faults) if "revision" in plan else None
+
     # CLUSTERS AND AREA
     clusters = {}
     for spare in spares.values():
@@ -701,7 +750,8 @@ def measure(level, plan):
     if not total:
         faults.append("no placed standard cells on the level")
     return {"spares": spares, "rows": rows, "classes": classes, "flop_classes": flop_classes, "clusters": clusters,
-            "held": held, "area": (spare_area, total), "limit": limit, "faults": faults, "registers": len(registers)}
+            "held": held, "area": (spare_area, total), "limit": limit, "faults": faults, "registers": len(registers),
+            "revision": revision}
 
 
 # REPORT
@@ -725,6 +775,9 @@ def report_lines(args, level, plan, result):
               f"spare area   {spare_area:.2f} um2 of {total:.2f} um2 of cells, {100 * spare_area / total if total else 0:.2f}%",
               f"registers    {result['registers']} placed: {classes or 'none'}",
               ""]
+    if result["revision"] is not None:
+        value, widest = result["revision"]
+        lines.insert(-1, f"revision     0x{value:02x} from {plan['revision_bits']} tie pairs, at most {widest:.2f} um apart")
     for cluster, tally in sorted(result["clusters"].items()):
         lines.append(f"cluster {cluster:<12}" + "  ".join(f"{kind} {tally[kind]}" for kind in sorted(tally)))
     if result["clusters"]:
