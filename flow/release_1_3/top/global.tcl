@@ -5,15 +5,19 @@ source flow/release_1_3/spares.tcl
 global_placement -timing_driven -density 0.70
 
 # SPARE CELLS
-# Two clusters in each lane's region, at the centroids of the western and the eastern half of the lane's
-# registers, and four over the central units, at the centroids of their registers cut into four groups
-# from west to east. A cluster keeps 0.7 um inside its fence, so that its four rows lie in it.
+# A lane's registers fill its fence, so its two clusters stand at the centres of the fence's western and
+# eastern halves, where the farthest corner is a quarter of the lane pitch and half the fence's height away.
+# The four central clusters serve four groups of the central units' registers, cut from west to east, and
+# each stands where its group's farthest register is nearest: the centre of the group's extent along both
+# diagonals, since the reach counts the longest Manhattan distance. The top's clusters take six rows, so
+# that each is narrow, and keep 0.9 um inside their fence, so that their rows lie in it.
+set ::spare_rows 6
 set block [ord::get_db_block]
 set core_clock [[$block findBTerm clk_core] getNet]
 set fabric_clock [[$block findBTerm clk_fabric] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set inset_x [ord::microns_to_dbu 3.0]
-set inset_y [ord::microns_to_dbu 0.7]
+set inset_y [ord::microns_to_dbu 0.9]
 spare_blocked_rows
 
 proc fence_box {name} {
@@ -23,6 +27,14 @@ proc fence_box {name} {
     }
     set box [lindex [$region getBoundaries] 0]
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc nearest_to_all {registers} {
+    set sums [lmap register $registers { expr {[lindex $register 1] + [lindex $register 2]} }]
+    set differences [lmap register $registers { expr {[lindex $register 1] - [lindex $register 2]} }]
+    set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2}]
+    set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2}]
+    list [expr {($sum + $difference) / 2}] [expr {($sum - $difference) / 2}]
 }
 
 proc inside {value low high} {
@@ -76,15 +88,12 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     regexp {^(.*u_lane\.)u_lane_gate} $gate_name -> prefix
     lassign [fence_box lane_$lane] x1 y1 x2 y2
 
-    set members [lsort -integer -index 1 $members]
-    set half [expr {[llength $members] / 2}]
-    foreach side {w e} group [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] {
-        lassign [centroid $group] x y
-        set x [inside $x [expr {$x1 + $inset_x}] [expr {$x2 - $inset_x}]]
-        set y [inside $y [expr {$y1 + $inset_y}] [expr {$y2 - $inset_y}]]
+    set y [expr {($y1 + $y2) / 2}]
+    foreach side {w e} quarter {1 3} {
+        set x [expr {$x1 + $quarter * ($x2 - $x1) / 4}]
         add_spare_cluster $prefix lane$lane$side $x $y [list $lane_clock $lane_clock $bus_clock $core_clock] $scan_enable
-        puts [format "Spares: cluster lane%d%s at %.2f %.2f for %d registers" $lane $side \
-            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $group]]
+        puts [format "Spares: cluster lane%d%s at %.2f %.2f for the %d registers of lane %d" $lane $side \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $members] $lane]
     }
 }
 
@@ -100,7 +109,7 @@ set groups 4
 for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $central [expr {$group * [llength $central] / $groups}] \
         [expr {($group + 1) * [llength $central] / $groups - 1}]]
-    lassign [centroid $members] x y
+    lassign [nearest_to_all $members] x y
     set x [inside $x [expr {$x1 + $inset_x}] [expr {$x2 - $inset_x}]]
     set y [inside $y [expr {$y1 + $inset_y}] [expr {$y2 - $inset_y}]]
     set unit [main_unit $members]
