@@ -306,14 +306,14 @@ ci-early: tile-place top-place
 	signoff run signoff/rxdsp_tile.toml --early $(TILE)/place.def --out $(SIGNOFF_CI)/tile-early
 	signoff run signoff/rxdsp_top.toml --early $(TOP)/place.def --out $(SIGNOFF_CI)/top-early
 
-ci-tests: tile-place top-place grade-tile-place
+ci-tests: tile-place top-place grade-tile-place release-1-3-tile-place
 	python3 -m pytest -q model tests
 
 # The ECO's configuration on the patched copy of the sources: the lock, the design and its testbench.
 ci-eco: eco-sources
 	signoff run signoff/rxdsp_top_eco.toml --only lock,design,bench --out $(SIGNOFF_CI)/eco-function
 
-ci: ci-function ci-flow ci-early ci-tests ci-eco ci-grade
+ci: ci-function ci-flow ci-early ci-tests ci-eco ci-grade ci-release-1-3
 
 # PICTURES
 # The committed pictures in doc/images are made by this target from the routed DEF.
@@ -400,8 +400,8 @@ grade-timing: eco tile-final
 # SIGN-OFF
 # Every level of releases 1.0, 1.1 and 1.2 from its sources to GDS, the sign-off command on each, each tile
 # before its top since the top's levels check reads the tile's run, the grade's top against 1.1's RTL, the
-# project's own checks, the hand-off views and the two reports. The hand-off comes before the reports, whose
-# copies change the working tree that its manifest describes.
+# project's own checks, the hand-off views and the two reports, and then release 1.3 (signoff-1-3). The
+# hand-off comes before the reports, whose copies change the working tree that its manifest describes.
 .PHONY: signoff handoff handoff-1-0
 
 # SIGNOFF_FLAGS=--release applies the release bars. The own checks of releases 1.0 and 1.1 run side by side,
@@ -421,6 +421,7 @@ signoff: tile top eco grade
 	$(MAKE) grade-checks-run THREADS=$(CHECK_THREADS)
 	$(MAKE) handoff handoff-1-2
 	$(publish_reports)
+	$(MAKE) signoff-1-3
 
 # The own checks of each top in order, with no prerequisites, so that make signoff runs both tops' checks
 # side by side once every layout is built, and no stage is looked at twice at once.
@@ -1021,3 +1022,122 @@ release-1-3-equivalence: $(R13_TOP)/synth.v grade-sources
 	@printf '%s\n' $(GRADE_TOP_RTL) > $(R13_REFERENCE)/files
 	$(call run_reference,rxdsp_top,$(R13_REFERENCE),$(R13_REFERENCE)/files,$(LIBS_SS) $(R13_TILE_LIB),rxdsp_tile)
 	$(call run_equivalence_to,$(R13)/equivalence_1_2,rxdsp_top,$(R13_TOP)/synth.v,$(R13_TOP),$(R13_REFERENCE),$(LIBS_SS) $(abspath $(R13_TILE_LIB)),clk_core clk_fabric)
+
+# RELEASE 1.3 IN CI
+# The lock, the design and the testbench of both levels of release 1.3, and the early check of its placed tile.
+.PHONY: ci-release-1-3
+
+ci-release-1-3: release-1-3-sources $(R13_TILE)/place.odb
+	signoff run signoff/rxdsp_tile_1_3.toml --only lock,design,bench --out $(SIGNOFF_CI)/release-1-3-tile-function
+	signoff run signoff/rxdsp_top_1_3.toml --only lock,design,bench --out $(SIGNOFF_CI)/release-1-3-top-function
+	signoff run signoff/rxdsp_tile_1_3.toml --early $(R13_TILE)/place.def --out $(SIGNOFF_CI)/release-1-3-tile-early
+
+# OWN CHECKS OF RELEASE 1.3
+# As for the grade: scan shift through every chain of both placed levels, the reset check of the 1.3 RTL in
+# four states, flat timing with the DFE loop of every tile, the level report and the idle power ratio, all at
+# 800 ps, and the spare check of both routed levels against the plan's figures.
+R13_CHECKS := $(BUILD)/ownchecks_1_3
+R13_CHECK_ENV := TILE_LEF=$(R13_TILE_VIEW_DIR)/rxdsp_tile.lef
+SPARE_PLAN := flow/release_1_3/spare_plan.toml
+
+.PHONY: release-1-3-scan-shift release-1-3-xstate release-1-3-flat-timing release-1-3-level-report \
+  release-1-3-idle-power release-1-3-spares release-1-3-checks release-1-3-checks-run
+
+run_r13_scan_shift = python3 scripts/scan_shift.py --simulator '$(CHECK_SIMULATION)' \
+  --tile-netlist $(R13_TILE)/place.v --top-netlist $(R13_TOP)/place.v --out $(R13_CHECKS)/scan
+run_r13_xstate = python3 scripts/xstate_reset.py --simulator '$(CHECK_SIMULATION)' --source-root $(R13_SRC) \
+  --top-design designs/rxdsp_top_1_3.json --period-ns $(GRADE_PERIOD_NS) --out $(R13_CHECKS)/xstate
+run_r13_flat_timing = $(R13_CHECK_ENV) python3 scripts/flat_timing.py --build $(R13) \
+  --func-sdc $(GRADE_TOP_SDC) --out $(R13_CHECKS)/flat_timing --sessions $(THREADS)
+run_r13_level_report = $(R13_CHECK_ENV) python3 scripts/level_report.py --build $(R13) \
+  --tile-sdc $(GRADE_TILE_SDC) --top-sdc $(GRADE_TOP_SDC) --out $(R13_CHECKS)/level_report --sessions $(THREADS)
+run_r13_idle_power = $(R13_CHECK_ENV) python3 scripts/idle_power.py --simulator '$(CHECK_SIMULATION)' \
+  --build $(R13) --design designs/rxdsp_top_1_3.json --sdc $(GRADE_TOP_SDC) --period-ns $(GRADE_PERIOD_NS) \
+  --out $(R13_CHECKS)/idle_power --sessions $(THREADS)
+define run_r13_spares
+python3 scripts/spare_check.py --level tile --def $(R13_TILE)/final.def --lef $(TECH_LEF) $(CELL_LEFS) \
+  --plan $(SPARE_PLAN) --out $(R13_CHECKS)/spares_tile
+python3 scripts/spare_check.py --level top --def $(R13_TOP)/final.def --lef $(TECH_LEF) $(CELL_LEFS) \
+  $(R13_TILE_VIEW_DIR)/rxdsp_tile.lef --plan $(SPARE_PLAN) --out $(R13_CHECKS)/spares_top
+endef
+
+release-1-3-scan-shift: release-1-3-tile-place release-1-3-top-place
+	$(run_r13_scan_shift)
+
+release-1-3-xstate: release-1-3-sources
+	$(run_r13_xstate)
+
+release-1-3-flat-timing: release-1-3
+	$(run_r13_flat_timing)
+
+release-1-3-level-report: release-1-3
+	$(run_r13_level_report)
+
+release-1-3-idle-power: release-1-3 release-1-3-sources
+	$(run_r13_idle_power)
+
+release-1-3-spares: release-1-3
+	$(run_r13_spares)
+
+release-1-3-checks: release-1-3-scan-shift release-1-3-xstate release-1-3-flat-timing release-1-3-level-report \
+  release-1-3-idle-power release-1-3-spares
+
+release-1-3-checks-run:
+	$(run_r13_spares)
+	$(run_r13_scan_shift)
+	$(run_r13_xstate)
+	$(run_r13_flat_timing)
+	$(run_r13_level_report)
+	$(run_r13_idle_power)
+
+# VIEWS, HAND-OFF AND PICTURES OF RELEASE 1.3
+# The top's views, one session for each corner with the 1.3 tile's view of that corner, and the hand-off of
+# both levels with the grade's functional constraints and the spare list of each level by cluster.
+R13_TOP_VIEW_DIR := $(R13_TOP)/views
+R13_TOP_VIEWS := $(R13_TOP_VIEW_DIR)/rxdsp_top.lef $(foreach corner,slow typical fast,$(R13_TOP_VIEW_DIR)/rxdsp_top_$(corner).lib)
+
+.PHONY: handoff-1-3 release-1-3-pictures
+
+$(R13_TOP)/views.stamp: $(R13_TOP)/final.odb $(GRADE_TOP_SDC) $(R13_TILE_VIEWS) flow/top/views.tcl flow/lib/checks.tcl flow/lib/parasitics.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(R13_TOP_VIEWS) &: $(R13_TOP)/views.stamp
+	@mkdir -p $(R13_TOP_VIEW_DIR)
+	$(call run_layout,flow/top/views.tcl,$(R13_TOP_VIEW_DIR)/slow.log,FLOW_DB=$(R13_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=slow FLOW_LIBS="$(LIBS_SS) $(R13_TILE_LIB)" FLOW_OUT=$(R13_TOP_VIEW_DIR)/rxdsp_top)
+	$(call run_layout,flow/top/views.tcl,$(R13_TOP_VIEW_DIR)/typical.log,FLOW_DB=$(R13_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=typical FLOW_LIBS="$(LIBS_TT) $(R13_TILE_VIEW_DIR)/rxdsp_tile_typical.lib" FLOW_OUT=$(R13_TOP_VIEW_DIR)/rxdsp_top)
+	$(call run_layout,flow/top/views.tcl,$(R13_TOP_VIEW_DIR)/fast.log,FLOW_DB=$(R13_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=fast FLOW_LIBS="$(LIBS_FF) $(R13_TILE_LIB_FAST)" FLOW_OUT=$(R13_TOP_VIEW_DIR)/rxdsp_top)
+
+handoff-1-3: release-1-3 $(R13_TOP_VIEWS)
+	$(run_r13_spares)
+	$(R13_CHECK_ENV) python3 scripts/handoff.py --build $(R13) --out $(BUILD)/handoff_1_3 \
+	  --work $(BUILD)/handoff_1_3_extraction --sessions $(THREADS) --release 1.3 --grade 1250 \
+	  --extra rxdsp_tile/rxdsp_tile_spares.csv=$(R13_CHECKS)/spares_tile/spare_list.csv \
+	  --extra rxdsp_top/rxdsp_top_spares.csv=$(R13_CHECKS)/spares_top/spare_list.csv
+
+# The committed pictures of release 1.3 in doc/images, from the routed DEFs.
+release-1-3-pictures: release-1-3
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="" PICTURE_DEF=$(R13_TILE)/final.def PICTURE_RESOLUTION=0.12 \
+	  PICTURE_OUT=doc/images/rxdsp_tile_1_3.png openroad -no_init -exit scripts/layout_picture.tcl > $(R13_TILE)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(R13_TILE_VIEW_DIR)/rxdsp_tile.lef" PICTURE_DEF=$(R13_TOP)/final.def \
+	  PICTURE_RESOLUTION=0.6 PICTURE_OUT=doc/images/rxdsp_top_1_3.png openroad -no_init -exit scripts/layout_picture.tcl \
+	  > $(R13_TOP)/picture.log 2>&1
+
+# SIGN-OFF OF RELEASE 1.3
+# Release 1.3 rests on no layout of another release, so this target rebuilds and signs off its two levels from
+# a clean checkout alone, with its own checks, hand-off and reports, in about an hour and a half. make signoff
+# runs it after releases 1.0 to 1.2.
+.PHONY: signoff-1-3
+
+signoff-1-3: release-1-3
+	signoff run signoff/rxdsp_tile_1_3.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/rxdsp_top_1_3.toml $(SIGNOFF_FLAGS)
+	$(MAKE) release-1-3-equivalence
+	$(MAKE) release-1-3-checks-run THREADS=$(CHECK_THREADS)
+	$(MAKE) handoff-1-3
+	$(publish_reports_1_3)
+
+define publish_reports_1_3
+@mkdir -p $(REPORTS)/release_1_3
+cp $(R13_CHECKS)/flat_timing/dfe_loop.txt $(REPORTS)/release_1_3/dfe_loop_slack.txt
+cp $(R13_CHECKS)/idle_power/idle_ratio.txt $(REPORTS)/release_1_3/idle_power_ratio.txt
+endef

@@ -62,12 +62,21 @@ def main():
     parser.add_argument("--sessions", type=int, default=2, help="extractions at once, one thread each")
     parser.add_argument("--release", default="", help="the release that the views make up, for the manifest")
     parser.add_argument("--grade", default="", help="the speed grade whose functional constraints are handed off")
+    parser.add_argument("--extra", action="append", default=[], metavar="LEVEL/NAME=PATH",
+                        help="a further file for a level's folder, such as its spare list")
     args = parser.parse_args()
 
     build = args.build.resolve()
     out = args.out.resolve()
     work = args.work.resolve()
     copies = {name: sources(level, name, build, args.grade) for level, name in extracted.LEVELS.items()}
+    for extra in args.extra:
+        target, _, source = extra.partition("=")
+        name, _, file_name = target.partition("/")
+        if name not in copies or not file_name or not source:
+            print(f"hand-off: --extra {extra} names no level's file")
+            return 1
+        copies[name][file_name] = Path(source).resolve()
 
     # CHECKS
     missing = [str(path) for files in copies.values() for path in files.values() if not path.is_file()]

@@ -20,9 +20,14 @@ START = re.compile(r"^XSTATE start_unknown=(\d+)$")
 CLOCKS = re.compile(r"^XSTATE clk_core (\S+) ns")
 
 
+# A design file given in place of the project's own names its sources from the project's root.
+OWN_DESIGNS = dict(DESIGNS)
+
+
 def rtl_files(level, source_root):
     design = json.loads((ROOT / DESIGNS[level]).read_text())
-    return [source_root / name for name in design["files"]]
+    base = source_root if DESIGNS[level] == OWN_DESIGNS[level] else ROOT
+    return [base / name for name in design["files"]]
 
 
 def check_level(level, command, sources, source_root, work, cycles, period_ns, clocks, timeout):
@@ -92,6 +97,8 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of the RTL from unknown registers through reset.")
     parser.add_argument("--levels", default="tile,top")
     parser.add_argument("--source-root", type=Path, default=ROOT, help="folder that holds the rtl/ tree")
+    parser.add_argument("--top-design", default=DESIGNS["top"],
+                        help="the top's design file, whose sources are named from the project's root")
     parser.add_argument("--out", type=Path, default=ROOT / "build/ownchecks/xstate")
     parser.add_argument("--simulator", required=True,
                         help="command with {files}, {top}, {work} and {args} in place of its inputs")
@@ -100,6 +107,7 @@ def main():
     parser.add_argument("--period-ns", type=float, default=0.889, help="clk_core period")
     parser.add_argument("--fabric-ns", type=float, default=2.5, help="clk_fabric period")
     args = parser.parse_args()
+    DESIGNS["top"] = args.top_design
     clocks = f"+period_ns={args.period_ns} +fabric_ns={args.fabric_ns}"
 
     args.out.mkdir(parents=True, exist_ok=True)
