@@ -25,6 +25,19 @@ rxdsp_tile_1250,setup_slack_ns,0.001074
 rxdsp_tile_1250,synth_cells,20372
 rxdsp_tile_1250,timed_endpoints,11570
 rxdsp_tile_1250,wire_length_um,90053.6
+rxdsp_tile_1_3,bench_latency_cycles,8
+rxdsp_tile_1_3,cell_area_um2,3290.11
+rxdsp_tile_1_3,core_area_um2,5054.83
+rxdsp_tile_1_3,die_area_um2,5211.01
+rxdsp_tile_1_3,excepted_endpoints,0
+rxdsp_tile_1_3,exceptions,2
+rxdsp_tile_1_3,hold_slack_ns,0.001463
+rxdsp_tile_1_3,period_ns,0.8
+rxdsp_tile_1_3,power_mw,16.0352
+rxdsp_tile_1_3,setup_slack_ns,0.000801
+rxdsp_tile_1_3,synth_cells,20372
+rxdsp_tile_1_3,timed_endpoints,11730
+rxdsp_tile_1_3,wire_length_um,92150.8
 rxdsp_top,bench_bits_per_cycle,192
 rxdsp_top,bench_cycles,9963
 rxdsp_top,bench_full_load_end_ns,3990
