@@ -1114,13 +1114,20 @@ handoff-1-3: release-1-3 $(R13_TOP_VIEWS)
 	  --extra rxdsp_tile/rxdsp_tile_spares.csv=$(R13_CHECKS)/spares_tile/spare_list.csv \
 	  --extra rxdsp_top/rxdsp_top_spares.csv=$(R13_CHECKS)/spares_top/spare_list.csv
 
-# The committed pictures of release 1.3 in doc/images, from the routed DEFs.
+# The committed pictures of release 1.3 in doc/images, from the routed DEFs: both levels, and the spare
+# clusters by kind over the registers in the tile and over lanes 6 to 9 and the central units at the top.
 release-1-3-pictures: release-1-3
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="" PICTURE_DEF=$(R13_TILE)/final.def PICTURE_RESOLUTION=0.12 \
 	  PICTURE_OUT=doc/images/rxdsp_tile_1_3.png openroad -no_init -exit scripts/layout_picture.tcl > $(R13_TILE)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(R13_TILE_VIEW_DIR)/rxdsp_tile.lef" PICTURE_DEF=$(R13_TOP)/final.def \
 	  PICTURE_RESOLUTION=0.6 PICTURE_OUT=doc/images/rxdsp_top_1_3.png openroad -no_init -exit scripts/layout_picture.tcl \
 	  > $(R13_TOP)/picture.log 2>&1
+	$(run_r13_spares)
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(R13_TILE)/final.def --spares $(R13_CHECKS)/spares_tile/spare_list.csv \
+	  --out doc/images/spares_tile_1_3.png --width 700
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(R13_TOP)/final.def --spares $(R13_CHECKS)/spares_top/spare_list.csv \
+	  --tile-lef $(R13_TILE_VIEW_DIR)/rxdsp_tile.lef --out doc/images/spares_top_1_3.png --width 1600 \
+	  --window 427 84 716 97.5
 
 # SIGN-OFF OF RELEASE 1.3
 # Release 1.3 rests on no layout of another release, so this target rebuilds and signs off its two levels from

@@ -219,7 +219,9 @@ Registers
      - ID
      - fabric
      - RO
-     - [31:8] 0x525844, [7:0] revision: 0x02 in 1.1 (0x01 in 1.0)
+     - [31:8] 0x525844, [7:0] revision: 0x02 in 1.1 to 1.3 (0x01 in
+       1.0); in 1.3 the revision comes from tie cells that a metal-only
+       change can set
      - 0x52584402
    * - 0x0004
      - STATUS

@@ -1442,12 +1442,17 @@ of cells, run 27).
 
 Top. The top's own registers lie in the north band: 397 in each lane's
 region of 71.3 x 6 to 10 um, and 284 in the central units above tiles 7
-and 8 (AHB slave, crossing, global registers and sequencer). Two clusters
-in each lane stand at the centroids of the lane's western and eastern
-halves, about 18 um from the lane's ends, so a lane register is at most
-about 18 + 6 um from its nearest cluster. Four central clusters stand at
-the centroids of the central registers cut into four groups of equal count
-from west to east, and take the name of the unit with most registers in
+and 8 (AHB slave, crossing, global registers and sequencer). A lane's
+registers fill its fence, so its two clusters stand at the centres of the
+fence's western and eastern halves, and a lane register is at most a
+quarter of the lane pitch (17.8 um) and half the fence's height (4.6 um)
+from one. The top's clusters take six rows in place of four, so that each
+is about 2.6 um wide and a spare of any kind stays within about 2 um of its
+cluster's centre, which brings the reach to about 24 um at most. Four
+central clusters serve the central registers cut into four groups of equal
+count from west to east. Each stands where its group's farthest register
+is nearest, the centre of the group's extent along both diagonals, and
+takes the name of the unit with most registers in
 their group. 36 clusters hold 828 cells and 114.4 um2, 2.2% of the top's
 5,274 um2 of own cells (release 1.2, run 31). The central units' registers
 interleave over one fence 142 um wide (the crossing's alone span 114 um), so
