@@ -622,6 +622,170 @@ What changes:
   under the levels' own names), and the tile's own port budgets are those
   of the plan's section on the grade.
 
+Spare cells and metal revision (release 1.3)
+============================================
+
+Release 1.3 is release 1.2 built afresh with spare cells, so that a later
+fix can be made in metal alone (runs 33 and 36). Its function, ports,
+register map, pins, outline, grid, scan ports and chain counts, clocks,
+constraints and port budgets are release 1.2's, and ID still reads
+0x52584402. For the chip:
+
+- Every tile holds 20 spare clusters and the top 36, two in each lane's
+  region of the north band and four over the central units. A cluster
+  holds six logic gates (NAND2 x2, NOR2 x2, NAND3, XOR2), five select cells
+  (AO22 x2, AOI22, OA21, AO21), two inverters and a buffer, a free TIEHI
+  and TIELO, three TIELO cells that hold the spare inputs low, and four
+  scan flops. All are LVT. The spare list of each level, with cluster,
+  instance, cell, kind, clock domain and place, is in the hand-off
+  (``rxdsp_tile_spares.csv``, ``rxdsp_top_spares.csv``).
+- The spare gates and ties are fixed in place and ``dont_touch`` in the
+  databases. Their outputs are open and their inputs tied, and a tool of the
+  chip's flow must not remove them as unloaded.
+- The spare flops are scan flops on the clock trees (the tile's tree, and
+  at the top each lane's gated tree, the bus stage's gated tree, the lane's
+  free branch, the central core tree and ``clk_fabric``), with D tied low.
+  They lie in the scan chains, so the core chains now hold 6,691 to 6,709
+  flops and the fabric chain 96 (release 1.2: 6,512 to 6,532 and 88). The
+  chain ports and order through the tiles are unchanged, and ATPG patterns
+  must be generated again for release 1.3.
+- Bits 7:0 of ID come from a TIEHI and a TIELO for each bit, side by side
+  next to the AHB slave (``u_ahb.u_revision.g_bit[n].u_high`` and
+  ``u_low``). A later revision moves each changed bit's wire from one tie to
+  the other in metal.
+- A metal-only fix may change signal wires and vias on M2 to M5 (V1 to V4)
+  in the tile and M2 to M7 (V1 to V6) at the top, never M1, the supply
+  straps or a pin. The plan's section "Spare cells and metal-only changes"
+  gives how a fix is mapped onto the spares and checked.
+
+The boundary, measured again on release 1.3 (level report and flat timing
+of runs 33 and 36):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Port registers
+     - Mean insertion (ns)
+     - Earliest (ns)
+     - Latest (ns)
+     - Skew (ps)
+   * - ``clk_core``
+     - SS
+     - 1,759
+     - 0.484
+     - 0.448
+     - 0.496
+     - 47.5
+   * - ``clk_core``
+     - TT
+     - 1,759
+     - 0.369
+     - 0.340
+     - 0.378
+     - 38.1
+   * - ``clk_core``
+     - FF
+     - 1,759
+     - 0.305
+     - 0.279
+     - 0.313
+     - 33.4
+   * - ``clk_fabric``
+     - SS
+     - 68
+     - 0.090
+     - 0.089
+     - 0.090
+     - 1.1
+   * - ``clk_fabric``
+     - TT
+     - 68
+     - 0.066
+     - 0.065
+     - 0.067
+     - 1.4
+   * - ``clk_fabric``
+     - FF
+     - 68
+     - 0.052
+     - 0.051
+     - 0.053
+     - 1.8
+
+The link output registers lie within 18.2 ps of their mean at SS, 14.9 ps
+at TT and 13.0 ps at FF (release 1.2: 10.7, 9.0 and 7.6 ps), against the
+specification's 30 ps. The tiles' registers arrive 19.0 ps after the mean
+of the top's own at SS, 14.1 ps at TT and 12.0 ps at FF.
+
+Worst slack of each port group in the functional mode, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ns)
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``adc_*`` in
+     - 0.355
+     - 0.061
+     - 0.182
+     - 0.243
+     - 0.078
+     - 0.044
+     - 0.021
+   * - ``link_standby_req`` in
+     - 0.445
+     - 0.018
+     - 0.111
+     - 0.161
+     - 0.079
+     - 0.048
+     - 0.033
+   * - ``link_*`` out
+     - 0.445
+     - 0.127
+     - 0.194
+     - 0.227
+     - 0.074
+     - 0.050
+     - 0.035
+   * - ``ahb_*`` in
+     - 1.1
+     - 0.697
+     - 0.925
+     - 1.051
+     - 0.039
+     - 0.021
+     - 0.013
+   * - ``rst_fabric_n`` in
+     - 1.1
+     - 0.901
+     - 1.057
+     - 1.142
+     - 0.104
+     - 0.067
+     - 0.048
+   * - ``ahb_*`` out
+     - 1.1
+     - 1.105
+     - 1.196
+     - 1.247
+     - 0.121
+     - 0.078
+     - 0.053
+
+Flat timing of the top with its sixteen tiles meets setup by 13.4 ps at SS
+and hold by 9.7 ps at FF, and the DFE loop keeps 311.7 ps in every tile.
+``make handoff-1-3`` gathers release 1.3's views as ``make handoff-1-2``
+does release 1.2's, with the spare lists beside them.
+
 Views and how to rebuild them
 =============================
 

@@ -363,6 +363,62 @@ only once the level is routed. Area is the standard-cell area.
      - 5,274
      - grade_top.rst
 
+   * - 32
+     - tile
+     - release 1.3, first spare mix, routed, sign-off stopped on its netlist
+     - +0.01
+     - 0
+     - +1.81
+     - 1 track on 1 edge
+     - 0
+     - not recorded
+     - not recorded
+     - spares_1_3.rst
+   * - 33
+     - tile
+     - release 1.3, reviewed spare mix, GDS, sign-off
+     - +0.34
+     - 0
+     - +1.34
+     - 1 track on 1 edge
+     - 0
+     - 22,774
+     - 3,290
+     - spares_1_3.rst
+   * - 34
+     - top
+     - release 1.3 on run 33's tile, lane clusters at register centroids
+     - +32.99
+     - 0
+     - +11.61
+     - not recorded
+     - 0
+     - not recorded
+     - 5,309
+     - spares_1_3.rst
+   * - 35
+     - top
+     - as run 34, clusters nearest their farthest register
+     - +21.87
+     - 0
+     - +10.85
+     - not recorded
+     - 0
+     - not recorded
+     - 5,396
+     - spares_1_3.rst
+   * - 36
+     - top
+     - as run 34, clusters at the centres of the lane fences' halves, GDS,
+       sign-off
+     - +27.52
+     - 0
+     - +10.81
+     - 2 tracks on 1 edge
+     - 0
+     - 38,563
+     - 5,297
+     - spares_1_3.rst
 
 Other records
 =============
@@ -390,3 +446,7 @@ new layout, so they have no row above:
   clean-checkout release run at 800 ps, with releases 1.0 and 1.1 rebuilt
   beside it, and the earlier run of commit a826f41 that stopped in the own
   checks.
+- ``spares_1_3.rst``: release 1.3's builds with spare cells (runs 32 to 36),
+  the spare check, and the own checks and equivalence on the working build.
+- ``signoff_rxdsp_tile_1_3.rst`` and ``signoff_rxdsp_top_1_3.rst``:
+  excerpts of the sign-off runs of release 1.3's tile and top.

@@ -1,0 +1,140 @@
+=====================================
+Release 1.3: spare cells in the build
+=====================================
+
+Release 1.3 is release 1.2 built afresh with spare clusters added after
+global placement and the revision byte of ID on tie cells (the plan's
+section "Spare cells and metal-only changes"). Runs 32 to 36 were built by
+make from the working tree on the way to commit 24c9cde, whose scripts give
+runs 33 and 36 (final DEFs ``9642e19e...`` for the tile and ``c65107d1...``
+for the top, sha256). Each level's synthesis is
+release 1.2's (the tile's netlist is the same, 20,372 cells), so the spares
+and their effect on placement, the tree and repair are the only change.
+
+Run 32: the tile's first clusters
+=================================
+
+The first mix (21 cells a cluster, one AO22) placed and routed at
+800 ps with +0.01 ps of setup and +1.81 ps of hold at the flow's final
+report. The sign-off stopped on its netlist reader:
+
+::
+
+   ERROR rtl  ... ERROR: Cannot add cell `\spare_adapt0_hold_0' because a signal with the same
+              name was already created
+   FAIL  parasitics  fail SS: 60 of 24994 loaded nets have no or partial parasitics (unrouted
+              or open?): spare_adapt0_hold_0, spare_adapt0_hold_1, ...
+
+Each holding tie and the net it drives had the same name, which Verilog
+does not allow. The nets were routed (the DEF holds their wires), and the
+parasitics check failed only because the names could not be told apart.
+The holding nets are now named ``spare_<cluster>_low_<n>``.
+
+Run 33: the tile with the reviewed mix
+======================================
+
+Design review finding R44 added a second AO22 and an AO21 to every cluster,
+so that a cluster takes two readable register bits (23 cells, 3.178 um2).
+The routed tile met at the flow's final report with +0.34 ps of setup and
++1.34 ps of hold, and the sign-off (``rxdsp_tile_1_3``) gave SIGNOFF PASS with
+27 checks passed, setup +0.80 ps at SS and hold +1.46 ps at FF (excerpt in
+``signoff_rxdsp_tile_1_3.rst``). The spare check passed:
+
+::
+
+   kind               count  plan  reach um  limit um  set by
+   logic                120   120     14.77     20.00  u_ffe.hold[2][0][3]$_DFF_P_
+   select               100   100     14.55     20.00  u_ffe.hold[2][0][3]$_DFF_P_
+   inverter_buffer       60    60     14.74     20.00  u_ffe.ffe_product[2][2][3][1]$_DFF_P_
+   tie                   40    40     14.69     20.00  u_ffe.hold[2][0][3]$_DFF_P_
+   flop                  80    80     15.50     20.00  u_ffe.hold[2][0][3]$_DFF_P_
+   spare area   63.57 um2 of 3290.11 um2 of cells, 1.93%
+   SPARE CHECK PASS
+
+Runs 34 to 36: the top's clusters
+=================================
+
+The top was built three times on run 33's tile, with the cluster placement
+changed each time. All three routed with no detailed-routing violation and
+met timing at the flow's final report. The first two missed the spare
+check's reach of 25 um.
+
+- Run 34 put each lane's two clusters at the centroids of the western and
+  eastern halves of the lane's registers, counted from global placement.
+  The centroids sit where the PRBS checkers crowd, away from the lane's
+  ends, and the reach of the spare ties came to 25.54 um and of the spare
+  flops to 25.87 um (``lane[2].u_lane.u_bus_stage.response_data[2]``).
+- Run 35 put each cluster where the farthest register of its half was
+  nearest, from the same global placement. Legalization and repair then
+  moved registers to the lanes' corners (``lane[12].u_lane.settings[3]``
+  stood 26.08 um from its nearest lane-gated spare flop).
+- Run 36 puts the lane clusters at the centres of the halves of each lane's
+  fence, which the lane's registers fill, so that no register can be more
+  than a quarter of the lane pitch and half the fence's height away, and
+  lays each of the top's clusters out in six rows so that it is narrow. The
+  central clusters keep run 35's placement. The spare check passed with
+  every reach at 22.03 um or less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lane clusters at
+     - Setup (ps)
+     - Hold (ps)
+     - Longest reach (um), kind
+     - Spare check
+   * - 34
+     - centroids of the lane's halves
+     - +32.99
+     - +11.61
+     - 25.87, flop
+     - FAIL
+   * - 35
+     - nearest to the farthest register, at global placement
+     - +21.87
+     - +10.85
+     - 26.08, flop
+     - FAIL
+   * - 36
+     - centres of the fence's halves, six rows
+     - +27.52
+     - +10.81
+     - 22.03, tie
+     - PASS
+
+Run 36's spare check:
+
+::
+
+   kind               count  plan  reach um  limit um  set by
+   logic                216   216     20.76     25.00  lane[5].u_lane.settings[8]$_SDFF_PP0_
+   select               180   180     20.79     25.00  lane[1].u_lane.subchannel[0].u_check.cycle_errors[1]$_SDFF_PP0_
+   inverter_buffer      108   108     21.98     25.00  lane[2].u_lane.gate_enable$_DFF_P_
+   tie                   72    72     22.03     25.00  lane[3].u_lane.u_deskew.window[4][4]$_DFF_P_
+   flop                 144   144     21.82     25.00  lane[1].u_lane.subchannel[0].u_check.cycle_errors[1]$_SDFF_PP0_
+     bus_gate            32    32
+     clk_core            40    40
+     clk_fabric           8     8
+     lane_gate           64    64
+   spare area   114.42 um2 of 5296.80 um2 of cells, 2.16%
+   revision     0x02 from 8 tie pairs, at most 0.27 um apart
+   SPARE CHECK PASS
+
+Own checks and equivalence
+==========================
+
+On runs 33 and 36, with the working build:
+
+- The 1.3 top's synthesized netlist is equal to release 1.2's RTL
+  (``make release-1-3-equivalence``: EQUIVALENT, with ``scan_en`` held at
+  0 and the tiles compared at their pins).
+- Scan shift through every chain of both placed levels: SCAN SHIFT PASS.
+  The core chains hold 6,691 to 6,709 flops and the fabric chain 96 (release
+  1.2: 6,512 to 6,532 and 88), the spare flops included.
+- Four-state reset check of the 1.3 RTL at 800 ps: XSTATE PASS.
+- Flat timing of the top with its sixteen tiles: FLAT TIMING PASS, setup
+  +13.4 ps at SS (release 1.2: +3.2 ps), now on a comparator path inside
+  the tiles, and hold +9.7 ps at FF (+11.2 ps). Every path, the tiles' ADC
+  capture registers included (R34), meets by at least those figures. The
+  DFE loop keeps +311.7 ps in every tile (+315.2 ps).
