@@ -1436,7 +1436,7 @@ gives cells of 15.5 x 16.3 um, and a point is at most 15.9 um from its
 cell's centre. Each cluster stands at the centroid of the registers in its
 grid cell, so that it follows the data flow, and takes the name of the unit
 with most registers there. With the cluster's own spread of about 3 um and
-the pull towards the centroid, the reach comes to 15 to 20 um. 20 clusters
+the pull towards the centroid, the reach comes to about 15 um. 20 clusters
 hold 460 cells and 63.6 um2, 2.0% of release 1.2's routed tile (3,217 um2
 of cells, run 27).
 

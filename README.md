@@ -2,7 +2,8 @@
 
 Shetland-RXDSP is the receive DSP of one direction of a die-to-die chiplet
 link, implemented on ASAP7 at 1.125 GHz (releases 1.0 and 1.1) and at
-1.25 GHz (release 1.2, a speed grade of release 1.1). Sixteen copies of one
+1.25 GHz (release 1.2, a speed grade of release 1.1, and release 1.3, the
+same grade with spare cells for metal-only fixes). Sixteen copies of one
 hardened tile (`rxdsp_tile`) each equalize one 4-wire group: a comparator network recovers
 the three subchannels of the orthogonal code, a 4-tap FFE and a loop-unrolled
 one-tap DFE decide four symbols per cycle, and sign-sign LMS adapts every
@@ -11,7 +12,7 @@ checkers, aligns the 192 decided bits per cycle for the link layer, serves an
 AHB-Lite register bank on the fabric clock and stops the tile clocks in link
 standby.
 
-![Routed top of release 1.2: sixteen tiles in one row under the lane logic](doc/images/rxdsp_top_1250.png)
+![Routed top of release 1.3: sixteen tiles in one row under the lane logic](doc/images/rxdsp_top_1_3.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the design review's findings
@@ -22,9 +23,50 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 | Release | `clk_core` | Content | State |
 |---|---|---|---|
+| 1.3 | 800 ps (1.25 GHz) | release 1.2 built afresh with spare cells in every tile and at the top, and the revision byte of ID on tie cells | both levels SIGNOFF PASS on the working build (runs 33 and 36) and own checks passing; the clean-checkout release run of commit 97b5420 is not finished, so 1.3 is not yet released |
 | 1.2 | 800 ps (1.25 GHz) | speed grade of 1.1: both levels built afresh at 800 ps, the standby sequencer's change | signed off, tag `v1.2` (commit 1481777) |
 | 1.1 | 889 ps (1.125 GHz) | lane FREEZE register, an ECO on 1.0's routed top | signed off, tag `v1.1` |
 | 1.0 | 889 ps (1.125 GHz) | the block | signed off, tag `v1.0` |
+
+Release 1.3 is release 1.2 built as a base that a later fix can change in
+metal alone. Every tile holds 20 clusters of spare cells and the top 36,
+two in each lane's region and four over the central units: logic gates,
+AO/OA select cells, inverters and a buffer, free tie cells and four scan
+flops each, about 2% of each level's cell area, laid out after global
+placement and held through every later stage (`flow/release_1_3`). The
+spare flops hang on their domain's clock tree and lie in the scan chains.
+Bits 7:0 of ID come from a tie-high and a tie-low for each bit behind the
+`metal_constant` wrapper (`eco/metal_revision_rtl.patch` on a copy of
+1.2's sources), so a metal change can set the next revision, and the 1.3
+top is proved equal to release 1.2's RTL. The plan's section "Spare cells
+and metal-only changes" derives the mix, the reach from a fix's timing
+budget at 800 ps and the counts, and says how a later fix is mapped onto
+the spares and checked (design review findings R42 to R52). A short own
+check (`scripts/spare_check.py`) holds each routed level to the plan's
+counts and reach and reads the revision from the layout. Every target is
+release 1.2's. The table gives release 1.3's figures from the working build
+at commit 97b5420 (runs 33 and 36, [runs/spares_1_3.rst](runs/spares_1_3.rst),
+sign-off excerpts in [runs/signoff_rxdsp_tile_1_3.rst](runs/signoff_rxdsp_tile_1_3.rst)
+and [runs/signoff_rxdsp_top_1_3.rst](runs/signoff_rxdsp_top_1_3.rst)) beside
+release 1.2's (runs 27 and 31).
+
+| Target | Specification | Release 1.3 | Release 1.2 | State |
+|---|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 800 ps | tile +0.8 ps, top +38.4 ps (sign-off); flat +13.4 ps | tile +1.1 ps, top +24.2 ps; flat +3.2 ps | met |
+| Hold at FF, 8 ps uncertainty | no negative slack | tile +1.5 ps, top +9.7 ps (sign-off); flat +9.7 ps | tile +0.6 ps, top +11.2 ps; flat +11.2 ps | met |
+| Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode at both levels and flat | met | met |
+| Throughput | 192 bits per cycle | 192, 240 Gb/s | 192, 240 Gb/s | met |
+| Latency, tile port to tile port | at most 10 cycles | 8 (tile testbench) | 8 | met |
+| DFE loop at SS, every tile | one cycle, no exception | +311.7 ps in each tile (flat) | +315.2 ps | met |
+| SLVT share | at most 32% | tile 14.0%, top 3.8% | tile 12.9%, top 3.9% | met |
+| Tile utilization | 60% at the start | 60.4% at the floorplan (release 1.2's netlist), 65.6% routed with the spares | 60.4%, 64.2% | see release 1.2 |
+| Outline, channels | 5,212 and 111,343 um2, at most 10 um | 5,211 and 111,342 um2, 8.208 um | the same | met |
+| Static IR drop | 1% tile, 2% top | tile 0.32%, top 1.79% (sign-off) | tile 0.30%, top 1.77% | met |
+| Power at TT, workload | reported | top with tiles 276.7 mW, tile 16.0 mW (sign-off) | 272.9 mW, 15.8 mW | reported |
+| Idle power | at most 15% of full load | see the release run | 4.42% | open |
+| Link output registers | within 30 ps of their mean | 18.2 ps SS, 14.9 ps TT, 13.0 ps FF | 10.7, 9.0, 7.6 ps | met |
+| Spare cells | near 2% of each level's cell area, reach 20 um in the tile and 25 um at the top (plan) | tile 460 cells, 1.93%, reach 15.5 um; top 828 cells, 2.16%, reach 22.0 um (spare check) | none | met |
+| Revision byte | 0x02 from metal-programmable cells | 0x02 from 8 tie pairs at most 0.27 um apart (spare check) | 0x02 from constants | met |
 
 Release 1.2 runs release 1.1's function with `clk_core` at 800 ps, so the
 192 bits of each cycle carry 240 Gb/s per direction. Every other target is
@@ -183,9 +225,10 @@ It runs the sign-off command's function checks on both levels (design,
 testbench, coverage and mutants), takes the tile through synthesis, floorplan
 and global placement with scan and proves that netlist equal to the RTL,
 places the top, runs the early sign-off of both placed levels, and runs the
-project's own tests (the models and the floorplan and scan check), and
-runs the lock, design and testbench checks of both of release 1.2's
-configurations and the early check of its placed tile.
+project's own tests (the models, the floorplan and scan check, and the
+spare check on the placed 1.3 tile with its bad inputs), and runs the lock,
+design and testbench checks of both levels' configurations of releases 1.2
+and 1.3 and the early check of each release's placed tile.
 
 `make tile top` builds release 1.0's two levels to GDS, and `make eco`
 builds release 1.1's top from them: it applies the patches in `eco/` to a
@@ -200,6 +243,17 @@ signoff` builds all five levels, runs the sign-off command on the tile, the
 `flat-timing`, `level-report` and `idle-power`) on the three tops, gathers
 the hand-offs and publishes the DFE loop and idle power reports into
 `runs/reports/` (`SIGNOFF_FLAGS=--release` applies the release bars).
+`make release-1-3` builds release 1.3's tile and top in `build/release_1_3`
+from a copy of 1.2's sources with `eco/metal_revision_rtl.patch`, `make
+release-1-3-equivalence` proves that top equal to 1.2's RTL, `make
+release-1-3-checks` runs the own checks and the spare check on it, `make
+handoff-1-3` gathers its views with each level's spare list, and `make
+release-1-3-pictures` draws its pictures and spare maps. `make signoff`
+rebuilds and signs off every release: releases 1.0, 1.1 and 1.2 as above
+and then release 1.3 (`make signoff-1-3`), about four and a half hours on
+eight threads. `make signoff-1-3` rebuilds and signs off release 1.3 alone,
+which rests on no other release's layout, in about an hour and a half, with
+its own checks, hand-off and reports.
 `make handoff` gathers release 1.1's views (the tile and the changed top)
 with a SHA-256 manifest, `make handoff-1-0` release 1.0's and `make
 handoff-1-2` release 1.2's. `make grade-checks` runs the own checks on the
@@ -235,7 +289,8 @@ versions and calls are kept.
 | | `+test=equalizer` | every lane's decisions against the bench's datapath model with random coefficients |
 | | `+test=lane_freeze` (release 1.1) | the FREEZE register: decode, reset, each group held, ADAPT and coefficient writes, standby, both resets, byte offsets |
 | Own checks | `scan-shift`, `xstate`, `flat-timing`, `level-report`, `idle-power` | scan chains flushed through every chain, no unknown control output after reset, flat timing with the DFE loop report, port-register skew and SLVT share, the idle-to-full-load power ratio |
-| Model and floorplan tests | `model/test_*.py`, `tests/flow` | the models' latency, access, slot, PRBS count and deskew rules, that the committed vectors are current, and the placed levels against the floorplan and scan settings |
+| | `release-1-3-spares` (release 1.3) | the spare count by kind and cluster, the reach from every register to the nearest spare of each kind, the holding of every spare, and the revision byte with its tie pairs, against the plan's figures |
+| Model and floorplan tests | `model/test_*.py`, `tests/flow` | the models' latency, access, slot, PRBS count and deskew rules, that the committed vectors are current, the placed levels against the floorplan and scan settings, and the spare check on the placed 1.3 tile and on bad inputs (a cluster removed, an input off its tie, a tighter reach, a cut DEF, a missing LEF) |
 
 Every bench takes the core period as `+period_ns` and passes from 0.800 to
 0.889 ns with `clk_fabric` at 2.5 ns. The four-state benches also take
@@ -248,13 +303,13 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
 
 | Folder | Content |
 |---|---|
-| `rtl/` | RTL: `tile/`, `top/`, and `cells/` with the clock gate and synchronizer wrappers |
+| `rtl/` | RTL: `tile/`, `top/`, and `cells/` with the clock gate and synchronizer wrappers and release 1.3's metal-programmable constant |
 | `model/` | bit-exact Python models and the tile vector generator |
 | `tb/` | self-checking testbenches of both levels |
 | `tests/` | vectors written by the generator (`cases/`) and the project's own tests |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts; `flow/grade/` the speed grade's own |
-| `eco/` | release 1.1's RTL and testbench changes, as patches on a copy of the 1.0 sources, and release 1.2's standby sequencer patch |
+| `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts; `flow/grade/` the speed grade's own; `flow/release_1_3/` the spare clusters and the spare plan's figures |
+| `eco/` | release 1.1's RTL and testbench changes, as patches on a copy of the 1.0 sources, release 1.2's standby sequencer patch and release 1.3's revision patch |
 | `tools/` | the tool layer: every call of the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration of both levels and the specification's limits |
 | `designs/` | the design descriptions that the sign-off reads |
@@ -262,6 +317,29 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Known weaknesses
+
+- Release 1.3's tile meets 800 ps by 0.8 ps of setup and 1.5 ps of hold
+  (sign-off), at its ADC capture registers, for the reason given below for
+  release 1.2; timed flat with the top, every path meets by 13.4 ps of
+  setup and 9.7 ps of hold.
+- The spares serve a fix only where its path has the slack that the plan's
+  cost table gives: in release 1.2's tile about a quarter of the register
+  endpoints (the ADC capture, the comparator and the FFE adder stages) have
+  less than the 75 ps that one spare gate 20 um away costs, and a fix there
+  needs new base layers. A cluster takes two readable register bits and a
+  lane four, so a change of release 1.1's size (five readable bits in
+  every lane) is beyond the spares.
+- No metal-only fix has been made on release 1.3. How a fix is mapped onto
+  the spares and checked is a plan; the sign-off's frozen table was tried
+  only by a probe on release 1.2's routed tile (one wire moved, failed with
+  its layer listed and passed without), and the supply straps that share
+  layers with a fix's wires are left to the grid and IR checks (R49).
+- The top's four central clusters serve groups of equal register count
+  rather than standing at the centroids of the AHB slave, the crossing and
+  the sequencer (R51, not adopted); the spare check holds every central
+  register within the reach.
+- Release 1.3's link output registers lie within 18.2 ps of their mean at
+  SS, against 10.7 ps in release 1.2 and the limit of 30 ps.
 
 - Release 1.2's tile meets 800 ps by 1.1 ps of setup and 0.6 ps of hold
   (sign-off), both at its ADC capture registers. The tile's ADC budget
@@ -314,10 +392,10 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
   at every core period from 0.800 to 0.889 ns, not more
   ([runs/bench_periods.rst](runs/bench_periods.rst)).
 - Four of the top's 30 drawn mutants survive its testbench, four of the
-  changed top's 51 and four of release 1.2's top's 30 (of the same four
-  kinds, none in the standby sequencer's change, whose two drawn mutants
-  were caught): two forward a request past its
-  lane, one holds a bus activity gate open, and one sets a lane's tile
+  changed top's 51, four of release 1.2's top's 30 and four of release
+  1.3's top's 30 (of the same four kinds, none in the standby sequencer's
+  change, whose two drawn mutants were caught): two forward a request past
+  its lane, one holds a bus activity gate open, and one sets a lane's tile
   access flag in every cycle. Each changes only the bus stages' clock
   activity, and no test at the ports can observe it. The top's mutant draw
   leaves out the tile, which is tested at its own level, where no mutant
