@@ -138,3 +138,23 @@ On runs 33 and 36, with the working build:
   the tiles, and hold +9.7 ps at FF (+11.2 ps). Every path, the tiles' ADC
   capture registers included (R34), meets by at least those figures. The
   DFE loop keeps +311.7 ps in every tile (+315.2 ps).
+- Level report: LEVEL REPORT PASS, SLVT 14.00% in the tile and 3.81% at
+  the top (release 1.2: 12.85% and 3.92%); the link output registers within
+  18.2 ps of their mean at SS, 14.9 ps at TT and 13.0 ps at FF (10.7, 9.0
+  and 7.6 ps); the tile 65.6% full when routed (64.2%).
+- Idle power from the workload at 800 ps: IDLE POWER PASS, 8.955 mW in
+  standby against 206.437 mW at full load at TT, 4.34% (release 1.2:
+  8.975 mW, 202.940 mW, 4.42%). The standby clock network draws 1.636 mW,
+  the spares' free and central flops included.
+- Spare check of both routed levels: SPARE CHECK PASS, as above. With a
+  plan that asks for revision 0x03 and tie pairs within 0.2 um, the check
+  on run 36 failed as it should (``revision 0x02 in the layout, plan
+  0x03`` and eight ``ties 0.27 um apart, limit 0.20 um``, exit 1). Its tests
+  on the placed tile, with their bad inputs, passed in CI.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
+97b5420 in 15 minutes 31 seconds, with the 1.3 configurations and the placed
+1.3 tile, while the release run of the same commit built its layouts and
+signed off the tile beside it. An earlier CI run of commit 24c9cde passed in
+22 minutes 1 second beside the 1.3 top's sign-off, which took most of the
+machine.

@@ -1,0 +1,46 @@
+=============
+Release notes
+=============
+
+Release 1.3
+===========
+
+Release 1.3 is the 1.25 GHz grade of release 1.2 built as a base that a
+later fix can change in metal alone. Its function, ports, register map,
+pins, outline, power grid, clocks, constraints and port budgets are release
+1.2's, and ID still reads 0x52584402.
+
+New in this release:
+
+- Spare cells in every tile (20 clusters, 460 cells, 1.9% of the tile's
+  cell area) and at the top (36 clusters, 828 cells, 2.2% of the top's own
+  cell area), each cluster with logic gates, AO/OA select cells, inverters
+  and a buffer, free tie cells and four scan flops on its region's clock
+  trees. Every register is within 20 um of a spare of each kind in the
+  tile and within 25 um at the top, for the spare flops within its own
+  clock domain. The hand-off lists every spare by cluster, kind, domain and
+  place.
+- The revision byte of ID (0x02) comes from a tie-high and a tie-low for
+  each bit, side by side next to the AHB slave, so that a metal change can
+  set the next revision.
+- The spare flops lie in the scan chains, so the chains are longer (6,691
+  to 6,709 flops in a core chain, 96 in the fabric chain) and ATPG patterns
+  must be generated again. The chain ports and order are unchanged.
+
+Changed figures, from the working build of runs 33 and 36 (release 1.2 in
+parentheses): setup at SS +0.8 ps in the tile (+1.1 ps), +38.4 ps at the top
+(+24.2 ps) and +13.4 ps flat (+3.2 ps); hold at FF +1.5 ps in the tile
+(+0.6 ps), +9.7 ps at the top (+11.2 ps) and flat (+11.2 ps); power at TT
+276.7 mW (272.9 mW); static IR drop 0.32% in the tile (0.30%) and 1.79% at
+the top (1.77%); the link output registers within 18.2 ps of their mean at
+SS (10.7 ps); idle power 4.34% of full load at TT (4.42%). The clock's mean insertion at the port registers is 0.484 ns
+at SS (0.496 ns); the integration notes give every corner and port group.
+
+A fix in metal may change signal wires and vias on M2 to M5 in the tile and
+M2 to M7 at the top, never M1, the supply straps or a pin. The plan's
+section "Spare cells and metal-only changes" gives how a fix is mapped onto
+the spares and checked, and which paths have the slack for one. No such fix
+has been made yet.
+
+``make signoff-1-3`` rebuilds and signs off this release from a clean
+checkout, and ``make handoff-1-3`` gathers its views.

@@ -63,7 +63,7 @@ release 1.2's (runs 27 and 31).
 | Outline, channels | 5,212 and 111,343 um2, at most 10 um | 5,211 and 111,342 um2, 8.208 um | the same | met |
 | Static IR drop | 1% tile, 2% top | tile 0.32%, top 1.79% (sign-off) | tile 0.30%, top 1.77% | met |
 | Power at TT, workload | reported | top with tiles 276.7 mW, tile 16.0 mW (sign-off) | 272.9 mW, 15.8 mW | reported |
-| Idle power | at most 15% of full load | see the release run | 4.42% | open |
+| Idle power | at most 15% of full load | 8.955 mW against 206.437 mW at TT, 4.34% (idle power check) | 4.42% | met |
 | Link output registers | within 30 ps of their mean | 18.2 ps SS, 14.9 ps TT, 13.0 ps FF | 10.7, 9.0, 7.6 ps | met |
 | Spare cells | near 2% of each level's cell area, reach 20 um in the tile and 25 um at the top (plan) | tile 460 cells, 1.93%, reach 15.5 um; top 828 cells, 2.16%, reach 22.0 um (spare check) | none | met |
 | Revision byte | 0x02 from metal-programmable cells | 0x02 from 8 tie pairs at most 0.27 um apart (spare check) | 0x02 from constants | met |
