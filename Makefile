@@ -1148,3 +1148,25 @@ define publish_reports_1_3
 cp $(R13_CHECKS)/flat_timing/dfe_loop.txt $(REPORTS)/release_1_3/dfe_loop_slack.txt
 cp $(R13_CHECKS)/idle_power/idle_ratio.txt $(REPORTS)/release_1_3/idle_power_ratio.txt
 endef
+
+# A METAL-ONLY REVISION, AS A PROBE
+# Bit 0 of the revision byte moved onto its tie-high in metal on release 1.3's routed top, and the result held
+# by the sign-off's frozen table to the 1.3 top's cells, fill, ports, pins and outline and to its M8 and M9
+# wires. M1 is not held, since the new connection reaches the tie's M1 pin through a new via on it. The
+# probe tries the plan's way of making a fix on the revision cells; no release takes it.
+R13_PROBE := $(R13)/revision_probe
+
+.PHONY: release-1-3-revision-probe
+
+release-1-3-revision-probe: release-1-3
+	@mkdir -p $(R13_PROBE)
+	$(call run_layout,flow/release_1_3/top/revision_probe.tcl,$(R13_PROBE)/revision.log,$(R13_TILE_ENV) FLOW_DB=$(R13_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) FLOW_OUT=$(R13_PROBE)/revision)
+	@printf '%s\n' 'include = ["signoff/rxdsp_top.limits.toml", "signoff/rxdsp_top.bumps.toml"]' \
+	  'design = "designs/rxdsp_top_1_3.json"' '' '[files]' 'synth = "$(R13_TOP)/synth.v"' \
+	  'def = "$(R13_PROBE)/revision.def"' 'gds = "$(R13_TOP)/final.gds"' '' '[[mode]]' 'name = "func"' \
+	  'sdc = ["$(GRADE_TOP_SDC)"]' '' '[[macro]]' 'name = "rxdsp_tile"' 'lef = "$(R13_TILE_VIEW_DIR)/rxdsp_tile.lef"' \
+	  'gds = "$(R13_TILE)/final.gds"' '' '[frozen]' 'start = "$(R13_TOP)/final.def"' \
+	  'keep = ["base_layers", "ports", "pins", "pin_order", "outline"]' 'layers = ["M8", "M9"]' \
+	  'reason = "a metal-only revision keeps every cell and filler in place and the supply-only layers"' \
+	  > $(R13_PROBE)/revision.toml
+	signoff run $(R13_PROBE)/revision.toml --only frozen --out $(R13_PROBE)/signoff

@@ -541,8 +541,11 @@ counts and area shares recomputed without fault.
      - m
      - The plan states that the fix routes only the touched signal nets,
        that the sign-off's grid and IR checks run on the fixed layout, and
-       that a tile fix runs the top's sign-off and flat timing again.
-     - none yet: no fix has been made
+       that a tile fix runs the top's sign-off and flat timing again. A
+       probe of a metal revision showed that M1 cannot be held either (a
+       new V1 via counts on it), so the table holds M8 and M9 at the top.
+     - ``make release-1-3-revision-probe`` (frozen check passed with M8
+       and M9, failed with M1); no real fix has been made
    * - R50
      - Each revision bit's idle tie has no net, so placement could leave it
        anywhere; and the plan did not say how the routed netlists, with

@@ -1575,8 +1575,9 @@ A later metal fix
 -----------------
 
 A fix changes only signal wires and vias: M2 to M5 with V1 to V4 in the
-tile, M2 to M7 with V1 to V6 at the top. M1 holds the cells' own pins and
-the rails and stays, as do the power straps on M4 to M9 and every pin. A
+tile, M2 to M7 with V1 to V6 at the top. M1's own shapes, the cells' pins
+and the rails, stay, though a new connection to a pin adds a V1 via on
+it. The power straps on M4 to M9 and every pin stay too. A
 fix is made as a scripted ECO on release 1.3's routed database, as release
 1.1's was on release 1.0's:
 
@@ -1593,17 +1594,24 @@ fix is made as a scripted ECO on release 1.3's routed database, as release
 4. The fix's own sign-off configuration has a ``[frozen]`` table that
    starts from release 1.3's final DEF and keeps ``base_layers`` (the same
    cells in the same places, fill too), ``ports``, ``pins``, ``pin_order``
-   and ``outline``, with ``layers = ["M1"]`` in the tile, and ``["M1",
-   "M8", "M9"]`` at the top, the layers whose wires must not change. The
-   sign-off compares those layers' wires with the start and fails on any
-   change (a probe on the grade's routed tile, with one M3 wire moved to
-   M4, failed the table with M3 listed and passed it with M2 listed).
-   The supply straps on M2 to M7 share layers with the fix's wires, so the
-   table cannot hold them. The fix's stage removes and routes only the
+   and ``outline``, and at the top ``layers = ["M8", "M9"]``, the layers
+   whose wires and vias must not change. The sign-off compares those
+   layers with the start and fails on any change (a probe on the grade's
+   routed tile, with one M3 wire moved to M4, failed the table with M3
+   listed and passed it with M2 listed). M1 cannot be listed, since the
+   check counts the new V1 via onto a reconnected pin as a change of M1
+   (the revision probe below). The supply straps on M2 to M7 share layers
+   with the fix's wires, so the table cannot hold them either. The fix's stage removes and routes only the
    touched signal nets, and the sign-off's grid and IR checks run on the
    fixed layout.
 5. A fix in the tile changes its timing views, so the top's sign-off and
    flat timing run again with the fixed tile.
+
+``make release-1-3-revision-probe`` tries this on the revision cells: it
+moves bit 0 of the revision byte from its tie-low to the tie-high beside
+it on the routed 1.3 top, routes that net again, and runs the sign-off's
+frozen check with the table above against the 1.3 top. No release takes
+the probe's layout.
 
 Build
 -----

@@ -158,3 +158,31 @@ CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
 signed off the tile beside it. An earlier CI run of commit 24c9cde passed in
 22 minutes 1 second beside the 1.3 top's sign-off, which took most of the
 machine.
+
+Probe: a metal-only revision
+============================
+
+``make release-1-3-revision-probe`` tries the plan's way of making a fix on
+the revision cells of run 36. It moves bit 0 of the revision byte from its
+tie-low to the tie-high beside it, destroys that net's wires and routes it
+again by incremental global and detailed routing (0 violations, about a
+minute), then runs the sign-off's frozen check against run 36's final DEF.
+The spare check, given a plan that asks for 0x03, reads ``revision 0x03
+from 8 tie pairs`` from the probe's layout.
+
+With ``keep = ["base_layers", "ports", "pins", "pin_order", "outline"]``
+and ``layers = ["M1", "M8", "M9"]``, as the plan first said, the check
+failed on M1 alone:
+
+::
+
+   FAIL  frozen       7 of 8 items passed, 132 s
+           fail layer/M1: 1 changes: u_ahb._091_ (VIA12 new at 539.919 94.077)
+
+The new connection reaches the tie-high's M1 pin through a new V1 via,
+which the check counts on M1, so a fix cannot hold M1 in the table. With
+``layers = ["M8", "M9"]`` the check passed (``PASS  frozen  7 of 7 items
+passed``): every cell and filler stayed in place, and the ports, pins,
+outline and supply-only layers are unchanged. The plan now lists only M8
+and M9. The probe's layout was not signed off beyond the frozen check, and
+no release takes it.

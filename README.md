@@ -247,8 +247,9 @@ the hand-offs and publishes the DFE loop and idle power reports into
 from a copy of 1.2's sources with `eco/metal_revision_rtl.patch`, `make
 release-1-3-equivalence` proves that top equal to 1.2's RTL, `make
 release-1-3-checks` runs the own checks and the spare check on it, `make
-handoff-1-3` gathers its views with each level's spare list, and `make
-release-1-3-pictures` draws its pictures and spare maps. `make signoff`
+handoff-1-3` gathers its views with each level's spare list, `make
+release-1-3-pictures` draws its pictures and spare maps, and `make
+release-1-3-revision-probe` tries a metal-only revision on its routed top. `make signoff`
 rebuilds and signs off every release: releases 1.0, 1.1 and 1.2 as above
 and then release 1.3 (`make signoff-1-3`), about four and a half hours on
 eight threads. `make signoff-1-3` rebuilds and signs off release 1.3 alone,
@@ -329,11 +330,15 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
   needs new base layers. A cluster takes two readable register bits and a
   lane four, so a change of release 1.1's size (five readable bits in
   every lane) is beyond the spares.
-- No metal-only fix has been made on release 1.3. How a fix is mapped onto
-  the spares and checked is a plan; the sign-off's frozen table was tried
-  only by a probe on release 1.2's routed tile (one wire moved, failed with
-  its layer listed and passed without), and the supply straps that share
-  layers with a fix's wires are left to the grid and IR checks (R49).
+- No functional metal-only fix has been made on release 1.3. How a fix is
+  mapped onto the spares and checked is a plan. Two probes tried its
+  checks: one wire moved on release 1.2's routed tile (the frozen table
+  failed with its layer listed and passed without), and a metal revision
+  to 0x03 on the 1.3 top (`make release-1-3-revision-probe`: the frozen
+  table passed with base layers, pins, outline, M8 and M9 held, and failed
+  with M1 held, since a new V1 via counts on M1). The supply straps that
+  share layers with a fix's wires are left to the grid and IR checks
+  (R49).
 - The top's four central clusters serve groups of equal register count
   rather than standing at the centroids of the AHB slave, the crossing and
   the sequencer (R51, not adopted); the spare check holds every central
