@@ -27,7 +27,7 @@ New in this release:
   to 6,709 flops in a core chain, 96 in the fabric chain) and ATPG patterns
   must be generated again. The chain ports and order are unchanged.
 
-Changed figures, from the working build of runs 33 and 36 (release 1.2 in
+Changed figures, from the release run of commit 7d057a8 on the layouts of runs 33 and 36, the same as the working build's (release 1.2 in
 parentheses): setup at SS +0.8 ps in the tile (+1.1 ps), +38.4 ps at the top
 (+24.2 ps) and +13.4 ps flat (+3.2 ps); hold at FF +1.5 ps in the tile
 (+0.6 ps), +9.7 ps at the top (+11.2 ps) and flat (+11.2 ps); power at TT

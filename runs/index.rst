@@ -450,3 +450,6 @@ new layout, so they have no row above:
   the spare check, and the own checks and equivalence on the working build.
 - ``signoff_rxdsp_tile_1_3.rst`` and ``signoff_rxdsp_top_1_3.rst``:
   excerpts of the sign-off runs of release 1.3's tile and top.
+- ``release_1_3.rst``: release 1.3 (tag ``v1.3``, commit 7d057a8): its
+  clean-checkout release run with releases 1.0 to 1.2 rebuilt beside it,
+  the hand-off gathered again on a clean tree, and CI.

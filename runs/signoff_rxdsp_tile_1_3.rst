@@ -2,46 +2,47 @@
 Sign-off of release 1.3's tile (run 33, excerpt)
 ================================================
 
-The run of ``rxdsp_tile_1_3`` with ``--record`` on run 33's layout, in the
-working build at commit 24c9cde, as the command printed its check lines,
-figures and verdict. Notes are left out. The record check wrote the figures
-into ``runs/signoff.csv`` in this run, so it stands as not applicable here.
+The release run of ``rxdsp_tile_1_3`` (``--release``) in the clean-checkout
+``make signoff`` of commit 7d057a8 (released as ``v1.3``), on run 33's layout, as the
+command printed its check lines, figures and verdict. Notes are left out.
+The record check passed against the figures that the working build's
+run with ``--record`` wrote into ``runs/signoff.csv``, which are the same.
 
 ::
 
-    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
-    N/A   antenna      the kit has no antenna rules
     N/A   macros       the layout holds no macro
-    PASS  placement    4 of 4 items passed, 13 s
-    PASS  grid         7 of 7 items passed, 23 s
-    PASS  size         2 of 2 items passed, 27 s
-    PASS  structure    7 of 7 items passed, 29 s
-    PASS  design       14 of 14 items passed, 31 s
-    PASS  crossings    2 of 2 items passed, 55 s
-    PASS  bench        14 of 14 items passed, 61 s
-    PASS  equiv        5 of 5 items passed, 69 s
-    PASS  electrical   13 of 13 items passed, 70 s
-    PASS  parasitics   3 of 3 items passed, 71 s
-    PASS  slack        30 of 30 items passed, 72 s
-    PASS  coverage     3 of 3 items passed, 72 s
-    PASS  corners      11 of 11 items passed, 72 s
-    PASS  mutants      2 of 2 items passed, 95 s
-    PASS  routing      6 of 6 items passed, 104 s
-    PASS  lvs          7 of 7 items passed, 114 s
-    PASS  constrained  19 of 19 items passed, 169 s
-    PASS  exceptions   3 of 3 items passed, 169 s
-    PASS  clocks       10 of 10 items passed, 170 s
-    PASS  sdc          20 of 20 items passed, 170 s
-    PASS  gatesim      22 of 22 items passed, 211 s
-    PASS  drc          3 of 3 items passed, 232 s
-    PASS  power        3 of 3 items passed, 245 s
-    PASS  ir           2 of 2 items passed, 267 s
-    PASS  rtl          6 of 6 items passed, 339 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 10 s
+    PASS  grid         7 of 7 items passed, 17 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  design       14 of 14 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 20 s
+    PASS  crossings    2 of 2 items passed, 38 s
+    PASS  equiv        5 of 5 items passed, 40 s
+    PASS  bench        14 of 14 items passed, 42 s
+    PASS  coverage     3 of 3 items passed, 46 s
+    PASS  parasitics   3 of 3 items passed, 52 s
+    PASS  electrical   13 of 13 items passed, 53 s
+    PASS  corners      11 of 11 items passed, 53 s
+    PASS  slack        30 of 30 items passed, 53 s
+    PASS  routing      6 of 6 items passed, 66 s
+    PASS  lvs          7 of 7 items passed, 74 s
+    PASS  exceptions   3 of 3 items passed, 122 s
+    PASS  constrained  19 of 19 items passed, 122 s
+    PASS  clocks       10 of 10 items passed, 122 s
+    PASS  sdc          20 of 20 items passed, 122 s
+    PASS  gatesim      22 of 22 items passed, 126 s
+    PASS  mutants      2 of 2 items passed, 150 s
+    PASS  power        3 of 3 items passed, 158 s
+    PASS  drc          3 of 3 items passed, 173 s
+    PASS  ir           2 of 2 items passed, 176 s
+    PASS  rtl          6 of 6 items passed, 322 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
-    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    PASS  record       15 of 15 items passed, 0 s
     figures: bench_latency_cycles=8 synth_cells=20372 die_area_um2=5211 core_area_um2=5054.8 cell_area_um2=3290.1 wire_length_um=92151 power_mw=16.035 period_ns=0.8 setup_slack_ns=0.000801 hold_slack_ns=0.001463 timed_endpoints=11730 exceptions=2 excepted_endpoints=0
-    SIGNOFF PASS rxdsp_tile_1_3: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rxdsp_tile_1_3: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

@@ -23,7 +23,7 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 | Release | `clk_core` | Content | State |
 |---|---|---|---|
-| 1.3 | 800 ps (1.25 GHz) | release 1.2 built afresh with spare cells in every tile and at the top, and the revision byte of ID on tie cells | both levels SIGNOFF PASS on the working build (runs 33 and 36) and own checks passing; the clean-checkout release run of commit 97b5420 is not finished, so 1.3 is not yet released |
+| 1.3 | 800 ps (1.25 GHz) | release 1.2 built afresh with spare cells in every tile and at the top, and the revision byte of ID on tie cells | signed off, tag `v1.3` (commit 7d057a8): one clean-checkout release run, SIGNOFF PASS at every level of every release and every own check passing ([runs/release_1_3.rst](runs/release_1_3.rst)) |
 | 1.2 | 800 ps (1.25 GHz) | speed grade of 1.1: both levels built afresh at 800 ps, the standby sequencer's change | signed off, tag `v1.2` (commit 1481777) |
 | 1.1 | 889 ps (1.125 GHz) | lane FREEZE register, an ECO on 1.0's routed top | signed off, tag `v1.1` |
 | 1.0 | 889 ps (1.125 GHz) | the block | signed off, tag `v1.0` |
@@ -44,8 +44,8 @@ budget at 800 ps and the counts, and says how a later fix is mapped onto
 the spares and checked (design review findings R42 to R52). A short own
 check (`scripts/spare_check.py`) holds each routed level to the plan's
 counts and reach and reads the revision from the layout. Every target is
-release 1.2's. The table gives release 1.3's figures from the working build
-at commit 97b5420 (runs 33 and 36, [runs/spares_1_3.rst](runs/spares_1_3.rst),
+release 1.2's. The table gives release 1.3's figures from its release run
+of commit 7d057a8 (tag `v1.3`, [runs/release_1_3.rst](runs/release_1_3.rst); the layouts of runs 33 and 36, the same as the working build's, [runs/spares_1_3.rst](runs/spares_1_3.rst),
 sign-off excerpts in [runs/signoff_rxdsp_tile_1_3.rst](runs/signoff_rxdsp_tile_1_3.rst)
 and [runs/signoff_rxdsp_top_1_3.rst](runs/signoff_rxdsp_top_1_3.rst)) beside
 release 1.2's (runs 27 and 31).
