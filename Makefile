@@ -420,8 +420,8 @@ signoff: tile top eco grade
 	$(MAKE) -j2 own-checks-run eco-checks-run THREADS=$(CHECK_THREADS)
 	$(MAKE) grade-checks-run THREADS=$(CHECK_THREADS)
 	$(MAKE) handoff handoff-1-2
-	$(publish_reports)
 	$(MAKE) signoff-1-3
+	$(publish_reports)
 
 # The own checks of each top in order, with no prerequisites, so that make signoff runs both tops' checks
 # side by side once every layout is built, and no stage is looked at twice at once.
