@@ -107,6 +107,8 @@ CI
 CI (``.ci/run`` with an empty HOME and no other environment than PATH)
 passed on a clean clone of commit 7d057a8 in 11 minutes 40 seconds, while
 this run built its layouts and signed off releases 1.0 and 1.1.
+It passed again on a clean clone of commit 52d366b, which mends the order
+of ``make signoff``, in 14 minutes 10 seconds on an otherwise idle machine.
 
 Sign-off figures
 ================
