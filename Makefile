@@ -1170,3 +1170,104 @@ release-1-3-revision-probe: release-1-3
 	  'reason = "a metal-only revision keeps every cell and filler in place and the supply-only layers"' \
 	  > $(R13_PROBE)/revision.toml
 	signoff run $(R13_PROBE)/revision.toml --only frozen --out $(R13_PROBE)/signoff
+
+# RELEASE 1.4
+# A metal-only revision of release 1.3's top: HOLD in every lane's PRBS_CTRL and revision 0x03, as patches on a
+# copy of 1.3's sources, mapped onto 1.3's spare cells by a scripted stage on the routed 1.3 top. The tile is
+# release 1.3's.
+R14 := $(BUILD)/release_1_4
+R14_SRC := $(R14)/src
+R14_PATCHES := $(R13_PATCHES) eco/prbs_hold_rtl.patch $(wildcard eco/prbs_hold_bench.patch)
+R14_SYNTH := $(R14)/synth
+R14_TOP := $(R14)/top
+
+.PHONY: release-1-4-sources release-1-4-synth
+
+release-1-4-sources: $(R14_SRC)/stamp
+
+$(R14_SRC)/inputs.stamp: $(ECO_COPIED) $(METAL_CELLS) $(R14_PATCHES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(R14_SRC)/stamp: $(R14_SRC)/inputs.stamp
+	@rm -rf $(R14_SRC)/rtl $(R14_SRC)/tb
+	@mkdir -p $(R14_SRC)
+	@cp -r --parents $(ECO_COPIED) $(METAL_CELLS) $(R14_SRC)/
+	@for patch in $(R14_PATCHES); do patch -s -d $(R14_SRC) -p1 < $$patch || exit 1; done
+	@cp $< $@
+
+R14_TOP_RTL = $(addprefix $(R14_SRC)/,$(sort $(TOP_RTL) $(METAL_CELLS)))
+
+# SYNTHESIS OF 1.4'S RTL
+# Not laid out. It gives the changed cones against 1.3's synthesis, and the sign-off's equivalence compares
+# the fixed layout with it.
+release-1-4-synth: $(R14_SYNTH)/synth.v
+
+$(R14_SYNTH)/synth.stamp: $(R13_TILE_LIB) $(GRADE_TOP_SDC) tools/synth.tcl tools/tools.mk FORCE | $(R14_SRC)/stamp
+	$(call stamp,$@,$(filter-out FORCE,$^) $(R14_TOP_RTL),$(LIBS_SS) $(DONT_USE) $(R13_TOP_KEEP))
+
+$(R14_SYNTH)/synth.v: $(R14_SYNTH)/synth.stamp
+	@printf '%s\n' $(R14_TOP_RTL) > $(R14_SYNTH)/synth.files
+	$(call run_synth,rxdsp_top,$(R14_SYNTH),$(R14_SYNTH)/synth.files,$(GRADE_TOP_SDC),$(LIBS_SS) $(R13_TILE_LIB),rxdsp_tile,$(R13_TOP_KEEP))
+
+# THE ECO'S MAPPING
+# The change mapped onto release 1.3's spares by function, with a simulated self-check, and the slack of the
+# register pins that it reaches on release 1.3's routed top, before the change.
+R14_PLAN := $(R14)/plan
+R14_CHECKS := $(BUILD)/ownchecks_1_4
+R14_SPARES_BEFORE := $(R14_PLAN)/spares_1_3
+
+.PHONY: release-1-4-plan
+
+$(R14_PLAN)/inputs.stamp: $(R13_TOP)/final.def $(R13_TOP)/final.v scripts/spare_eco.py scripts/eco_patch.py \
+  scripts/spare_check.py $(SPARE_PLAN) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(R14_PLAN)/changes.tcl: $(R14_PLAN)/inputs.stamp
+	python3 scripts/spare_check.py --level top --def $(R13_TOP)/final.def --lef $(TECH_LEF) $(CELL_LEFS) \
+	  $(R13_TILE_VIEW_DIR)/rxdsp_tile.lef --plan $(SPARE_PLAN) --out $(R14_SPARES_BEFORE) > /dev/null
+	python3 scripts/spare_eco.py --netlist $(R13_TOP)/final.v --def $(R13_TOP)/final.def \
+	  --lef $(CELL_LEFS) $(R13_TILE_VIEW_DIR)/rxdsp_tile.lef --liberty $(LIBS_SS) \
+	  --spares $(R14_SPARES_BEFORE)/spare_list.csv --out $(R14_PLAN)
+
+$(R14_PLAN)/slack_1_3.tsv: $(R14_PLAN)/changes.tcl flow/release_1_4/top/slack.tcl
+	$(call run_layout,flow/release_1_4/top/slack.tcl,$(R14_PLAN)/slack_1_3.log,$(R13_TILE_ENV) FLOW_DB=$(R13_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) FLOW_OUT=$(R14_PLAN)/slack_1_3 ECO_ENDPOINTS=$(R14_PLAN)/endpoints.txt SLACK_OUT=$@)
+
+$(R14_PLAN)/changed_cones.txt: $(R13_TOP)/synth.v $(R14_SYNTH)/synth.v scripts/changed_cones.py scripts/spare_eco.py
+	@mkdir -p $(R14_PLAN)
+	python3 scripts/changed_cones.py --before $(R13_TOP)/synth.v --after $(R14_SYNTH)/synth.v \
+	  --lef $(CELL_LEFS) $(R13_TILE_VIEW_DIR)/rxdsp_tile.lef --liberty $(LIBS_SS) --out $@
+
+release-1-4-plan: $(R14_PLAN)/slack_1_3.tsv $(R14_PLAN)/changed_cones.txt
+
+# THE ECO STAGE
+# On release 1.3's routed top, built in the same run: spares connected, touched nets routed again, then
+# extraction and reports. The tile is release 1.3's.
+.PHONY: release-1-4 release-1-4-top
+
+$(R14_TOP)/final.stamp: $(R13_TOP)/final.odb $(R14_PLAN)/changes.tcl $(GRADE_TOP_SDC) flow/release_1_4/top/eco.tcl \
+  $(R13_TOP_STAGES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(R14_TOP)/final.odb $(R14_TOP)/final.def $(R14_TOP)/final.v &: $(R14_TOP)/final.stamp
+	@mkdir -p $(R14_TOP)
+	$(call run_layout,flow/release_1_4/top/eco.tcl,$(R14_TOP)/final.log,$(R13_TILE_ENV) FLOW_DB=$(R13_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) ECO_CHANGES=$(R14_PLAN)/changes.tcl FLOW_OUT=$(R14_TOP)/final)
+
+$(R14_TOP)/gds.stamp: $(R14_TOP)/final.def $(R13_TILE)/final.gds $(R13_TILE_VIEW_DIR)/rxdsp_tile.lef flow/lib/stream.py FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(R14_TOP)/final.gds: $(R14_TOP)/gds.stamp
+	$(call stream_gds,$(R14_TOP)/final.def,$@,rxdsp_top,$(R13_TILE_VIEW_DIR)/rxdsp_tile.lef,$(R13_TILE)/final.gds)
+
+$(R14_TOP)/slack.tsv: $(R14_TOP)/final.odb $(R14_PLAN)/endpoints.txt flow/release_1_4/top/slack.tcl
+	$(call run_layout,flow/release_1_4/top/slack.tcl,$(R14_TOP)/slack.log,$(R13_TILE_ENV) FLOW_DB=$(R14_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) FLOW_OUT=$(R14_TOP)/slack ECO_ENDPOINTS=$(R14_PLAN)/endpoints.txt SLACK_OUT=$@)
+
+release-1-4-top: $(R14_TOP)/final.gds $(R14_TOP)/slack.tsv
+release-1-4: release-1-3 release-1-4-synth release-1-4-top
+
+# The plan's mapping table, committed in doc/ with the plan. Rebuild it with make release-1-4-mapping after
+# the mapping changes.
+.PHONY: release-1-4-mapping
+
+release-1-4-mapping: $(R14_PLAN)/slack_1_3.tsv
+	python3 scripts/eco_mapping.py --changes $(R14_PLAN)/changes.csv --slack $(R14_PLAN)/slack_1_3.tsv \
+	  --out doc/release_1_4_mapping.csv

@@ -1635,6 +1635,211 @@ the DFE loop of every tile, the level report and the idle power ratio, and
 the spare check of both levels.
 
 
+Release 1.4
+===========
+
+Release 1.4 is the first change made in metal alone. It adds HOLD, bit 3 of
+every lane's PRBS_CTRL, and sets the revision byte of ID to 0x03. The tile
+is release 1.3's, and its DEF is unchanged. At the top every cell, filler and
+tree stays where release 1.3 put it, and the change is made by rewiring 1.3's
+spare cells and one revision tie. Every target is release 1.3's, with
+``clk_core`` at 800 ps.
+
+HOLD stops a lane's three error counters so that software can read them as
+one snapshot. The checkers keep running. In the RTL
+(``eco/prbs_hold_rtl.patch`` on a copy of 1.3's sources) the lane's count
+enable becomes ``prbs_enable & (fill == 32) & ~prbs_hold``, so each
+checker's error register takes 0 in a held cycle and the counter adds
+nothing. HOLD loads with PRBS_CTRL's other bits, resets with them, and reads
+back in bit 3 of PRBS_CTRL.
+
+Changed cones
+-------------
+
+Synthesis of 1.3's and 1.4's RTL, both at 800 ps, and a simulation of both
+netlists on the same register values (``scripts/changed_cones.py``, 4,096
+patterns with the bus requests biased to each lane's PRBS_CTRL) give the
+changed next states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Change
+   * - ``prbs_hold`` in each lane
+     - 16
+     - new
+   * - ``cycle_errors`` of every checker
+     - 144
+     - gated by HOLD through the lane's count enable
+   * - ``response_data[3]`` of each lane's bus stage
+     - 16
+     - takes HOLD on a PRBS_CTRL access
+
+The revision byte changes no register: bit 0 of ID's read word comes from
+the ``metal_constant`` wrapper, whose net moves from the tie-low to the
+tie-high beside it. No other register, port or output changes.
+
+Mapping
+-------
+
+``scripts/spare_eco.py`` maps the change onto release 1.3's routed netlist.
+It does not copy synthesized gates, since 1.3's netlist has no free cell of
+most of their kinds. It finds, by simulating 1.3's routed netlist on the
+same biased patterns, the existing nets that carry each signal that the
+change reads, and builds the new logic from the lane's spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Gate
+     - Spare
+     - Function and inputs
+   * - HOLD
+     - SDFHx1, lane-gated
+     - D from the load gate; QN is ~HOLD
+   * - select
+     - AOI22x1
+     - ``~(write & ~wdata[3] | ~write & ~HOLD)``, which is ``write ? wdata[3]
+       : HOLD``, from the write strobe of PRBS_CTRL, its complement, the
+       complement of write data bit 3 and QN
+   * - load
+     - OA21x2
+     - ``select & ~reset`` (A2 stays on its holding tie-low), into HOLD's D
+   * - count
+     - AO22x1
+     - ``enable & ~HOLD`` (B1 and B2 on the tie-low); where the lane's
+       netlist carries the enable's complement, ``~enable | HOLD`` with A2
+       and B2 on the cluster's free tie-high
+   * - hold
+     - INVx2
+     - HOLD from QN, only in a lane with a complemented enable
+   * - write
+     - INVx2
+     - the write strobe from its complement, only in lane 13
+   * - mask
+     - NOR2x1
+     - ``address == PRBS_CTRL & HOLD``, from the address decode's complement
+       and QN
+   * - read
+     - AO21x1
+     - ``mask & access | old bit 3``, into the response register's bit 3
+
+The kit's scan flop has only QN, so HOLD is used in its complemented form
+wherever a gate can take it so: the select and count gates and the mask
+take QN directly. An inverter is spent only where a lane's count enable
+exists as its complement alone (lanes 0, 10, 12 and 15). Each input net is
+taken at the copy nearest the spare (the nearest buffer of a buffered net),
+and a gate goes to whichever of the lane's two clusters is nearest the path
+that it joins: the HOLD flop and its two gates near the lane's PRBS_CTRL
+flops, a count gate near the enable's driver, and the mask and read gates
+near the response register. Every root of the count enable is gated, a
+root being a net of the enable's function that is not a buffer of another.
+Lanes 10 and 12 compute the enable twice, in both polarities, and take two
+count gates each.
+
+The script checks its own result by simulation before it writes anything:
+with the change applied to a copy of 1.3's netlist, HOLD's next state, the
+read bit and the next state of all 144 error registers equal the RTL's
+functions on the patterns, and no other register of a lane changes. A
+failing check stops the build. The sign-off's equivalence and RTL checks,
+against 1.4's synthesis and RTL, are the proof.
+
+The change takes 103 spares: 16 flops, 16 AOI22, 16 OA21, 18 AO22, 16 NOR2,
+16 AO21 and 5 inverters. No lane needs more than either of its clusters
+holds, and no cell is left dead, since the change adds logic and removes
+none. The tie-low of revision bit 0 loses its net and stays in place.
+
+The HOLD flops, each on its lane's gated tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Spare
+   * - 0
+     - ``spare_lane0w_flop_0``
+   * - 1, 4, 11, 15
+     - ``spare_laneNw_flop_1``
+   * - 3, 8, 12, 13
+     - ``spare_laneNe_flop_0``
+   * - 2, 5, 6, 7, 9, 10, 14
+     - ``spare_laneNe_flop_1``
+
+The flop keeps its place in its lane's scan chain, so the chains keep their
+length and order, and the scan flush tests HOLD with the other flops. Its
+clock is the lane's gated clock, so HOLD keeps its value while the lane is
+stopped in standby, as PRBS_CTRL's other bits do.
+
+The mapping table below gives every spare with its reach (the farthest cell
+of the path that it joins) and the worst setup slack at SS on 1.3's
+extracted top of the register pins that its path reaches: the PRBS_CTRL
+enable flop for HOLD's next state (the same write decode), the lane's worst
+error register for a count gate, and the response register for the read
+gates. The estimate after the change takes the reach table of "Clusters and
+reach" (31 ps for each gate in series and 2.2 ps for each um of reach).
+The lowest estimate is +35 ps, on lane 15's count gate (27 um from the
+enable's loads, 126 ps before), so every path is expected to close with
+margin and none needs a second mapping. The table is written by ``make
+release-1-4-mapping`` (``scripts/eco_mapping.py``) from the plan stage's
+results.
+
+.. csv-table:: Release 1.4 mapping
+   :file: release_1_4_mapping.csv
+   :header-rows: 1
+
+A lane whose clusters could not serve the change would take the spares of
+its other cluster, then another gating point (the enable's loads or a
+checker's error register) or another function (a NAND2 and an inverter for
+an AND), and never an added cell. After three such attempts it would stay
+on the pending list, and that lane would need new base layers. No lane
+needed this.
+
+The ECO stage
+-------------
+
+``flow/release_1_4/top/eco.tcl`` runs on release 1.3's routed top database,
+built in the same make run, and reads the change list that
+``make release-1-4-plan`` writes:
+
+1. Each spare's inputs move off its holding tie-low to the mapped nets, and
+   its output gets a new net. The loads of each gated net (the count
+   enable's roots and the response register's D) move to the gate's output.
+2. Revision bit 0 moves from its tie-low to the tie-high beside it.
+3. The wires of every touched net are removed (the mapped inputs, the new
+   nets, the moved nets and the holding ties that lost a pin), the touched
+   nets are routed by incremental global routing and then by detailed
+   routing on M2 to M7, and the list of rerouted nets is written.
+4. The stage writes the database, DEF and netlist, then extraction and the
+   stage's timing reports. The top's views and GDS follow as for 1.3.
+
+No cell is added, removed, resized or moved, so no repair runs. A path that
+missed would be mapped again, never repaired with a new cell.
+
+Sign-off of 1.4
+---------------
+
+``signoff/rxdsp_top_1_4.toml`` includes the locked top limits with a period
+goal of 800 ps, takes 1.4's synthesis as ``files.synth`` and the 1.3 tile's
+views, and has a ``[frozen]`` table that starts from the 1.3 top's final
+DEF and keeps ``ports``, ``clock_tree``, ``placement``, ``base_layers``,
+``pins``, ``pin_order`` and ``outline``, with ``layers = ["M8", "M9"]``.
+Goals hold ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` at 0. M1 cannot be held, since a pin that moves off a tie
+gets a new via onto its M1 shape ("A later metal fix"). M2 to M7 carry both
+the fix's wires and the supply straps, so they cannot be held either. The
+grid and IR checks of the sign-off run on the fixed layout.
+
+The tile is signed off as ``rxdsp_tile_1_3`` in the same run. Own checks on
+1.4: the spare check reads revision 0x03 from the layout and lists the used
+and remaining spares by cluster; scan shift through every chain; the
+four-state reset check of 1.4's RTL; flat timing with every tile's DFE loop,
+the slack of the changed paths and the tile's ADC capture margin (R34); the
+level report; and idle power.
+
+
 Verification
 ============
 
