@@ -313,7 +313,7 @@ ci-tests: tile-place top-place grade-tile-place release-1-3-tile-place
 ci-eco: eco-sources
 	signoff run signoff/rxdsp_top_eco.toml --only lock,design,bench --out $(SIGNOFF_CI)/eco-function
 
-ci: ci-function ci-flow ci-early ci-tests ci-eco ci-grade ci-release-1-3
+ci: ci-function ci-flow ci-early ci-tests ci-eco ci-grade ci-release-1-3 ci-release-1-4
 
 # PICTURES
 # The committed pictures in doc/images are made by this target from the routed DEF.
@@ -398,19 +398,29 @@ grade-timing: eco tile-final
 	python3 scripts/grade_timing.py --build $(ECO) --out $(BUILD)/grade_timing --period $(GRADE_PERIOD) --sessions $(THREADS)
 
 # SIGN-OFF
-# Every level of releases 1.0, 1.1 and 1.2 from its sources to GDS, the sign-off command on each, each tile
-# before its top since the top's levels check reads the tile's run, the grade's top against 1.1's RTL, the
-# project's own checks, the hand-off views and the two reports, and then release 1.3 (signoff-1-3). The
-# hand-off comes before the reports, whose copies change the working tree that its manifest describes.
+# Each tile is signed off before its top, since the top's levels check reads the tile's run. The hand-offs
+# come before the reports, whose copies change the working tree that a manifest describes.
 .PHONY: signoff handoff handoff-1-0
 
-# SIGNOFF_FLAGS=--release applies the release bars. The own checks of releases 1.0 and 1.1 run side by side,
-# each with CHECK_THREADS sessions, and the grade's after them: the flat timing sessions of three tops at once
-# took more memory than the machine has, and the kernel ended the grade's.
+# SIGNOFF_FLAGS=--release applies the release bars. make signoff rebuilds the layouts of every release, holds
+# each final DEF to the SHA-256 of its released layout, and signs off the newest release, 1.4, at both levels
+# with its equivalence, own checks, hand-off and reports. make signoff-all signs off every release, each with
+# its own checks and hand-off. The own checks of releases 1.0 and 1.1 run side by side, each with
+# CHECK_THREADS sessions, and the grade's after them: the flat timing sessions of three tops at once took
+# more memory than the machine has, and the kernel ended the grade's.
 SIGNOFF_FLAGS ?=
 CHECK_THREADS ?= 4
+RELEASED_LAYOUTS := runs/released_layouts.sha256
 
-signoff: tile top eco grade
+.PHONY: signoff-all layouts-released
+
+layouts-released: tile top eco grade release-1-3 release-1-4
+	python3 scripts/compare_layouts.py --released $(RELEASED_LAYOUTS)
+
+signoff: layouts-released
+	$(MAKE) signoff-1-4
+
+signoff-all: layouts-released
 	signoff run signoff/rxdsp_tile.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/rxdsp_top.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/rxdsp_top_eco.toml $(SIGNOFF_FLAGS)
@@ -420,8 +430,10 @@ signoff: tile top eco grade
 	$(MAKE) -j2 own-checks-run eco-checks-run THREADS=$(CHECK_THREADS)
 	$(MAKE) grade-checks-run THREADS=$(CHECK_THREADS)
 	$(MAKE) handoff handoff-1-2
-	$(MAKE) signoff-1-3
+	$(MAKE) signoff-1-3 PUBLISH_LATER=1
+	$(MAKE) signoff-1-4 PUBLISH_LATER=1
 	$(publish_reports)
+	$(MAKE) publish-1-3 publish-1-4
 
 # The own checks of each top in order, with no prerequisites, so that make signoff runs both tops' checks
 # side by side once every layout is built, and no stage is looked at twice at once.
@@ -1141,13 +1153,16 @@ signoff-1-3: release-1-3
 	$(MAKE) release-1-3-equivalence
 	$(MAKE) release-1-3-checks-run THREADS=$(CHECK_THREADS)
 	$(MAKE) handoff-1-3
-	$(publish_reports_1_3)
+	$(if $(PUBLISH_LATER),,$(MAKE) publish-1-3)
 
-define publish_reports_1_3
-@mkdir -p $(REPORTS)/release_1_3
-cp $(R13_CHECKS)/flat_timing/dfe_loop.txt $(REPORTS)/release_1_3/dfe_loop_slack.txt
-cp $(R13_CHECKS)/idle_power/idle_ratio.txt $(REPORTS)/release_1_3/idle_power_ratio.txt
-endef
+# The reports are copied into runs/ last, since a changed committed file would make the hand-off's manifest
+# and the reports of a later step say that the tree has uncommitted changes.
+.PHONY: publish-1-3 publish-1-4
+
+publish-1-3:
+	@mkdir -p $(REPORTS)/release_1_3
+	cp $(R13_CHECKS)/flat_timing/dfe_loop.txt $(REPORTS)/release_1_3/dfe_loop_slack.txt
+	cp $(R13_CHECKS)/idle_power/idle_ratio.txt $(REPORTS)/release_1_3/idle_power_ratio.txt
 
 # A METAL-ONLY REVISION, AS A PROBE
 # Bit 0 of the revision byte moved onto its tie-high in metal on release 1.3's routed top, and the result held
@@ -1239,6 +1254,14 @@ $(R14_PLAN)/changed_cones.txt: $(R13_TOP)/synth.v $(R14_SYNTH)/synth.v scripts/c
 
 release-1-4-plan: $(R14_PLAN)/slack_1_3.tsv $(R14_PLAN)/changed_cones.txt
 
+# The mapping's self-check seen to fail: lanes 3 and 10 with their first count enable left ungated.
+.PHONY: release-1-4-plan-fault
+
+release-1-4-plan-fault: $(R14_PLAN)/changes.tcl
+	! python3 scripts/spare_eco.py --netlist $(R13_TOP)/final.v --def $(R13_TOP)/final.def \
+	  --lef $(CELL_LEFS) $(R13_TILE_VIEW_DIR)/rxdsp_tile.lef --liberty $(LIBS_SS) \
+	  --spares $(R14_SPARES_BEFORE)/spare_list.csv --out $(R14_PLAN)/fault --drop-count-root 3 --drop-count-root 10
+
 # THE ECO STAGE
 # On release 1.3's routed top, built in the same run: spares connected, touched nets routed again, then
 # extraction and reports. The tile is release 1.3's.
@@ -1271,3 +1294,124 @@ release-1-4: release-1-3 release-1-4-synth release-1-4-top
 release-1-4-mapping: $(R14_PLAN)/slack_1_3.tsv
 	python3 scripts/eco_mapping.py --changes $(R14_PLAN)/changes.csv --slack $(R14_PLAN)/slack_1_3.tsv \
 	  --out doc/release_1_4_mapping.csv
+
+# THE 1.3 TILE IN 1.4
+# The checks and the hand-off read a release's build folder with tile/ and top/, so 1.4's tile folder is a
+# link to 1.3's.
+$(R14)/tile: | $(R13_TILE)/final.odb
+	@mkdir -p $(R14)
+	@ln -sfn ../release_1_3/tile $@
+
+# VIEWS OF THE 1.4 TOP
+# One session for each corner, with the 1.3 tile's view of that corner.
+R14_TOP_VIEW_DIR := $(R14_TOP)/views
+R14_TOP_VIEWS := $(R14_TOP_VIEW_DIR)/rxdsp_top.lef $(foreach corner,slow typical fast,$(R14_TOP_VIEW_DIR)/rxdsp_top_$(corner).lib)
+
+$(R14_TOP)/views.stamp: $(R14_TOP)/final.odb $(GRADE_TOP_SDC) $(R13_TILE_VIEWS) flow/top/views.tcl flow/lib/checks.tcl flow/lib/parasitics.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(R14_TOP_VIEWS) &: $(R14_TOP)/views.stamp
+	@mkdir -p $(R14_TOP_VIEW_DIR)
+	$(call run_layout,flow/top/views.tcl,$(R14_TOP_VIEW_DIR)/slow.log,FLOW_DB=$(R14_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=slow FLOW_LIBS="$(LIBS_SS) $(R13_TILE_LIB)" FLOW_OUT=$(R14_TOP_VIEW_DIR)/rxdsp_top)
+	$(call run_layout,flow/top/views.tcl,$(R14_TOP_VIEW_DIR)/typical.log,FLOW_DB=$(R14_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=typical FLOW_LIBS="$(LIBS_TT) $(R13_TILE_VIEW_DIR)/rxdsp_tile_typical.lib" FLOW_OUT=$(R14_TOP_VIEW_DIR)/rxdsp_top)
+	$(call run_layout,flow/top/views.tcl,$(R14_TOP_VIEW_DIR)/fast.log,FLOW_DB=$(R14_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=fast FLOW_LIBS="$(LIBS_FF) $(R13_TILE_LIB_FAST)" FLOW_OUT=$(R14_TOP_VIEW_DIR)/rxdsp_top)
+
+# EQUIVALENCE OF THE FIXED TOP
+# The routed 1.4 netlist, made in metal on 1.3's, against 1.4's RTL.
+R14_REFERENCE := $(R14)/reference
+.PHONY: release-1-4-equivalence
+
+release-1-4-equivalence: $(R14_TOP)/final.v release-1-4-synth
+	@mkdir -p $(R14_REFERENCE)
+	@printf '%s\n' $(R14_TOP_RTL) > $(R14_REFERENCE)/files
+	$(call run_reference,rxdsp_top,$(R14_REFERENCE),$(R14_REFERENCE)/files,$(LIBS_SS) $(R13_TILE_LIB),rxdsp_tile)
+	$(call run_equivalence_to,$(R14)/equivalence,rxdsp_top,$(R14_TOP)/final.v,$(R14_SYNTH),$(R14_REFERENCE),$(LIBS_SS) $(abspath $(R13_TILE_LIB)),clk_core clk_fabric)
+
+# OWN CHECKS OF RELEASE 1.4
+# As for 1.3, on the fixed top: the spare check with the change list (revision 0x03, used and free spares),
+# scan shift through every chain of the routed netlists, the reset check of 1.4's RTL, flat timing with the
+# changed paths and the ADC capture, the level report and idle power.
+R14_SPARE_PLAN := flow/release_1_4/spare_plan.toml
+R14_CHECK_ENV := TILE_LEF=$(R13_TILE_VIEW_DIR)/rxdsp_tile.lef
+
+.PHONY: release-1-4-checks release-1-4-checks-run release-1-4-spares
+
+run_r14_spares = python3 scripts/spare_check.py --level top --def $(R14_TOP)/final.def --lef $(TECH_LEF) $(CELL_LEFS) \
+  $(R13_TILE_VIEW_DIR)/rxdsp_tile.lef --plan $(R14_SPARE_PLAN) --used $(R14_PLAN)/changes.csv --out $(R14_CHECKS)/spares_top
+run_r14_rerouted = python3 scripts/rerouted_nets.py --start $(R13_TOP)/final.def --fixed $(R14_TOP)/final.def \
+  --touched $(R14_TOP)/final.rerouted --out $(R14_CHECKS)/rerouted_nets.txt
+run_r14_scan_shift = python3 scripts/scan_shift.py --simulator '$(CHECK_SIMULATION)' \
+  --tile-netlist $(R13_TILE)/final.v --top-netlist $(R14_TOP)/final.v --out $(R14_CHECKS)/scan
+run_r14_xstate = python3 scripts/xstate_reset.py --simulator '$(CHECK_SIMULATION)' --source-root $(R14_SRC) \
+  --top-design designs/rxdsp_top_1_4.json --period-ns $(GRADE_PERIOD_NS) --out $(R14_CHECKS)/xstate
+run_r14_flat_timing = $(R14_CHECK_ENV) python3 scripts/flat_timing.py --build $(R14) \
+  --func-sdc $(GRADE_TOP_SDC) --pins $(R14_PLAN)/endpoints.txt --out $(R14_CHECKS)/flat_timing --sessions $(THREADS)
+run_r14_level_report = $(R14_CHECK_ENV) python3 scripts/level_report.py --build $(R14) \
+  --tile-sdc $(GRADE_TILE_SDC) --top-sdc $(GRADE_TOP_SDC) --out $(R14_CHECKS)/level_report --sessions $(THREADS)
+run_r14_idle_power = $(R14_CHECK_ENV) python3 scripts/idle_power.py --simulator '$(CHECK_SIMULATION)' \
+  --build $(R14) --design designs/rxdsp_top_1_4.json --sdc $(GRADE_TOP_SDC) --period-ns $(GRADE_PERIOD_NS) \
+  --out $(R14_CHECKS)/idle_power --sessions $(THREADS)
+
+release-1-4-spares: release-1-4
+	$(run_r14_spares)
+
+release-1-4-checks: release-1-4 $(R14)/tile release-1-4-sources
+	$(MAKE) release-1-4-checks-run
+
+release-1-4-checks-run:
+	@mkdir -p $(R14_CHECKS)
+	$(run_r14_spares)
+	$(run_r14_rerouted)
+	$(run_r14_scan_shift)
+	$(run_r14_xstate)
+	$(run_r14_flat_timing)
+	$(run_r14_level_report)
+	$(run_r14_idle_power)
+
+# HAND-OFF OF RELEASE 1.4
+# Both levels' views, netlists, SPEF, GDS and databases (the tile's are 1.3's), the top's spare list with the
+# used spares marked, and the ECO's change list: spares used by cluster, the nets routed again and the
+# revision tie.
+.PHONY: handoff-1-4 release-1-4-pictures
+
+handoff-1-4: release-1-4 $(R14)/tile $(R14_TOP_VIEWS) $(R13_TILE_VIEWS)
+	$(run_r14_spares)
+	$(R14_CHECK_ENV) python3 scripts/handoff.py --build $(R14) --out $(BUILD)/handoff_1_4 \
+	  --work $(BUILD)/handoff_1_4_extraction --sessions $(THREADS) --release 1.4 --grade 1250 \
+	  --extra rxdsp_top/rxdsp_top_spares.csv=$(R14_CHECKS)/spares_top/spare_list.csv \
+	  --extra rxdsp_top/rxdsp_top_eco_changes.csv=$(R14_PLAN)/changes.csv \
+	  --extra rxdsp_top/rxdsp_top_eco_moved_loads.csv=$(R14_PLAN)/moved_loads.csv \
+	  --extra rxdsp_top/rxdsp_top_eco_rerouted_nets.txt=$(R14_TOP)/final.rerouted
+
+# The committed picture of the 1.4 top in doc/images: the used spares over lanes 6 to 9 and the central units.
+release-1-4-pictures: release-1-4
+	$(run_r14_spares)
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(R14_TOP)/final.def --spares $(R14_CHECKS)/spares_top/spare_list.csv \
+	  --tile-lef $(R13_TILE_VIEW_DIR)/rxdsp_tile.lef --out doc/images/spares_top_1_4.png --width 1600 \
+	  --window 427 84 716 97.5
+
+# SIGN-OFF OF RELEASE 1.4
+# Release 1.4's top with the 1.3 tile: both sign-off runs, the equivalence, the own checks, the hand-off and
+# the reports.
+.PHONY: signoff-1-4
+
+signoff-1-4: release-1-4 $(R14)/tile release-1-4-sources
+	signoff run signoff/rxdsp_tile_1_3.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/rxdsp_top_1_4.toml $(SIGNOFF_FLAGS)
+	$(MAKE) release-1-4-equivalence
+	$(MAKE) release-1-4-checks-run THREADS=$(CHECK_THREADS)
+	$(MAKE) handoff-1-4
+	$(if $(PUBLISH_LATER),,$(MAKE) publish-1-4)
+
+publish-1-4:
+	@mkdir -p $(REPORTS)/release_1_4
+	cp $(R14_CHECKS)/flat_timing/dfe_loop.txt $(REPORTS)/release_1_4/dfe_loop_slack.txt
+	cp $(R14_CHECKS)/flat_timing/changed_paths.txt $(REPORTS)/release_1_4/changed_paths_slack.txt
+	cp $(R14_CHECKS)/idle_power/idle_ratio.txt $(REPORTS)/release_1_4/idle_power_ratio.txt
+
+# RELEASE 1.4 IN CI
+# The lock, the design and the testbench of 1.4's patched sources.
+.PHONY: ci-release-1-4
+
+ci-release-1-4: release-1-4-sources
+	signoff run signoff/rxdsp_top_1_4.toml --only lock,design,bench --out $(SIGNOFF_CI)/release-1-4-top-function

@@ -575,3 +575,88 @@ counts and area shares recomputed without fault.
      - m
      - Added to the plan.
      - ``tests/flow/test_spare_check.py``; CI
+
+Fifth round: release 1.4 in metal
+=================================
+
+The plan's section "Release 1.4" was reviewed against the requirements and
+the plan, with the mapping script's outputs on release 1.3's routed top,
+before the ECO stage was first run. The review worked each mapped gate
+against the RTL, the count enable's roots, the frozen table's cell counts,
+the self-check with a root left out, the stage's handling of nets and
+``dont_touch``, and hold across clock trees, and found R53 to R59. The logic
+of every mapped gate, the roots' loads, the HOLD flops' clocks and chains,
+and the setup estimates recomputed without fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 5 32 27
+
+   * - Id
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - R53
+     - The frozen check counts a cell only while it has a connected pin.
+       The free tie-highs that four lanes' count gates took had no
+       connection in 1.3 (``cells_added`` 4), and the revision move left
+       bit 0's tie-low with none (``cells_removed`` 1, as the revision
+       probe's report shows although its frozen items passed).
+     - S
+     - A count gate on a complemented enable takes HOLD on both inputs of
+       one product and the enable on both of the other, with no constant.
+       The revision's two ties swap nets, so the tie-low keeps the idle
+       net.
+     - the 1.4 sign-off's goals ``cells_added`` and ``cells_removed`` at 0
+   * - R54
+     - The self-check expected the error registers from 1.3's netlist with
+       the chosen roots forced idle, so a root that the mapping missed was
+       missed on both sides: with lane 3's and lane 10's first roots left
+       out, it passed.
+     - S
+     - The expectation is the RTL's: an error register takes 0 in a held
+       cycle and is otherwise unchanged. With the same two roots left out
+       the check now stops the build on 16 registers.
+     - ``make release-1-4-plan-fault``; the sign-off's equiv and rtl checks
+   * - R55
+     - The stage connected a free tie-high without lifting its
+       ``dont_touch``, which the database refuses.
+     - S
+     - No tie-high is used (R53), and every spare has its ``dont_touch``
+       lifted while it is connected.
+     - the stage's run
+   * - R56
+     - Nothing held the stage to routing only the touched nets, and the
+       router can move neighbours.
+     - m
+     - An own check compares every signal net of the 1.4 DEF with 1.3's
+       and fails on a changed net that is not on the stage's list, and the
+       sign-off records ``nets_rerouted``.
+     - ``scripts/rerouted_nets.py`` and its tests; the 1.4 run record
+   * - R57
+     - The stage made a new floating net for any input net name that it
+       could not find, and went on.
+     - m
+     - Only the nets that the change list names as new are made, any
+       other missing net stops the stage, and every connected spare input
+       must have a driver.
+     - the stage's run
+   * - R58
+     - The plan's fallback for a lane that its clusters cannot serve
+       (three attempts, then pending) does not fit: 1.4's RTL has HOLD in
+       every lane, so one unserved lane fails equivalence for the whole
+       top.
+     - m
+     - The plan says that such a lane makes the whole release one of new
+       base layers, and the script's stop names the lane and the kind.
+     - no lane needed it
+   * - R59
+     - The table estimated setup only. The new path from HOLD's QN through
+       the mask and read gates crosses from the lane's gated tree to the
+       bus stage's, where 1.3 needed hold buffers on scan hops.
+     - m
+     - The table gives the hold slack before the change, the stage reports
+       hold at FF on every reached pin, and a miss would be mended with a
+       cluster's buffer or inverter pair, never a new cell.
+     - ``slack.tsv`` of the stage; the sign-off's hold at FF

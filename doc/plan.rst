@@ -1711,8 +1711,9 @@ change reads, and builds the new logic from the lane's spares:
    * - count
      - AO22x1
      - ``enable & ~HOLD`` (B1 and B2 on the tie-low); where the lane's
-       netlist carries the enable's complement, ``~enable | HOLD`` with A2
-       and B2 on the cluster's free tie-high
+       netlist carries the enable's complement, ``~enable | HOLD`` with
+       HOLD on A1 and A2 and the enable on B1 and B2, so that no constant
+       is needed (R53)
    * - hold
      - INVx2
      - HOLD from QN, only in a lane with a complemented enable
@@ -1740,17 +1741,23 @@ root being a net of the enable's function that is not a buffer of another.
 Lanes 10 and 12 compute the enable twice, in both polarities, and take two
 count gates each.
 
-The script checks its own result by simulation before it writes anything:
-with the change applied to a copy of 1.3's netlist, HOLD's next state, the
-read bit and the next state of all 144 error registers equal the RTL's
-functions on the patterns, and no other register of a lane changes. A
-failing check stops the build. The sign-off's equivalence and RTL checks,
-against 1.4's synthesis and RTL, are the proof.
+The script checks its own result by simulation before it writes anything.
+With the change applied to a copy of 1.3's netlist, HOLD's next state and
+the read bit must equal the RTL's functions on the patterns, every error
+register must take 0 in a held cycle and its 1.3 next state otherwise,
+and no other register of a lane may change. A failing check stops the
+build: with the first count enable of lanes 3 and 10 left ungated it
+stops on 16 error registers (``make release-1-4-plan-fault``, R54). The
+sign-off's equivalence and RTL checks, against 1.4's synthesis and RTL,
+are the proof.
 
 The change takes 103 spares: 16 flops, 16 AOI22, 16 OA21, 18 AO22, 16 NOR2,
-16 AO21 and 5 inverters. No lane needs more than either of its clusters
-holds, and no cell is left dead, since the change adds logic and removes
-none. The tie-low of revision bit 0 loses its net and stays in place.
+16 AO21 and 5 inverters. No free tie is used, since a tie that had no net
+in 1.3 would count as an added cell in the frozen check (R53). No lane
+needs more than either of its clusters holds, and no cell is left dead,
+since the change adds logic and removes none. The two ties of revision bit
+0 swap nets: the tie-high takes the read logic's net and the tie-low the
+idle net, so both keep a connection.
 
 The HOLD flops, each on its lane's gated tree:
 
@@ -1774,15 +1781,20 @@ clock is the lane's gated clock, so HOLD keeps its value while the lane is
 stopped in standby, as PRBS_CTRL's other bits do.
 
 The mapping table below gives every spare with its reach (the farthest cell
-of the path that it joins) and the worst setup slack at SS on 1.3's
-extracted top of the register pins that its path reaches: the PRBS_CTRL
+of the path that it joins) and the worst setup slack at SS and hold slack
+at FF on 1.3's extracted top of the register pins that its path reaches: the PRBS_CTRL
 enable flop for HOLD's next state (the same write decode), the lane's worst
 error register for a count gate, and the response register for the read
 gates. The estimate after the change takes the reach table of "Clusters and
 reach" (31 ps for each gate in series and 2.2 ps for each um of reach).
 The lowest estimate is +35 ps, on lane 15's count gate (27 um from the
 enable's loads, 126 ps before), so every path is expected to close with
-margin and none needs a second mapping. The table is written by ``make
+margin and none needs a second mapping. The new path from HOLD's QN through
+the mask and read gates runs from the lane's gated tree to the bus stage's,
+where release 1.3 needed hold buffers on scan hops. 1.3's functional paths
+into the response register keep 36 ps of hold or more, so we expect no
+miss. A hold miss would be mended with a free buffer or inverter pair of
+the lane's clusters, never a new cell (R59). The table is written by ``make
 release-1-4-mapping`` (``scripts/eco_mapping.py``) from the plan stage's
 results.
 
@@ -1793,9 +1805,11 @@ results.
 A lane whose clusters could not serve the change would take the spares of
 its other cluster, then another gating point (the enable's loads or a
 checker's error register) or another function (a NAND2 and an inverter for
-an AND), and never an added cell. After three such attempts it would stay
-on the pending list, and that lane would need new base layers. No lane
-needed this.
+an AND), and never an added cell. 1.4's RTL has HOLD in every lane, so a
+lane that still could not be served would fail equivalence for the whole
+top, and release 1.4 as a whole would need new base layers (R58). The
+script stops with the lane and the kind that it lacks. No lane needed
+this.
 
 The ECO stage
 -------------
@@ -1808,15 +1822,21 @@ built in the same make run, and reads the change list that
    its output gets a new net. The loads of each gated net (the count
    enable's roots and the response register's D) move to the gate's output.
 2. Revision bit 0 moves from its tie-low to the tie-high beside it.
-3. The wires of every touched net are removed (the mapped inputs, the new
-   nets, the moved nets and the holding ties that lost a pin), the touched
-   nets are routed by incremental global routing and then by detailed
-   routing on M2 to M7, and the list of rerouted nets is written.
+3. Every input of a connected spare must have a driver, and a net that the
+   change list does not name as new must exist (R57). The wires of every
+   touched net are removed (the mapped inputs, the new nets, the moved
+   nets and the holding ties that lost a pin), the touched nets are routed
+   by incremental global routing and then by detailed routing on M2 to M7,
+   and the list of rerouted nets is written.
 4. The stage writes the database, DEF and netlist, then extraction and the
    stage's timing reports. The top's views and GDS follow as for 1.3.
 
 No cell is added, removed, resized or moved, so no repair runs. A path that
-missed would be mapped again, never repaired with a new cell.
+missed would be mapped again, never repaired with a new cell. The stage
+runs at the release's pinned eight threads, at which it repeats byte for
+byte. An own check (``scripts/rerouted_nets.py``) compares every signal
+net of the 1.4 DEF with 1.3's and fails on a changed net that is not on the
+stage's list (R56).
 
 Sign-off of 1.4
 ---------------

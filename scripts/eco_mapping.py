@@ -30,12 +30,14 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     worst = defaultdict(lambda: float("inf"))
+    worst_hold = defaultdict(lambda: float("inf"))
     with open(args.slack) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             if row["setup_ps"] == "none":
                 continue
             key = (row["lane"], row["role"])
             worst[key] = min(worst[key], float(row["setup_ps"]))
+            worst_hold[key] = min(worst_hold[key], float(row["hold_ps"]))
     rows = []
     with open(args.changes) as handle:
         for row in csv.DictReader(handle):
@@ -45,11 +47,12 @@ def main():
                 raise SystemExit(f"eco mapping: no slack for lane {row['lane']} {endpoint}")
             cost = gates * GATE_PS + WIRE_PS_PER_UM * float(row["reach_um"])
             rows.append([row["lane"], row["spare"].split(".")[-1], row["cluster"], row["function"],
-                         row["reach_um"], endpoint, f"{before:.0f}", f"{before - cost:.0f}"])
+                         row["reach_um"], endpoint, f"{before:.0f}", f"{before - cost:.0f}",
+                         f"{worst_hold[(row['lane'], endpoint)]:.0f}"])
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["Lane", "Spare", "Cluster", "Function", "Reach, um", "Path to", "Slack before, ps",
-                         "Estimate after, ps"])
+        writer.writerow(["Lane", "Spare", "Cluster", "Function", "Reach, um", "Path to", "Setup before, ps",
+                         "Setup estimate after, ps", "Hold before, ps"])
         writer.writerows(rows)
     low = min(rows, key=lambda r: float(r[7]))
     print(f"eco mapping: {len(rows)} spares, lowest estimate {low[7]} ps ({low[1]}, lane {low[0]})")

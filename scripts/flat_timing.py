@@ -10,6 +10,7 @@ import extracted
 ROOT = extracted.ROOT
 MODES = {"func": ROOT / "constraints/rxdsp_top.func.sdc", "shift": ROOT / "constraints/rxdsp_top.shift.sdc"}
 CORNERS = ("SS", "FF")
+PINS = None
 TILES = 16
 SUBCHANNELS = 3
 
@@ -20,14 +21,20 @@ def session(mode, corner, layout, folder, timeout):
         **extracted.design_environment(layout, corner, MODES[mode]),
         "FLAT_OUT": str(prefix),
         "FLAT_DFE": "1" if (mode, corner) == ("func", "SS") else "0",
+        "FLAT_PINS": str(PINS) if PINS and mode == "func" else "",
     }
     log = prefix.with_suffix(".log")
     status, seconds = extracted.sta(extracted.SCRIPTS / "flat_timing.tcl", log, timeout, environment)
     figures = {}
     loops = []
+    pins = []
     for words in extracted.tagged(log, "FLAT"):
         if words[0] == "dfe_loop":
             loops.append(words[1:])
+        elif words[0] == "pin":
+            pins.append(words[1:])
+        elif words[0] == "adc_capture":
+            figures["adc_capture"] = words[1:]
         elif len(words) == 2:
             figures[words[0]] = words[1]
     faults = extracted.design_faults(log, TILES)
@@ -35,7 +42,7 @@ def session(mode, corner, layout, folder, timeout):
         faults.append(f"sta exit {status}")
     if "done" not in [words[0] for words in extracted.tagged(log, "FLAT")]:
         faults.append("the session did not finish")
-    return {"mode": mode, "corner": corner, "figures": figures, "loops": loops, "faults": faults,
+    return {"mode": mode, "corner": corner, "figures": figures, "loops": loops, "pins": pins, "faults": faults,
             "seconds": seconds, "log": log}
 
 
@@ -53,8 +60,16 @@ def main():
     parser.add_argument("--sessions", type=int, default=4, help="timing sessions at once, one thread each")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
     parser.add_argument("--func-sdc", type=Path, default=MODES["func"], help="the top's functional constraints")
+    parser.add_argument("--pins", type=Path, help="register pins that a change reaches (lane, role, pin a line)")
     args = parser.parse_args()
     MODES["func"] = args.func_sdc.resolve()
+    global PINS
+    if args.pins:
+        if not args.pins.is_file():
+            print(f"flat timing: no pin list {args.pins}")
+            print("FLAT TIMING FAIL")
+            return 1
+        PINS = args.pins.resolve()
 
     start = time.monotonic()
     out = args.out.resolve()
@@ -151,6 +166,42 @@ def main():
 
     lines.append("")
     lines.extend(report)
+
+    # ADC CAPTURE AND CHANGED PATHS
+    # Setup at SS and hold at FF in the functional mode
+    by_corner = {result["corner"]: result for result in results if result["mode"] == "func"}
+    capture = [by_corner[corner]["figures"].get("adc_capture") for corner in CORNERS]
+    lines.append("")
+    if None in capture or any(len(words) != 3 or number(words[1 + index]) is None
+                              for index, words in enumerate(capture)):
+        lines.append(f"ADC capture registers: a slack is missing ({capture})")
+        failed = True
+    else:
+        setup, hold = number(capture[0][1]), number(capture[1][2])
+        lines.append(f"ADC capture registers ({capture[0][0]}): setup {setup:.4f} ns at SS, hold {hold:.4f} ns at FF")
+        failed = failed or setup < 0 or hold < 0
+    if PINS:
+        listed = [line.split() for line in PINS.read_text().splitlines() if line.strip()]
+        setup_rows = {tuple(words[:3]): words[3] for words in by_corner["SS"]["pins"] if len(words) >= 4}
+        hold_rows = {tuple(words[:3]): words[4] if len(words) >= 5 else "missing" for words in by_corner["FF"]["pins"]}
+        table = ["Changed paths, functional mode: setup at SS and hold at FF (ns)",
+                 f"{'lane':>4}  {'role':6}  {'setup':>8}  {'hold':>8}  pin"]
+        worst = {}
+        for words in listed:
+            key = tuple(words[:3])
+            setup, hold = number(setup_rows.get(key)), number(hold_rows.get(key))
+            if setup is None or hold is None:
+                table.append(f"{key[0]:>4}  {key[1]:6}  {'missing':>8}  {'missing':>8}  {key[2]}")
+                failed = True
+                continue
+            table.append(f"{key[0]:>4}  {key[1]:6}  {setup:8.4f}  {hold:8.4f}  {key[2]}")
+            low = worst.setdefault(key[1], [setup, hold])
+            low[0], low[1] = min(low[0], setup), min(low[1], hold)
+            failed = failed or setup < 0 or hold < 0
+        (out / "changed_paths.txt").write_text("\n".join([generator] + table) + "\n")
+        for role, (setup, hold) in sorted(worst.items()):
+            lines.append(f"changed paths, {role}: worst setup {setup:.4f} ns at SS, worst hold {hold:.4f} ns at FF")
+        lines.append(f"{len(listed)} changed-path pins, table in {out / 'changed_paths.txt'}")
 
     # A report is written only from a complete session, so that a partial table never stands for the block.
     if not dfe["faults"] and not misses:

@@ -44,4 +44,35 @@ if {$env(FLAT_DFE)} {
     }
     figure dfe_loops $loops
 }
+
+# ADC CAPTURE
+# The tile's capture registers meet the cycle with the least margin, so their worst slack is given apart.
+set capture_pins [get_pins -hierarchical *u_input.sample*/D]
+set values {}
+foreach side {max min} {
+    set ends [find_timing_paths -to $capture_pins -path_delay $side -group_path_count 1]
+    lappend values [expr {[llength $ends] ? [seconds_to_ns [[lindex $ends 0] slack]] : "none"}]
+}
+figure adc_capture [llength $capture_pins] {*}$values
+
+# NAMED PINS
+# Register pins that a change reaches, each with its worst setup and hold slack in this session.
+if {$env(FLAT_PINS) ne ""} {
+    set listing [open $env(FLAT_PINS)]
+    while {[gets $listing line] >= 0} {
+        lassign $line lane role name
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} {
+            figure pin $lane $role $name missing
+            continue
+        }
+        set values {}
+        foreach side {max min} {
+            set ends [find_timing_paths -to $pin -path_delay $side -group_path_count 1]
+            lappend values [expr {[llength $ends] ? [seconds_to_ns [[lindex $ends 0] slack]] : "none"}]
+        }
+        figure pin $lane $role $name {*}$values
+    }
+    close $listing
+}
 figure done

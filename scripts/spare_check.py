@@ -440,6 +440,7 @@ class Spare:
         self.domain = ""
         self.domain_instance = None
         self.centre = None
+        self.used = False
 
 
 def kind_of(master):
@@ -546,7 +547,23 @@ def check_chain(level, spare, faults):
         faults.append(f"{spare.instance}: QN does not reach a scan chain" + (f" (loads {describe(sinks)})" if sinks else " (open)"))
 
 
+def is_used(level, spare, held):
+    """A spare that a metal fix has taken: an input off the holding ties or a loaded output."""
+    if spare.kind == "hold":
+        return False
+    if output_loads(level, spare.instance) and spare.kind != "flop":
+        return True
+    pins = ["D"] if spare.kind == "flop" else level.macros[spare.master].inputs()
+    return any(level.design.net_of.get((spare.instance, pin)) not in held for pin in pins)
+
+
 def check_spare(level, spare, held, faults):
+    if spare.used:
+        if spare.kind in ("logic", "select", "inverter_buffer", "tie") and not output_loads(level, spare.instance):
+            faults.append(f"{spare.instance}: used, but its output drives nothing")
+        if spare.kind == "flop":
+            check_flop(level, spare, faults)
+        return
     if spare.kind in ("logic", "select", "inverter_buffer"):
         for pin in level.macros[spare.master].inputs():
             check_held_input(level, spare, pin, held, faults)
@@ -559,19 +576,23 @@ def check_spare(level, spare, held, faults):
             faults.append(f"{spare.instance}: tie output loaded by {describe(loads)}")
     elif spare.kind == "flop":
         check_held_input(level, spare, "D", held, faults)
-        net = level.design.net_of.get((spare.instance, "SE"))
-        driver, problem, inverted = level.source(net) if net else (None, "SE open", 0)
-        if driver is not None and driver != ("PIN", "scan_en"):
-            problem = f"driven by {driver[0]} {driver[1]}"
-        elif driver is not None and inverted % 2:
-            problem = "inverted"
-        if problem:
-            faults.append(f"{spare.instance}: SE not on scan_en ({problem})")
-        check_chain(level, spare, faults)
-        spare.domain, spare.domain_instance, problem = level.domain(spare.instance)
-        if problem:
-            faults.append(f"{spare.instance}: {problem}")
-            spare.domain = ""
+        check_flop(level, spare, faults)
+
+
+def check_flop(level, spare, faults):
+    net = level.design.net_of.get((spare.instance, "SE"))
+    driver, problem, inverted = level.source(net) if net else (None, "SE open", 0)
+    if driver is not None and driver != ("PIN", "scan_en"):
+        problem = f"driven by {driver[0]} {driver[1]}"
+    elif driver is not None and inverted % 2:
+        problem = "inverted"
+    if problem:
+        faults.append(f"{spare.instance}: SE not on scan_en ({problem})")
+    check_chain(level, spare, faults)
+    spare.domain, spare.domain_instance, problem = level.domain(spare.instance)
+    if problem:
+        faults.append(f"{spare.instance}: {problem}")
+        spare.domain = ""
 
 
 # REVISION CELLS
@@ -664,12 +685,23 @@ def number(value):
     return "none" if value == math.inf else f"{value:.2f}"
 
 
-def measure(level, plan):
+def measure(level, plan, listed=None):
     faults = []
     spares = find_spares(level, faults)
     if not spares:
         faults.append("no spare cells on the level")
     held = check_holds(level, spares, faults)
+    # A revision's change list names every spare that it takes, and the layout must take exactly those.
+    # Without a list every spare must still be held.
+    if listed is not None:
+        for spare in spares.values():
+            spare.used = is_used(level, spare, held)
+        taken = {spare.instance for spare in spares.values() if spare.used}
+        for instance in sorted(taken - listed):
+            faults.append(f"{instance}: taken in the layout but not in the change list")
+        for instance in sorted(listed - taken):
+            faults.append(f"{instance}: in the change list but " +
+                          ("held in the layout" if instance in spares else "no spare of the layout"))
     for spare in sorted(spares.values(), key=lambda spare: spare.instance):
         check_spare(level, spare, held, faults)
 
@@ -701,13 +733,14 @@ def measure(level, plan):
     limit = float(plan["reach_um"])
     rows = []
     for kind in KINDS + ("flop",):
-        placed = [spare.centre for spare in spares.values() if spare.kind == kind and spare.centre]
+        placed = [spare.centre for spare in spares.values() if spare.kind == kind and spare.centre and not spare.used]
         count = sum(spare.kind == kind for spare in spares.values())
+        used = sum(spare.kind == kind and spare.used for spare in spares.values())
         wanted = plan["count"][kind] if kind in plan["count"] else sum(plan["flops"].values())
         if kind == "flop" and plan["flop_service"] == "domain":
             served = {}
             for spare in spares.values():
-                if spare.kind == "flop" and spare.centre and spare.domain_instance:
+                if spare.kind == "flop" and spare.centre and spare.domain_instance and not spare.used:
                     served.setdefault(spare.domain_instance, []).append(spare.centre)
             longest, setter, unserved = reach(registers, lambda key: served.get(key, []))
             members = {}
@@ -718,9 +751,12 @@ def measure(level, plan):
                     faults.append(f"domain {key}: {total} registers and no spare flop")
         else:
             longest, setter, unserved = reach(registers, lambda key: placed)
-        rows.append((kind, count, wanted, longest, setter if longest != math.inf or count else None))
+        rows.append((kind, count, wanted, longest, setter if longest != math.inf or count else None, used))
         if count != wanted:
             faults.append(f"count of {kind}: {count}, plan {wanted}")
+        # After a fix the reach of what remains is reported, not held to the limit of the base
+        if listed is not None:
+            continue
         if unserved:
             faults.append(f"reach of {kind}: {unserved} registers have no spare {kind} that may serve them, {setter} first")
         elif registers and longest > limit:
@@ -741,6 +777,8 @@ def measure(level, plan):
     for spare in spares.values():
         tally = clusters.setdefault(spare.cluster, {})
         tally[spare.kind] = tally.get(spare.kind, 0) + 1
+        if spare.used:
+            tally["used"] = tally.get("used", 0) + 1
     if len(clusters) != plan["clusters"]:
         faults.append(f"clusters: {len(clusters)}, plan {plan['clusters']}")
     cells = [instance for instance, component in level.design.components.items()
@@ -751,7 +789,7 @@ def measure(level, plan):
         faults.append("no placed standard cells on the level")
     return {"spares": spares, "rows": rows, "classes": classes, "flop_classes": flop_classes, "clusters": clusters,
             "held": held, "area": (spare_area, total), "limit": limit, "faults": faults, "registers": len(registers),
-            "revision": revision}
+            "revision": revision, "listed": listed is not None}
 
 
 # REPORT
@@ -760,9 +798,13 @@ def report_lines(args, level, plan, result):
     lines = [f"Spare cells of {level.design.name} ({args.level}) in {args.def_file}",
              f"Plan {args.plan}: {plan['clusters']} clusters, reach {plan['reach_um']:.1f} um, flops served by {plan['flop_service']}",
              "",
-             f"{'kind':<18}{'count':>6}{'plan':>6}{'reach um':>10}{'limit um':>10}  set by"]
-    for kind, count, wanted, longest, setter in result["rows"]:
-        lines.append(f"{kind:<18}{count:>6}{wanted:>6}{number(longest):>10}{result['limit']:>10.2f}  {setter or '-'}")
+             f"{'kind':<18}{'count':>6}{'plan':>6}{'reach um':>10}{'limit um':>10}  set by"
+             + (f"{'used':>8}{'free':>6}" if result["listed"] else "")]
+    for kind, count, wanted, longest, setter, used in result["rows"]:
+        lines.append(f"{kind:<18}{count:>6}{wanted:>6}{number(longest):>10}{result['limit']:>10.2f}  {setter or '-'}"
+                     + (f"{used:>8}{count - used:>6}" if result["listed"] else ""))
+    if result["listed"]:
+        lines.append("After the fix the reach is that of the free spares, reported and not held to the limit.")
     for domain in sorted(set(plan["flops"]) | set(result["flop_classes"])):
         lines.append(f"  {domain:<16}{result['flop_classes'].get(domain, 0):>6}{plan['flops'].get(domain, 0):>6}")
     spare_area, total = result["area"]
@@ -790,10 +832,11 @@ def report_lines(args, level, plan, result):
 def write_list(path, spares):
     with path.open("w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["cluster", "instance", "master", "kind", "domain", "x_um", "y_um"])
+        writer.writerow(["cluster", "instance", "master", "kind", "domain", "state", "x_um", "y_um"])
         for spare in sorted(spares.values(), key=lambda spare: (spare.cluster, spare.instance)):
             x, y = spare.centre if spare.centre else ("", "")
-            writer.writerow([spare.cluster, spare.instance, spare.master, spare.kind, spare.domain,
+            state = "held" if spare.kind == "hold" else "used" if spare.used else "free"
+            writer.writerow([spare.cluster, spare.instance, spare.master, spare.kind, spare.domain, state,
                              f"{x:.3f}" if spare.centre else x, f"{y:.3f}" if spare.centre else y])
 
 
@@ -804,6 +847,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="a metal fix's change list (CSV with a column spare): the spares it takes")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -814,7 +858,17 @@ def main():
         plan = read_plan(args.plan, args.level)
         macros = read_lefs(args.lef)
         level = Level(read_def(args.def_file), macros)
-        result = measure(level, plan)
+        listed = None
+        if args.used:
+            if not Path(args.used).is_file():
+                raise CheckError(f"change list {args.used}: no such file")
+            with open(args.used) as handle:
+                reader = csv.DictReader(handle)
+                rows = list(reader)
+            if "spare" not in (reader.fieldnames or []):
+                raise CheckError(f"change list {args.used}: no column spare")
+            listed = {row["spare"] for row in rows}
+        result = measure(level, plan, listed)
     except CheckError as error:
         lines = [f"Spare cells ({args.level}) in {args.def_file}", "", f"FAULT  {error}", "SPARE CHECK FAIL"]
         passed = False

@@ -224,6 +224,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty files, for cell functions")
     parser.add_argument("--spares", required=True, help="spare list of release 1.3's top")
     parser.add_argument("--out", required=True, help="folder for the change list and the Tcl")
+    parser.add_argument("--drop-count-root", type=int, action="append", default=[], metavar="LANE",
+                        help="leave the lane's first count enable ungated, to see the self-check fail")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -321,12 +323,14 @@ def main():
             if vectors[root] == targets["counting"]:
                 work.gates.append(("count", gate, cluster, {"A1": root, "A2": hold_n}, {"Y": gated}))
             else:
+                # Both inputs of each product on one net, so that no constant is needed: a free tie-high
+                # that took a net would count as an added cell
                 if hold_true is None:
                     inverter, inverter_cluster = work.take("inv", near, places)
                     hold_true = work.net("hold")
                     work.gates.append(("hold", inverter, inverter_cluster, {"A": hold_n}, {"Y": hold_true}))
-                work.gates.append(("count", gate, cluster, {"A1": hold_true, "A2": "TIEHI", "B1": root,
-                                                             "B2": "TIEHI"}, {"Y": gated}))
+                work.gates.append(("count", gate, cluster, {"A1": hold_true, "A2": hold_true, "B1": root,
+                                                             "B2": root}, {"Y": gated}))
             loads = [(inst, pin) for inst, pin in netlist.loads.get(root, [])]
             work.moves.append((root, gated, loads))
 
@@ -351,6 +355,14 @@ def main():
         work.response = response
         lanes.append(work)
 
+    # A planted fault, for the self-check's own test: one lane's count enable left ungated
+    for lane in args.drop_count_root:
+        work = lanes[lane]
+        root = work.roots[0]
+        work.gates = [gate for gate in work.gates if not (gate[0] == "count" and root in gate[3].values())]
+        work.moves = [move for move in work.moves if move[0] != root]
+        print(f"spare eco: fault planted, lane {lane}'s count enable {root} left ungated")
+
     # SELF-CHECK
     # The change applied to a copy of the netlist and simulated: HOLD's next state, the read-back bit and
     # every checker's error register against the RTL's functions on the same patterns.
@@ -361,16 +373,10 @@ def main():
                 patched.instances[inst][1][pin] = new
         for role, inst, cluster, inputs, outs in work.gates:
             master, pins = patched.instances[inst]
-            for pin in list(pins):
-                if pin in inputs or pin in outs:
-                    continue
             for pin, net in inputs.items():
-                pins[pin] = "TIEHI_NET" if net == "TIEHI" else net
+                pins[pin] = net
             for pin, net in outs.items():
                 pins[pin] = net
-    patched.driver["TIEHI_NET"] = ("port", "TIEHI_NET")
-    for name, (master, pins) in patched.instances.items():
-        pass
     # Rebuild drivers and loads after the edits
     patched.driver = {port: ("port", port) for port, direction in patched.ports.items() if direction == "input"}
     patched.loads = defaultdict(list)
@@ -380,16 +386,8 @@ def main():
                 patched.driver[net] = (name, pin)
             else:
                 patched.loads[net].append((name, pin))
-    patched.driver["TIEHI_NET"] = ("port", "TIEHI_NET")
     _, _, patched_order = evaluate(patched, BLOCKS, functions, 64)
-    overrides = {"TIEHI_NET": mask}
-    after = simulate(patched, patched_order, functions, registers, WIDTH, overrides)
-    # The old netlist with every checker held: the count enables' roots forced to their idle value
-    idle = {}
-    for work in lanes:
-        for root in work.roots:
-            idle[root] = 0 if vectors[root] == work.targets["counting"] else mask
-    held = simulate(netlist, order, functions, registers, WIDTH, idle)
+    after = simulate(patched, patched_order, functions, registers, WIDTH)
     failures = []
     for work in lanes:
         hold = registers[work.flop]
@@ -407,8 +405,8 @@ def main():
         for name, (master, pins) in netlist.instances.items():
             if not name.startswith(prefix) or "cycle_errors" not in name:
                 continue
-            net = pins["D"]
-            expected = (held[net] & hold) | (vectors[net] & (hold ^ mask))
+            # The RTL's error register takes 0 in a held cycle and is otherwise unchanged
+            expected = vectors[pins["D"]] & (hold ^ mask)
             if after[patched.instances[name][1]["D"]] != expected:
                 failures.append(f"lane {work.lane}: {name}")
         # every other register of the lane keeps its next state

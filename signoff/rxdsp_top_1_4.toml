@@ -111,3 +111,7 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Recorded, with no bound: the run record lists the nets that the stage routed again
+[[goal]]
+figure = "nets_rerouted"

@@ -21,9 +21,11 @@ def kit_lefs():
     return [folder / "asap7_tech_1x_201209.lef"] + [folder / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
 
 
-def run_check(out, def_file=TILE_DEF, plan=PLAN, lefs=None):
+def run_check(out, def_file=TILE_DEF, plan=PLAN, lefs=None, used=None):
     command = [sys.executable, str(CHECK), "--level", "tile", "--def", str(def_file),
                "--lef", *[str(lef) for lef in (lefs or kit_lefs())], "--plan", str(plan), "--out", str(out)]
+    if used is not None:
+        command += ["--used", str(used)]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -129,6 +131,49 @@ def test_spare_input_off_its_hold_tie_fails(placed, tmp_path, kind, pins):
     code, output = run_check(tmp_path / "out", def_file=path)
     assert code == 1
     assert f"FAULT  {spare}: input {pin} on net {signal}, not held by a hold tie" in output
+
+
+# A FIX'S CHANGE LIST
+# The layout must take exactly the spares that the list names.
+
+def change_list(path, spares):
+    path.write_text("lane,role,spare\n" + "".join(f"0,test,{spare}\n" for spare in spares))
+    return path
+
+
+def test_listed_spare_taken_in_the_layout_passes(placed, tmp_path):
+    _, _, spares = placed
+    spare = next(spare["instance"] for spare in spares if spare["kind"] == "logic")
+    text = TILE_DEF.read_text()
+    pin = re.search(rf"\( {re.escape(escaped(spare))} (A|A1|B) \)", text).group(1)
+    text, _ = connect_to_signal(text, escaped(spare), pin)
+    text, _ = connect_to_signal(text, escaped(spare), "Y", move=False)
+    path = tmp_path / "fixed.def"
+    path.write_text(text)
+    code, output = run_check(tmp_path / "out", def_file=path, used=change_list(tmp_path / "changes.csv", [spare]))
+    assert code == 0, output
+    with (tmp_path / "out" / "spare_list.csv").open() as handle:
+        states = {row["instance"]: row["state"] for row in csv.DictReader(handle)}
+    assert states[spare] == "used"
+
+
+def test_listed_spare_still_held_fails(placed, tmp_path):
+    _, _, spares = placed
+    spare = next(spare["instance"] for spare in spares if spare["kind"] == "select")
+    code, output = run_check(tmp_path / "out", used=change_list(tmp_path / "changes.csv", [spare]))
+    assert code == 1
+    assert f"FAULT  {spare}: in the change list but held in the layout" in output
+
+
+def test_spare_taken_but_not_listed_fails(placed, tmp_path):
+    _, _, spares = placed
+    spare = next(spare["instance"] for spare in spares if spare["kind"] == "flop")
+    text, _ = connect_to_signal(TILE_DEF.read_text(), escaped(spare), "D")
+    path = tmp_path / "bad.def"
+    path.write_text(text)
+    code, output = run_check(tmp_path / "out", def_file=path, used=change_list(tmp_path / "changes.csv", []))
+    assert code == 1
+    assert f"FAULT  {spare}: taken in the layout but not in the change list" in output
 
 
 def test_spare_flop_off_scan_enable_fails(placed, tmp_path):

@@ -9,6 +9,7 @@ source flow/top/setup.tcl
 source $env(ECO_CHANGES)
 set block [ord::get_db_block]
 set touched {}
+set new_nets [concat {*}$eco_new_nets]
 
 proc odb_name {name} {
     return [string map {[ \\[ ] \\]} $name]
@@ -22,6 +23,7 @@ proc eco_inst {name} {
     return $inst
 }
 
+# A net of the change list: one that it names as new is made, and any other must exist already
 proc eco_net {name} {
     set block [ord::get_db_block]
     set net [$block findNet [odb_name $name]]
@@ -29,6 +31,9 @@ proc eco_net {name} {
         set net [$block findNet $name]
     }
     if {$net eq "NULL"} {
+        if {[lsearch -exact $::new_nets $name] < 0} {
+            error "ECO: no net $name, and the change list does not make it"
+        }
         set net [odb::dbNet_create $block $name]
     }
     dict set ::touched [$net getName] $net
@@ -52,16 +57,6 @@ proc eco_connect {inst pin net} {
     $iterm connect $net
 }
 
-# The cluster's free tie-high, for a gate input that must stay high
-proc cluster_tie_high {cluster lane} {
-    set tie [eco_inst "lane\[$lane\].u_lane.spare_${cluster}_tiehi_0"]
-    set iterm [$tie findITerm H]
-    if {[$iterm getNet] eq "NULL"} {
-        $iterm connect [eco_net "eco_${cluster}_tie_high"]
-    }
-    return [eco_net [[$iterm getNet] getName]]
-}
-
 global_route -start_incremental
 
 # SPARE GATES
@@ -71,13 +66,9 @@ foreach gate $eco_gates {
     set inst [eco_inst $name]
     $inst setDoNotTouch 0
     foreach {pin net_name} $connections {
-        if {$net_name eq "TIEHI"} {
-            set net [cluster_tie_high $cluster $lane]
-        } else {
-            set net [eco_net $net_name]
-        }
-        eco_connect $inst $pin $net
+        eco_connect $inst $pin [eco_net $net_name]
     }
+    # Spare flops are left free of dont_touch, as they were built
     if {![string match *flop* $name]} {
         $inst setDoNotTouch 1
     }
@@ -96,26 +87,50 @@ foreach move $eco_moves {
 }
 
 # REVISION 0x03
+# The two ties of bit 0 swap nets: the tie-high takes the read logic's net, and the tie-low the idle net, so
+# that both ties keep a connection as in release 1.3.
 set high [eco_inst {u_ahb.u_revision.g_bit[0].u_high}]
 set low [eco_inst {u_ahb.u_revision.g_bit[0].u_low}]
 set revision [[$low findITerm L] getNet]
+set idle [[$high findITerm H] getNet]
 if {$revision eq "NULL" || [llength [$revision getITerms]] < 2} {
     error "ECO: revision bit 0 does not read its tie-low"
+}
+if {$idle eq "NULL"} {
+    error "ECO: the tie-high of revision bit 0 has no idle net"
 }
 foreach inst [list $high $low] {
     $inst setDoNotTouch 0
 }
 dict set touched [$revision getName] $revision
+dict set touched [$idle getName] $idle
 [$low findITerm L] disconnect
-set idle [[$high findITerm H] getNet]
-if {$idle ne "NULL"} {
-    [$high findITerm H] disconnect
-    dict unset touched [$idle getName]
-    odb::dbNet_destroy $idle
-}
+[$high findITerm H] disconnect
 [$high findITerm H] connect $revision
+[$low findITerm L] connect $idle
 foreach inst [list $high $low] {
     $inst setDoNotTouch 1
+}
+
+# Every input of a connected spare must now have a driver
+foreach gate $eco_gates {
+    set inst [eco_inst [lindex $gate 2]]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "ECO: [$inst getName] [[$iterm getMTerm] getName] is open"
+        }
+        set driven 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driven 1
+            }
+        }
+        if {!$driven && [llength [$net getBTerms]] == 0} {
+            error "ECO: [$inst getName] [[$iterm getMTerm] getName] is on [$net getName], which nothing drives"
+        }
+    }
 }
 
 # ROUTING OF THE TOUCHED NETS
