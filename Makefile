@@ -1316,16 +1316,18 @@ $(R14_TOP_VIEWS) &: $(R14_TOP)/views.stamp
 	$(call run_layout,flow/top/views.tcl,$(R14_TOP_VIEW_DIR)/typical.log,FLOW_DB=$(R14_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=typical FLOW_LIBS="$(LIBS_TT) $(R13_TILE_VIEW_DIR)/rxdsp_tile_typical.lib" FLOW_OUT=$(R14_TOP_VIEW_DIR)/rxdsp_top)
 	$(call run_layout,flow/top/views.tcl,$(R14_TOP_VIEW_DIR)/fast.log,FLOW_DB=$(R14_TOP)/final.odb FLOW_SDC=$(GRADE_TOP_SDC) TIMING_VIEW=1 FLOW_CORNER=fast FLOW_LIBS="$(LIBS_FF) $(R13_TILE_LIB_FAST)" FLOW_OUT=$(R14_TOP_VIEW_DIR)/rxdsp_top)
 
-# EQUIVALENCE OF THE FIXED TOP
-# The routed 1.4 netlist, made in metal on 1.3's, against 1.4's RTL.
+# EQUIVALENCE OF 1.4'S SYNTHESIS
+# 1.4's synthesized top against 1.4's RTL. The sign-off's equiv check proves the fixed layout equal to this
+# synthesis, so the two make the chain from the layout to the RTL. The routed netlist is not compared here,
+# since its stitched chains reach the tiles' scan inputs, which the reference leaves on the ports.
 R14_REFERENCE := $(R14)/reference
 .PHONY: release-1-4-equivalence
 
-release-1-4-equivalence: $(R14_TOP)/final.v release-1-4-synth
+release-1-4-equivalence: release-1-4-synth
 	@mkdir -p $(R14_REFERENCE)
 	@printf '%s\n' $(R14_TOP_RTL) > $(R14_REFERENCE)/files
 	$(call run_reference,rxdsp_top,$(R14_REFERENCE),$(R14_REFERENCE)/files,$(LIBS_SS) $(R13_TILE_LIB),rxdsp_tile)
-	$(call run_equivalence_to,$(R14)/equivalence,rxdsp_top,$(R14_TOP)/final.v,$(R14_SYNTH),$(R14_REFERENCE),$(LIBS_SS) $(abspath $(R13_TILE_LIB)),clk_core clk_fabric)
+	$(call run_equivalence_to,$(R14)/equivalence,rxdsp_top,$(R14_SYNTH)/synth.v,$(R14_SYNTH),$(R14_REFERENCE),$(LIBS_SS) $(abspath $(R13_TILE_LIB)),clk_core clk_fabric)
 
 # OWN CHECKS OF RELEASE 1.4
 # As for 1.3, on the fixed top: the spare check with the change list (revision 0x03, used and free spares),
@@ -1383,8 +1385,13 @@ handoff-1-4: release-1-4 $(R14)/tile $(R14_TOP_VIEWS) $(R13_TILE_VIEWS)
 	  --extra rxdsp_top/rxdsp_top_eco_moved_loads.csv=$(R14_PLAN)/moved_loads.csv \
 	  --extra rxdsp_top/rxdsp_top_eco_rerouted_nets.txt=$(R14_TOP)/final.rerouted
 
-# The committed picture of the 1.4 top in doc/images: the used spares over lanes 6 to 9 and the central units.
+# The committed pictures of the 1.4 top in doc/images: the whole layout, and the spares over lanes 6 to 9 and
+# the central units.
 release-1-4-pictures: release-1-4
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(R13_TILE_VIEW_DIR)/rxdsp_tile.lef" PICTURE_DEF=$(R14_TOP)/final.def \
+	  PICTURE_RESOLUTION=0.6 PICTURE_OUT=doc/images/rxdsp_top_1_4.png openroad -no_init -exit scripts/layout_picture.tcl \
+	  > $(R14_TOP)/picture.log 2>&1
+	@mkdir -p $(R14_CHECKS)
 	$(run_r14_spares)
 	$(PYTHON_EXE) scripts/spare_picture.py --def $(R14_TOP)/final.def --spares $(R14_CHECKS)/spares_top/spare_list.csv \
 	  --tile-lef $(R13_TILE_VIEW_DIR)/rxdsp_tile.lef --out doc/images/spares_top_1_4.png --width 1600 \

@@ -9,7 +9,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 COLOURS = {"die": 0x404040, "tile": 0x606070, "register": 0x8a8a8a, "logic": 0xffd040, "select": 0xff8c20,
-           "inverter_buffer": 0x40d0ff, "tie": 0xffffff, "hold": 0xb0b0b0, "flop": 0xff3030}
+           "inverter_buffer": 0x40d0ff, "tie": 0xffffff, "hold": 0xb0b0b0, "flop": 0xff3030, "used": 0x30ff60}
 REGISTER = re.compile(r"- (\S+) (SDFH\w+|DFF\w+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
 
 
@@ -58,6 +58,9 @@ def main():
     with args.spares.open() as handle:
         for row in csv.DictReader(handle):
             kind = "hold" if "_hold_" in row["instance"] else row["kind"]
+            # A spare that a metal fix has taken is drawn apart, whatever its kind
+            if row.get("state") == "used":
+                kind = "used"
             x, y = float(row["x_um"]), float(row["y_um"])
             box = db.DBox(x - grow, y - grow, x + grow, y + grow)
             top.shapes(layers[kind]).insert(box.to_itype(layout.dbu))
