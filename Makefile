@@ -1192,7 +1192,7 @@ release-1-3-revision-probe: release-1-3
 # release 1.3's.
 R14 := $(BUILD)/release_1_4
 R14_SRC := $(R14)/src
-R14_PATCHES := $(R13_PATCHES) eco/prbs_hold_rtl.patch $(wildcard eco/prbs_hold_bench.patch)
+R14_PATCHES := $(R13_PATCHES) eco/prbs_hold_rtl.patch eco/prbs_hold_bench.patch
 R14_SYNTH := $(R14)/synth
 R14_TOP := $(R14)/top
 

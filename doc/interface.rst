@@ -219,10 +219,10 @@ Registers
      - ID
      - fabric
      - RO
-     - [31:8] 0x525844, [7:0] revision: 0x02 in 1.1 to 1.3 (0x01 in
-       1.0); in 1.3 the revision comes from tie cells that a metal-only
-       change can set
-     - 0x52584402
+     - [31:8] 0x525844, [7:0] revision: 0x03 in 1.4, 0x02 in 1.1 to 1.3
+       (0x01 in 1.0); from 1.3 on the revision comes from tie cells that a
+       metal-only change can set
+     - 0x52584403
    * - 0x0004
      - STATUS
      - fabric
@@ -264,7 +264,8 @@ Registers
      - PRBS_CTRL
      - lane l
      - RW
-     - [0] enable, [1] invert, [2] clear counters (write 1, reads 0)
+     - [0] enable, [1] invert, [2] clear counters (write 1, reads 0),
+       [3] HOLD of the counters (new in 1.4)
      - 0
    * - 0x1000 + 0x100*l + 0x08 + 4*s
      - PRBS_COUNT
@@ -381,6 +382,70 @@ A capture command completes when every lane has copied its history, nine
 core cycles after it leaves the centre, and the capture count advances at
 the same edge. A read of a lane's CAPTURE register after the write's response
 returns the new copy.
+
+PRBS hold (new in 1.4)
+----------------------
+
+While HOLD (PRBS_CTRL[3]) of lane l is 1, the lane's three PRBS_COUNT
+registers keep their counts. The checkers keep running, so their history,
+lock and inversion behave as with HOLD at 0. Software sets HOLD, reads the
+three counts as one snapshot however long the reads take, and clears HOLD.
+Counting then resumes from the held counts, and no error of the held cycles
+is added. HOLD is written with PRBS_CTRL's other bits, so every write to
+PRBS_CTRL must carry the HOLD value that is wanted.
+
+A PRBS_CTRL write is taken in lane l's bus stage. HOLD loads at the edge at
+which that stage registers the write's response, ``depth(l)`` core cycles
+before the centre registers the completion. A checker adds the errors of a
+cycle to its count at the second edge after that cycle, so after HOLD is set
+the count changes at most once more, at the next edge, with the errors of
+the cycle that ended at the load. From that edge on the count is constant,
+and it is in place no later than the centre's completion, so every read
+issued after the write's AHB response returns the held count.
+
+When a write clears HOLD, the bits checked from the edge that set it up to
+the edge that clears it are never counted. Counting resumes with the cycle
+that follows the clearing edge, and the errors of that cycle reach the count
+two edges after it.
+
+Where HOLD meets other requests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - Enable (PRBS_CTRL[0])
+     - HOLD keeps its value while the checkers are disabled, and a disabled
+       checker counts nothing in any case. A checker enabled while held
+       reloads its history as usual, and it counts from the later of the
+       end of that reload and the edge that clears HOLD
+   * - Clear (PRBS_CTRL[2])
+     - clears the counters at the write's edge, whatever the value of HOLD.
+       A write with both bits set leaves the counters at 0 and held. A
+       clear written with bit 3 at 0 also releases HOLD
+   * - Capture command
+     - copies the history of subchannel 0, which keeps running while held,
+       so a capture in a held lane is taken as usual
+   * - Standby
+     - HOLD and the counts keep their values while the lane clock is
+       stopped. An access to PRBS_CTRL or PRBS_COUNT that the core side sees
+       outside RUN gets ERROR (rule 3) and leaves them unchanged. After the
+       restart the checkers reload their history before they count, and a
+       lane still held counts nothing until HOLD is cleared, so neither the
+       stop nor the restart adds an error
+   * - Core reset
+     - HOLD and the counts are cleared with the lane's other registers while
+       the lane's reset is asserted, so they are 0 when it ends. An access
+       to them in the first cycle after the reset gets ERROR until the
+       sequencer reaches RUN, as for every lane register
+   * - Fabric reset
+     - HOLD and the counts keep their values. A PRBS_CTRL write in flight
+       at the reset may land. An access in the first cycle after the reset
+       is answered by the rules of the accesses above
+   * - Scan shift
+     - HOLD is a scan flop on the lane clock, in its lane's chain. Shift
+       changes it, and a core reset follows a test, as for every register
 
 Standby
 =======
