@@ -126,7 +126,7 @@
          logic [31:0] expected [9];
          int          centre_target [5] = '{1, 1, 7, 4, 4};
          bit          centre_write [5] = '{1, 0, 0, 1, 0};
-@@ -3624,6 +3628,375 @@
+@@ -3624,6 +3628,387 @@
          expect_read(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, "ID at the end");
      endtask
  
@@ -265,6 +265,16 @@
 +            write_prbs_control(hold_set[n], PRBS_ENABLE, "HOLD cleared");
 +        expect_controls("with HOLD cleared");
 +        hold_window(0, "HOLD cleared");
++
++        // The other ten lanes held, so that every lane has held its counts
++        for (int l = 0; l < LANES; l++)
++            if (!(l inside {hold_set}))
++                write_prbs_control(l, PRBS_ENABLE | PRBS_HOLD, "HOLD in the other lanes");
++        expect_controls("with HOLD in the other ten lanes");
++        hold_window(13, "the other ten lanes held");
++        for (int l = 0; l < LANES; l++)
++            write_prbs_control(l, PRBS_ENABLE, "HOLD cleared in every lane");
++        hold_window(9, "HOLD cleared in every lane");
 +    endtask
 +
 +    // EDGES OF THE HOLD
@@ -424,9 +434,10 @@
 +    endtask
 +
 +    // CORE RESET
-+    // The reset comes while six lanes are held, a dead subchannel runs in one of them and a stream of
-+    // PRBS_CTRL and PRBS_COUNT reads is in flight. HOLD and every count are 0 after it, a read in the
-+    // first cycle after it is refused, and the enabled checkers count again.
++    // The reset comes while six lanes are held and counting, the others held and disabled, a dead
++    // subchannel runs in a held lane and a stream of PRBS_CTRL and PRBS_COUNT reads is in flight. HOLD and
++    // every count are 0 after it, a read in the first cycle after it is refused, and the enabled checkers
++    // count again.
 +    task automatic hold_core_reset();
 +        int ids [8];
 +        int lane_of [8];
@@ -434,8 +445,9 @@
 +        int response;
 +        logic [31:0] expected;
 +
-+        foreach (hold_set[n])
-+            write_prbs_control(hold_set[n], PRBS_ENABLE | PRBS_HOLD, "HOLD before core reset");
++        for (int l = 0; l < LANES; l++)
++            write_prbs_control(l, l inside {hold_set} ? PRBS_ENABLE | PRBS_HOLD : PRBS_HOLD,
++                               "HOLD before core reset");
 +        link.stuck_value[4][0] = 1'b0;
 +        link.stuck[4][0] = 1'b1;
 +        core_wait(20);
@@ -502,7 +514,7 @@
      // WORKLOAD
      task automatic test_workload();
          int window = 2000;
-@@ -3723,6 +4096,7 @@
+@@ -3723,6 +4108,7 @@
              "fabric_reset": timeout_us = 60.0;
              "equalizer": timeout_us = 30.0;
              "lane_freeze": timeout_us = 120.0;
@@ -510,7 +522,7 @@
              default: timeout_us = 40.0;
          endcase
          void'($value$plusargs("timeout_us=%f", timeout_us));
-@@ -3754,6 +4128,7 @@
+@@ -3754,6 +4140,7 @@
              "workload": test_workload();
              "equalizer": test_equalizer();
              "lane_freeze": test_lane_freeze();
