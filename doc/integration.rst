@@ -786,6 +786,47 @@ and hold by 9.7 ps at FF, and the DFE loop keeps 311.7 ps in every tile.
 ``make handoff-1-3`` gathers release 1.3's views as ``make handoff-1-2``
 does release 1.2's, with the spare lists beside them.
 
+Metal revision 0x03 (release 1.4)
+=================================
+
+Release 1.4 is release 1.3's top changed in metal alone, with release 1.3's
+tile. It adds HOLD, bit 3 of every lane's PRBS_CTRL, and ID reads
+0x52584403. For the chip:
+
+- What changes: ID's revision byte, PRBS_CTRL's bit 3 (the interface
+  document's section "PRBS hold"), the top's timing views, netlist, SPEF,
+  GDS and database, and the top's scan patterns, since 16 spare flops of
+  the lanes' gated trees now hold HOLD and 103 spares now carry logic. The
+  chains keep their ports, lengths and order: lane l's HOLD is the spare
+  flop that the plan's section "Release 1.4" names for it, at that flop's
+  place in its chain. ATPG patterns must be generated again.
+- What does not change: the tile (its DEF is run 33's, byte for byte), the
+  top's ports, pins, pin order, outline, cells and their places, fillers,
+  clock tree, and its wires and vias on M8 and M9, as the sign-off's frozen
+  check shows against release 1.3's final DEF; the power grid on M2 to M7,
+  which no touched net belongs to; the constraints and port budgets.
+- The base layers are release 1.3's, so a chip that holds release 1.3 takes
+  release 1.4 as a change of its metal masks. The frozen check cannot hold
+  M1 (a spare input that leaves its tie gets a new via onto its pin) nor M2
+  to M7, which carry both the fix's wires and the supply straps.
+- The hand-off of release 1.4 (``make handoff-1-4``) holds both levels'
+  views, the top's spare list with each spare marked used, free or holding
+  (``rxdsp_top_spares.csv``), and the change list: the spares used by lane
+  and cluster with their connections (``rxdsp_top_eco_changes.csv``), the
+  nets whose loads moved behind a spare
+  (``rxdsp_top_eco_moved_loads.csv``) and the nets routed again
+  (``rxdsp_top_eco_rerouted_nets.txt``). The revision tie of bit 0 is in the
+  rerouted list: its tie-high now drives the read logic's net and its
+  tie-low the idle net.
+
+The boundary is release 1.3's. The level report of release 1.4 (run 37)
+gives the same mean insertion at the port registers (0.484 ns at SS,
+0.369 ns at TT and 0.305 ns at FF) and the link output registers within
+18.2 ps of their mean at SS, 14.9 ps at TT and 12.9 ps at FF. Flat timing
+of the top with its sixteen tiles meets setup by 13.4 ps at SS and hold by
+9.9 ps at FF, the paths that the change reaches by 25.5 ps of setup and
+24.2 ps of hold, and the DFE loop keeps 311.7 ps in every tile.
+
 Views and how to rebuild them
 =============================
 

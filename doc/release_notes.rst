@@ -2,6 +2,46 @@
 Release notes
 =============
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 changed in metal alone. The tile is release
+1.3's, and at the top every cell, filler and clock tree stays where release
+1.3 put it, with the same base layers and the same wires and vias on M8 and
+M9. The function is release 1.3's with two changes.
+
+New in this release:
+
+- HOLD, bit 3 of every lane's PRBS_CTRL. While HOLD is 1 the lane's three
+  PRBS error counters keep their counts and the checkers keep running, so
+  software can read the three PRBS_COUNT registers as one snapshot. When
+  HOLD returns to 0, counting resumes from the held counts and no error of
+  the held cycles is added. A clear still clears while held. HOLD reads
+  back in bit 3, resets with the lane's registers and keeps its value in
+  standby (the interface document's section "PRBS hold").
+- ID reads 0x52584403.
+
+The change is built from 103 of the top's 720 spare cells (16 scan flops,
+87 gates), with the revision tie of bit 0 swapped, and 305 nets routed
+again. The detailed router also moved six neighbouring nets, whose
+connections are unchanged. The hand-off lists the spares used, by lane and
+cluster, the nets routed again and the revision tie. The top's scan
+patterns must be generated again, since 16 spare flops now hold HOLD.
+
+Changed figures, from the sign-off of the first release run of release 1.4
+and the own checks of its working build on the same layout (release 1.3 in
+parentheses): setup at SS +25.5 ps at the top (+38.4 ps), on a count gate
+of lane 10; hold at FF +9.9 ps at the top (+9.7 ps); flat timing +13.4 ps
+of setup and +9.9 ps of hold (+13.4 ps and +9.7 ps); power at TT 276.7 mW
+(276.7 mW); static IR drop at the top 1.79% (1.79%); the link output
+registers within 18.2 ps of their mean at SS (18.2 ps). The tile's figures
+are release 1.3's.
+
+``make signoff`` now rebuilds every release's layouts, holds each to its
+released SHA-256 and signs off release 1.4. ``make signoff-all`` signs off
+every release, and ``make handoff-1-4`` gathers release 1.4's views with the
+spare list and the change list.
+
 Release 1.3
 ===========
 

@@ -95,6 +95,25 @@ rxdsp_top_1_3,setup_slack_ns,0.038362
 rxdsp_top_1_3,synth_cells,23963
 rxdsp_top_1_3,timed_endpoints,31848
 rxdsp_top_1_3,wire_length_um,235380
+rxdsp_top_1_4,bench_bits_per_cycle,192
+rxdsp_top_1_4,bench_cycles,10291
+rxdsp_top_1_4,bench_full_load_end_ns,3712
+rxdsp_top_1_4,bench_full_load_start_ns,2112
+rxdsp_top_1_4,bench_standby_end_ns,6667
+rxdsp_top_1_4,bench_standby_start_ns,5067
+rxdsp_top_1_4,cell_area_um2,5296.8
+rxdsp_top_1_4,core_area_um2,111342
+rxdsp_top_1_4,die_area_um2,111342
+rxdsp_top_1_4,excepted_endpoints,288
+rxdsp_top_1_4,exceptions,14
+rxdsp_top_1_4,hold_slack_ns,0.009944
+rxdsp_top_1_4,max_delays_ns,13.3
+rxdsp_top_1_4,period_ns,0.8
+rxdsp_top_1_4,power_mw,276.678
+rxdsp_top_1_4,setup_slack_ns,0.025489
+rxdsp_top_1_4,synth_cells,24102
+rxdsp_top_1_4,timed_endpoints,31880
+rxdsp_top_1_4,wire_length_um,237555
 rxdsp_top_eco,bench_bits_per_cycle,192
 rxdsp_top_eco,bench_cycles,9963
 rxdsp_top_eco,bench_full_load_end_ns,3990

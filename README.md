@@ -2,8 +2,9 @@
 
 Shetland-RXDSP is the receive DSP of one direction of a die-to-die chiplet
 link, implemented on ASAP7 at 1.125 GHz (releases 1.0 and 1.1) and at
-1.25 GHz (release 1.2, a speed grade of release 1.1, and release 1.3, the
-same grade with spare cells for metal-only fixes). Sixteen copies of one
+1.25 GHz (release 1.2, a speed grade of release 1.1; release 1.3, the
+same grade with spare cells for metal-only fixes; and release 1.4, a
+metal-only revision of release 1.3). Sixteen copies of one
 hardened tile (`rxdsp_tile`) each equalize one 4-wire group: a comparator network recovers
 the three subchannels of the orthogonal code, a 4-tap FFE and a loop-unrolled
 one-tap DFE decide four symbols per cycle, and sign-sign LMS adapts every
@@ -12,7 +13,7 @@ checkers, aligns the 192 decided bits per cycle for the link layer, serves an
 AHB-Lite register bank on the fabric clock and stops the tile clocks in link
 standby.
 
-![Routed top of release 1.3: sixteen tiles in one row under the lane logic](doc/images/rxdsp_top_1_3.png)
+![Routed top of release 1.4: sixteen tiles in one row under the lane logic](doc/images/rxdsp_top_1_4.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the design review's findings
@@ -23,10 +24,56 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 | Release | `clk_core` | Content | State |
 |---|---|---|---|
+| 1.4 | 800 ps (1.25 GHz) | release 1.3 changed in metal alone: HOLD in every lane's PRBS_CTRL and revision 0x03, on 103 of 1.3's spare cells | not yet released: SIGNOFF PASS at both levels on the working build and in a clean checkout with the record made; the first release run stopped on the top's missing record row ([runs/release_1_4.rst](runs/release_1_4.rst)) |
 | 1.3 | 800 ps (1.25 GHz) | release 1.2 built afresh with spare cells in every tile and at the top, and the revision byte of ID on tie cells | signed off, tag `v1.3` (commit 7d057a8): one clean-checkout release run, SIGNOFF PASS at every level of every release and every own check passing ([runs/release_1_3.rst](runs/release_1_3.rst)) |
 | 1.2 | 800 ps (1.25 GHz) | speed grade of 1.1: both levels built afresh at 800 ps, the standby sequencer's change | signed off, tag `v1.2` (commit 1481777) |
 | 1.1 | 889 ps (1.125 GHz) | lane FREEZE register, an ECO on 1.0's routed top | signed off, tag `v1.1` |
 | 1.0 | 889 ps (1.125 GHz) | the block | signed off, tag `v1.0` |
+
+Release 1.4 is release 1.3 changed in metal alone. It adds HOLD, bit 3 of
+every lane's PRBS_CTRL, which holds the lane's three PRBS error counters
+while the checkers keep running, so that software can read them as one
+snapshot, and ID reads 0x52584403 (the interface document's section "PRBS
+hold"). The RTL and testbench changes are patches in `eco/` on copies of
+1.3's sources. A script maps the change onto 1.3's routed netlist by
+function and checks the mapping by simulation (`scripts/spare_eco.py`), and
+a scripted stage (`flow/release_1_4/top/eco.tcl`) on release 1.3's routed
+top, built in the same make run, connects 103 of the top's 720 spares,
+swaps the revision tie of bit 0 and routes the 305 touched nets again on M2
+to M7. No cell is added, removed, resized or moved, and the sign-off's
+frozen check holds the top's ports, clock tree, placement, base layers,
+pins, pin order, outline and its M8 and M9 wires to release 1.3's final
+DEF. The tile is release 1.3's. The plan's section "Release 1.4" gives the
+changed cones, the mapping table with each path's slack, and the stage, and
+design review findings R53 to R59 were worked into it before the stage was
+first run. The record of the stage is [runs/eco_1_4.rst](runs/eco_1_4.rst).
+The table gives release 1.4's figures from the sign-off of the first release run, of commit 54ea222, and the own checks of run 37 on the working build, whose layouts are the same, beside release 1.3's.
+
+| Target | Specification | Release 1.4 | Release 1.3 | State |
+|---|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 800 ps | tile +0.8 ps, top +25.5 ps (sign-off); flat +13.4 ps | tile +0.8 ps, top +38.4 ps; flat +13.4 ps | met |
+| Hold at FF, 8 ps uncertainty | no negative slack | tile +1.5 ps, top +9.9 ps (sign-off); flat +9.9 ps | tile +1.5 ps, top +9.7 ps; flat +9.7 ps | met |
+| Changed paths (flat timing) | met at 800 ps | worst setup +25.5 ps (error registers of lane 10), worst hold +24.2 ps (response bit 3) | none | met |
+| ADC capture registers (flat timing, R34) | met | setup +60.5 ps at SS, hold +21.0 ps at FF; the tile's own sign-off +0.8 ps | the same tile | met |
+| Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode at both levels and flat | met | met |
+| Throughput | 192 bits per cycle | 192, 240 Gb/s | 192 | met |
+| Latency, tile port to tile port | at most 10 cycles | 8 (the 1.3 tile) | 8 | met |
+| DFE loop at SS, every tile | one cycle, no exception | +311.7 ps in each tile (flat) | +311.7 ps | met |
+| SLVT share | at most 32% | tile 14.0%, top 3.81% | tile 14.0%, top 3.8% | met |
+| Outline, channels | 5,212 and 111,343 um2, at most 10 um | 5,211 and 111,342 um2, 8.208 um (unchanged, frozen check) | the same | met |
+| Static IR drop | 1% tile, 2% top | tile 0.32%, top 1.79% (sign-off) | 0.32%, 1.79% | met |
+| Power at TT, workload | reported | top with tiles 276.7 mW, tile 16.0 mW (sign-off) | 276.7 mW, 16.0 mW | reported |
+| Idle power | at most 15% of full load | the idle power check on release 1.4 had not finished when this was written | 4.34% | met |
+| Link output registers | within 30 ps of their mean | 18.2 ps SS, 14.9 ps TT, 12.9 ps FF | 18.2, 14.9, 13.0 ps | met |
+| Metal only | no cell added, removed, resized or moved; base layers, M8 and M9 kept | 0, 0, 0, 0; every frozen item 0 changes; 310 nets rerouted (sign-off) | none | met |
+| Spare cells | used plus free equal to 1.3's | 103 used, 617 free, of 720 (spare check) | 720 free | met |
+| Revision byte | 0x03 | 0x03 from 8 tie pairs (spare check) | 0x02 | met |
+
+The top's setup margin falls from +38.4 ps to +25.5 ps at sign-off, on a
+count gate of lane 10 that drives the enable's ten loads from a cluster 23
+um away. The detailed router moved six neighbouring nets to clear its own
+violations, so the stage does not route only the touched nets (see Known
+weaknesses).
 
 Release 1.3 is release 1.2 built as a base that a later fix can change in
 metal alone. Every tile holds 20 clusters of spare cells and the top 36,
@@ -236,25 +283,38 @@ copy of the sources, synthesizes the patched top and runs the ECO stage on
 1.0's routed top. `make grade` builds release 1.2's tile and top in
 `build/grade` from a copy of 1.1's sources with `eco/grade_standby_rtl.patch`,
 and `make grade-equivalence` proves that top equal to 1.1's RTL. `make
-signoff` builds all five levels, runs the sign-off command on the tile, the
-1.0 top, the changed top, the grade's tile and the grade's top in that order
-(each top's checks read its tile's run), proves the grade's top against
-1.1's RTL, runs the project's own checks (`scan-shift`, `xstate`,
-`flat-timing`, `level-report` and `idle-power`) on the three tops, gathers
-the hand-offs and publishes the DFE loop and idle power reports into
-`runs/reports/` (`SIGNOFF_FLAGS=--release` applies the release bars).
+signoff-all` builds all levels of every release, runs the sign-off command
+on the tile, the 1.0 top, the changed top, the grade's tile and the grade's
+top in that order (each top's checks read its tile's run), proves the
+grade's top against 1.1's RTL, runs the project's own checks (`scan-shift`,
+`xstate`, `flat-timing`, `level-report` and `idle-power`) on the three tops,
+gathers the hand-offs, signs off releases 1.3 and 1.4 in the same way
+(`make signoff-1-3`, `make signoff-1-4`) and publishes the DFE loop and idle
+power reports into `runs/reports/` (`SIGNOFF_FLAGS=--release` applies the
+release bars).
 `make release-1-3` builds release 1.3's tile and top in `build/release_1_3`
 from a copy of 1.2's sources with `eco/metal_revision_rtl.patch`, `make
 release-1-3-equivalence` proves that top equal to 1.2's RTL, `make
 release-1-3-checks` runs the own checks and the spare check on it, `make
 handoff-1-3` gathers its views with each level's spare list, `make
 release-1-3-pictures` draws its pictures and spare maps, and `make
-release-1-3-revision-probe` tries a metal-only revision on its routed top. `make signoff`
-rebuilds and signs off every release: releases 1.0, 1.1 and 1.2 as above
-and then release 1.3 (`make signoff-1-3`), about four and a half hours on
-eight threads. `make signoff-1-3` rebuilds and signs off release 1.3 alone,
-which rests on no other release's layout, in about an hour and a half, with
-its own checks, hand-off and reports.
+release-1-3-revision-probe` tries a metal-only revision on its routed top. `make release-1-4-plan` maps release 1.4's change onto 1.3's spares and
+times the paths that it reaches, `make release-1-4` builds release 1.4's top
+in `build/release_1_4` by the scripted metal-only stage on 1.3's routed top,
+`make release-1-4-checks` runs its own checks (the spare check with the
+change list, the rerouted nets, scan shift, the reset check, flat timing
+with the changed paths, the level report and idle power), and `make
+handoff-1-4` gathers its views with the spare list and the change list.
+
+`make signoff` rebuilds the layouts of every release, holds each final DEF
+to the SHA-256 of its released layout in `runs/released_layouts.sha256`
+(`scripts/compare_layouts.py`), and then signs off the newest release, 1.4,
+at both levels with its equivalence, own checks and hand-off (`make
+signoff-1-4`): in the first release run of 1.4 it reached the top's sign-off in 40 minutes and stopped there. `make signoff-all` signs off every release
+with its own checks and hand-off; it has not been run in this form, and its
+parts took 220 minutes for releases 1.0 to 1.3 in release 1.3's release run
+plus release 1.4's part of `make signoff`. `make signoff-1-3` rebuilds and
+signs off release 1.3 alone, in about an hour and a half.
 `make handoff` gathers release 1.1's views (the tile and the changed top)
 with a SHA-256 manifest, `make handoff-1-0` release 1.0's and `make
 handoff-1-2` release 1.2's. `make grade-checks` runs the own checks on the
@@ -289,7 +349,9 @@ versions and calls are kept.
 | | `+test=fabric_reset`, and again with `clk_fabric` at 2.49 ns and a 1.3 ns offset | fabric reset alone in traffic and in every phase of an access, and an access in the first cycle after it |
 | | `+test=equalizer` | every lane's decisions against the bench's datapath model with random coefficients |
 | | `+test=lane_freeze` (release 1.1) | the FREEZE register: decode, reset, each group held, ADAPT and coefficient writes, standby, both resets, byte offsets |
+| | `+test=prbs_hold` (release 1.4) | HOLD in every lane: reset value, read-back of bit 3 with bit 2 reading 0, counts held and resumed with exact counts under injected errors in six and then ten lanes while the others count, a clear while held, HOLD with the checker disabled and enabled, its edge against the write's response, standby, both resets, and ID 0x52584403 |
 | Own checks | `scan-shift`, `xstate`, `flat-timing`, `level-report`, `idle-power` | scan chains flushed through every chain, no unknown control output after reset, flat timing with the DFE loop report, port-register skew and SLVT share, the idle-to-full-load power ratio |
+| | `release-1-4-checks` (release 1.4) | the spare check with the change list (used and free spares, revision 0x03), every signal net of the fixed DEF against 1.3's (`scripts/rerouted_nets.py`), and flat timing of the changed paths and the ADC capture registers |
 | | `release-1-3-spares` (release 1.3) | the spare count by kind and cluster, the reach from every register to the nearest spare of each kind, the holding of every spare, and the revision byte with its tie pairs, against the plan's figures |
 | Model and floorplan tests | `model/test_*.py`, `tests/flow` | the models' latency, access, slot, PRBS count and deskew rules, that the committed vectors are current, the placed levels against the floorplan and scan settings, and the spare check on the placed 1.3 tile and on bad inputs (a cluster removed, an input off its tie, a tighter reach, a cut DEF, a missing LEF) |
 
@@ -309,8 +371,8 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
 | `tb/` | self-checking testbenches of both levels |
 | `tests/` | vectors written by the generator (`cases/`) and the project's own tests |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts; `flow/grade/` the speed grade's own; `flow/release_1_3/` the spare clusters and the spare plan's figures |
-| `eco/` | release 1.1's RTL and testbench changes, as patches on a copy of the 1.0 sources, release 1.2's standby sequencer patch and release 1.3's revision patch |
+| `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts; `flow/grade/` the speed grade's own; `flow/release_1_3/` the spare clusters and the spare plan's figures; `flow/release_1_4/` the metal-only stage and the slack of its paths |
+| `eco/` | release 1.1's RTL and testbench changes, as patches on a copy of the 1.0 sources, release 1.2's standby sequencer patch, release 1.3's revision patch and release 1.4's HOLD patches of the RTL and the testbench |
 | `tools/` | the tool layer: every call of the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration of both levels and the specification's limits |
 | `designs/` | the design descriptions that the sign-off reads |
@@ -318,6 +380,27 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Known weaknesses
+
+- Release 1.4's stage routes only the touched nets, but the detailed router
+  then moved six neighbouring nets (same connections, new wires) to clear
+  its violations, so the request to route only those nets is not met. The
+  own check lists them. Holding every other net, by making the held nets
+  special in a scratch session and splicing the routed nets back into the
+  DEF, was not tried.
+- The mapping table's estimate of the count gates' cost was about 37 ps low
+  on lane 10 (an AO22x1 driving ten loads from 23.5 um), and the top's
+  setup margin fell from +38.4 ps to +25.5 ps at sign-off; every changed
+  path meets.
+- The 1.4 testbench checks HOLD's edge against the write's response within
+  bounds (inside the write and at least the bus depth before its
+  response), not at the exact cycle, and it checks the write edges under
+  errors only in lanes 0 and 8.
+- The top's equivalence of release 1.4 is a chain: the sign-off's equiv
+  check proves the fixed layout equal to 1.4's synthesis, and
+  `make release-1-4-equivalence` proves that synthesis equal to 1.4's RTL.
+  A direct proof of the routed netlist against the RTL with the project's
+  equivalence call fails at the tiles' scan inputs, which the stitched
+  chains drive, and is not run.
 
 - Release 1.3's tile meets 800 ps by 0.8 ps of setup and 1.5 ps of hold
   (sign-off), at its ADC capture registers, for the reason given below for
@@ -330,7 +413,7 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
   needs new base layers. A cluster takes two readable register bits and a
   lane four, so a change of release 1.1's size (five readable bits in
   every lane) is beyond the spares.
-- No functional metal-only fix has been made on release 1.3. How a fix is
+- Before release 1.4, no functional metal-only fix had been made on release 1.3. How a fix is
   mapped onto the spares and checked is a plan. Two probes tried its
   checks: one wire moved on release 1.2's routed tile (the frozen table
   failed with its layer listed and passed without), and a metal revision
