@@ -419,6 +419,17 @@ only once the level is routed. Area is the standard-cell area.
      - 38,563
      - 5,297
      - spares_1_3.rst
+   * - 37
+     - top
+     - release 1.4: the metal-only stage on run 36's database, GDS, sign-off
+     - +25.49
+     - 0
+     - +9.94
+     - none (incremental, 305 nets)
+     - 0
+     - 38,563
+     - 5,297
+     - eco_1_4.rst
 
 Other records
 =============
@@ -453,3 +464,4 @@ new layout, so they have no row above:
 - ``release_1_3.rst``: release 1.3 (tag ``v1.3``, commit 7d057a8): its
   clean-checkout release run with releases 1.0 to 1.2 rebuilt beside it,
   the hand-off gathered again on a clean tree, and CI.
+- ``release_1_4.rst``: release 1.4's release runs.
