@@ -63,7 +63,7 @@ The table gives release 1.4's figures from the sign-off of the first release run
 | Outline, channels | 5,212 and 111,343 um2, at most 10 um | 5,211 and 111,342 um2, 8.208 um (unchanged, frozen check) | the same | met |
 | Static IR drop | 1% tile, 2% top | tile 0.32%, top 1.79% (sign-off) | 0.32%, 1.79% | met |
 | Power at TT, workload | reported | top with tiles 276.7 mW, tile 16.0 mW (sign-off) | 276.7 mW, 16.0 mW | reported |
-| Idle power | at most 15% of full load | the idle power check on release 1.4 had not finished when this was written | 4.34% | met |
+| Idle power | at most 15% of full load | 8.957 mW against 206.441 mW at TT, 4.34% (idle power check) | 4.34% | met |
 | Link output registers | within 30 ps of their mean | 18.2 ps SS, 14.9 ps TT, 12.9 ps FF | 18.2, 14.9, 13.0 ps | met |
 | Metal only | no cell added, removed, resized or moved; base layers, M8 and M9 kept | 0, 0, 0, 0; every frozen item 0 changes; 310 nets rerouted (sign-off) | none | met |
 | Spare cells | used plus free equal to 1.3's | 103 used, 617 free, of 720 (spare check) | 720 free | met |
