@@ -28,14 +28,14 @@ connections are unchanged. The hand-off lists the spares used, by lane and
 cluster, the nets routed again and the revision tie. The top's scan
 patterns must be generated again, since 16 spare flops now hold HOLD.
 
-Changed figures, from the sign-off of the first release run of release 1.4
-and the own checks of its working build on the same layout (release 1.3 in
-parentheses): setup at SS +25.5 ps at the top (+38.4 ps), on a count gate
+Release 1.4 is commit 8fba5c4, tagged ``v1.4``. Changed figures, from its
+release run on run 37's layout, the same as the working build's (release 1.3
+in parentheses): setup at SS +25.5 ps at the top (+38.4 ps), on a count gate
 of lane 10; hold at FF +9.9 ps at the top (+9.7 ps); flat timing +13.4 ps
 of setup and +9.9 ps of hold (+13.4 ps and +9.7 ps); power at TT 276.7 mW
 (276.7 mW); static IR drop at the top 1.79% (1.79%); the link output
-registers within 18.2 ps of their mean at SS (18.2 ps). The tile's figures
-are release 1.3's.
+registers within 18.2 ps of their mean at SS (18.2 ps); idle power 4.34% of
+full load at TT (4.34%). The tile's figures are release 1.3's.
 
 ``make signoff`` now rebuilds every release's layouts, holds each to its
 released SHA-256 and signs off release 1.4. ``make signoff-all`` signs off

@@ -24,7 +24,7 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 | Release | `clk_core` | Content | State |
 |---|---|---|---|
-| 1.4 | 800 ps (1.25 GHz) | release 1.3 changed in metal alone: HOLD in every lane's PRBS_CTRL and revision 0x03, on 103 of 1.3's spare cells | not yet released: SIGNOFF PASS at both levels on the working build and in a clean checkout with the record made; the first release run stopped on the top's missing record row ([runs/release_1_4.rst](runs/release_1_4.rst)) |
+| 1.4 | 800 ps (1.25 GHz) | release 1.3 changed in metal alone: HOLD in every lane's PRBS_CTRL and revision 0x03, on 103 of 1.3's spare cells | signed off, tag `v1.4` (commit 8fba5c4): one clean-checkout release run, every released layout identical, SIGNOFF PASS at both levels of release 1.4 and every own check passing ([runs/release_1_4.rst](runs/release_1_4.rst)) |
 | 1.3 | 800 ps (1.25 GHz) | release 1.2 built afresh with spare cells in every tile and at the top, and the revision byte of ID on tie cells | signed off, tag `v1.3` (commit 7d057a8): one clean-checkout release run, SIGNOFF PASS at every level of every release and every own check passing ([runs/release_1_3.rst](runs/release_1_3.rst)) |
 | 1.2 | 800 ps (1.25 GHz) | speed grade of 1.1: both levels built afresh at 800 ps, the standby sequencer's change | signed off, tag `v1.2` (commit 1481777) |
 | 1.1 | 889 ps (1.125 GHz) | lane FREEZE register, an ECO on 1.0's routed top | signed off, tag `v1.1` |
@@ -47,7 +47,7 @@ DEF. The tile is release 1.3's. The plan's section "Release 1.4" gives the
 changed cones, the mapping table with each path's slack, and the stage, and
 design review findings R53 to R59 were worked into it before the stage was
 first run. The record of the stage is [runs/eco_1_4.rst](runs/eco_1_4.rst).
-The table gives release 1.4's figures from the sign-off of the first release run, of commit 54ea222, and the own checks of run 37 on the working build, whose layouts are the same, beside release 1.3's.
+The table gives release 1.4's figures from its release run of commit 8fba5c4 (tag `v1.4`, [runs/release_1_4.rst](runs/release_1_4.rst); sign-off excerpts in [runs/signoff_rxdsp_tile_1_4.rst](runs/signoff_rxdsp_tile_1_4.rst) and [runs/signoff_rxdsp_top_1_4.rst](runs/signoff_rxdsp_top_1_4.rst)), the same as the working build's run 37, beside release 1.3's.
 
 | Target | Specification | Release 1.4 | Release 1.3 | State |
 |---|---|---|---|---|
@@ -63,7 +63,7 @@ The table gives release 1.4's figures from the sign-off of the first release run
 | Outline, channels | 5,212 and 111,343 um2, at most 10 um | 5,211 and 111,342 um2, 8.208 um (unchanged, frozen check) | the same | met |
 | Static IR drop | 1% tile, 2% top | tile 0.32%, top 1.79% (sign-off) | 0.32%, 1.79% | met |
 | Power at TT, workload | reported | top with tiles 276.7 mW, tile 16.0 mW (sign-off) | 276.7 mW, 16.0 mW | reported |
-| Idle power | at most 15% of full load | 8.957 mW against 206.441 mW at TT, 4.34% (idle power check) | 4.34% | met |
+| Idle power | at most 15% of full load | 8.957 mW against 206.441 mW at TT, 4.34% (idle power check, [report](runs/reports/release_1_4/idle_power_ratio.txt)) | 4.34% | met |
 | Link output registers | within 30 ps of their mean | 18.2 ps SS, 14.9 ps TT, 12.9 ps FF | 18.2, 14.9, 13.0 ps | met |
 | Metal only | no cell added, removed, resized or moved; base layers, M8 and M9 kept | 0, 0, 0, 0; every frozen item 0 changes; 310 nets rerouted (sign-off) | none | met |
 | Spare cells | used plus free equal to 1.3's | 103 used, 617 free, of 720 (spare check) | 720 free | met |
@@ -310,7 +310,7 @@ handoff-1-4` gathers its views with the spare list and the change list.
 to the SHA-256 of its released layout in `runs/released_layouts.sha256`
 (`scripts/compare_layouts.py`), and then signs off the newest release, 1.4,
 at both levels with its equivalence, own checks and hand-off (`make
-signoff-1-4`): in the first release run of 1.4 it reached the top's sign-off in 40 minutes and stopped there. `make signoff-all` signs off every release
+signoff-1-4`): 95 minutes on eight threads in release 1.4's release run. `make signoff-all` signs off every release
 with its own checks and hand-off; it has not been run in this form, and its
 parts took 220 minutes for releases 1.0 to 1.3 in release 1.3's release run
 plus release 1.4's part of `make signoff`. `make signoff-1-3` rebuilds and
