@@ -254,12 +254,15 @@ the chip are these:
 - ``rst_core_n`` is asynchronous and must stay low for at least 32 core
   cycles. It is synchronized inside the block.
 - ``rst_fabric_n`` is the AHB bus's reset and also resets the bus's master
-  and interconnect. It may fall at any time but must rise after a rising
-  edge of ``clk_fabric``, within the AHB input budget, as an AHB system's
-  reset controller releases ``HRESETn``. The slave then takes a transfer in
-  the first cycle after the reset.
-- ``link_standby_req`` is synchronous to ``clk_core`` and stays high until
-  ``link_standby_ack`` rises, then low until it falls.
+  and interconnect. It may fall at any time, must be at least 4 fabric
+  cycles wide, and must rise after a rising edge of ``clk_fabric``, within
+  the AHB input budget, as an AHB system's reset controller releases
+  ``HRESETn``. The slave then takes a transfer in the first cycle after the
+  reset.
+- ``link_standby_req`` is synchronous to ``clk_core``. It may be withdrawn
+  before ``link_standby_ack`` rises, as the interface document's "Standby"
+  says, and once dropped after the acknowledge it stays low until the
+  acknowledge falls.
 
 Release 1.1 adds one register to each lane and changes one value:
 

@@ -246,7 +246,7 @@ Registers
      - core
      - RO
      - [0] ``link_standby_ack``, [1] ``link_valid``, [2] sequencer not in
-       RUN, [20:16] lanes enabled
+       RUN, [20:16] lanes enabled, one cycle behind [2:0]
      - follows the sequencer
    * - 0x010C
      - CAPTURE
@@ -292,6 +292,8 @@ Registers
      - W: [5:0] coefficient c; R: [13:0] accumulator
      - as the plan
 
+Bits that the table does not list read 0 and ignore writes.
+
 Accesses
 ========
 
@@ -304,12 +306,15 @@ one-bit transfer tag. Its outcome, in order of precedence:
    handles an access and for about two fabric cycles after it, and while it
    finishes an access withdrawn by a fabric reset): the slave inserts wait
    states until it is ready or in reset.
-3. A lane or tile access, or a capture command, that the core side sees
-   while the standby sequencer is not in RUN: ERROR, answered at once, never
-   stalled. The access does not reach the lane. The core side sees an access
-   6 to 8 core cycles after its address phase, so the outcome of one whose
-   address phase lies within 8 core cycles of a change of ``link_valid`` is
-   free between ERROR and rule 4.
+3. A lane or tile access (any address from 0x1000 to 0x1FFF or 0x8000 to
+   0x8FFF, unmapped offsets and indexes included), or a capture command,
+   that the core side sees while the standby sequencer is not in RUN:
+   ERROR, answered at once, never stalled. The access does not reach the
+   lane. The core side sees an access 6 to 8 core cycles after its address
+   phase, or, for one that waits under rule 2, after the fabric edge at
+   which STATUS[0] rises. The outcome of an access whose address phase, or
+   that edge for one that waits, lies within 8 core cycles of a change of
+   ``link_valid`` is free between ERROR and rule 4.
 4. Otherwise the access runs on the configuration bus and completes when its
    response returns: OKAY, with read data for a read.
 
@@ -331,8 +336,8 @@ Tile l adapts a coefficient group only while neither ADAPT[8:4] nor lane l's
 FREEZE register holds that group's bit: the tile's ``cfg_freeze`` is the OR
 of the two. FREEZE is on lane l's clock, behind the lane's standby gate. ADAPT still reaches every lane through the settings chain, as in
 1.0, and FREEZE never reaches another lane. A read of FREEZE returns its own
-five bits and zeros above them, and a read of ADAPT returns ADAPT's own
-freeze, so neither shows the OR.
+five bits, and a read of ADAPT returns ADAPT's own freeze, so neither shows
+the OR.
 
 A FREEZE write is taken in lane l's bus stage. The register loads at the edge
 at which that stage registers the write's response, and the tile registers
@@ -358,8 +363,9 @@ Where FREEZE meets other requests:
    * - Standby
      - FREEZE keeps its value while its lane clock is stopped. An access to
        it that the core side sees outside RUN gets ERROR (rule 3) and leaves
-       it unchanged. As rule 3 says, an access whose address phase lies
-       within 8 core cycles of a change of ``link_valid`` may instead run
+       it unchanged. As rule 3 says, an access whose address phase (or,
+       after a wait under rule 2, the rise of STATUS[0]) lies within 8 core
+       cycles of a change of ``link_valid`` may instead run
    * - Core reset
      - FREEZE is cleared with the lane's other registers while the lane's
        reset is asserted, at the lane clock's edges in reset (the core reset
@@ -486,14 +492,18 @@ Standby
   DRAIN, and ``link_valid`` is low from the next cycle.
 - A request withdrawn in DRAIN or STOP raises no acknowledge. The lanes
   already stopped are enabled again one per cycle, from the last lane
-  stopped down to lane 0, followed by REFILL and RUN.
+  stopped down to lane 0, followed by REFILL and RUN. A request withdrawn
+  in DRAIN moves to REFILL at once, and an access in flight completes as
+  usual.
 - A request dropped in STANDBY starts the exit: START enables lanes 0 to 15,
   REFILL follows, and at its end ``link_valid`` rises and
   ``link_standby_ack`` falls in the same cycle.
-- The request must stay low until the acknowledge falls. A request raised
-  again during START or REFILL is seen only after the exit completes, and
-  the sequencer then enters standby again from RUN, so ``link_valid`` is high
-  for one cycle.
+- The request may be withdrawn before ``link_standby_ack`` rises, as
+  above. Once dropped after the acknowledge, it must stay low until the
+  acknowledge falls. A request raised again during START or REFILL is seen
+  only after the exit completes, and the sequencer then enters standby
+  again from RUN, so ``link_valid`` is high for one cycle. A request raised
+  while withdrawn lanes are enabled again is likewise seen only in RUN.
 - A core reset sets every lane enable, one per cycle from lane 0, and drops
   ``link_standby_ack`` and ``link_valid``. The sequencer is held in REFILL
   with its count at 0 while the core side's synchronized reset is asserted,
@@ -518,6 +528,8 @@ DRAIN, the next edge clears lane 0's enable and enters STOP, and each
 following edge clears one more lane. The edge that clears lane 15 enters
 STANDBY and raises ``link_standby_ack``, 16 edges after the edge that saw
 the request. An access in flight holds DRAIN until its response returns.
+The edge after the one at which the centre registers its completion clears
+lane 0's enable, and ``link_standby_ack`` rises 15 edges later.
 
 The edge that sees the request low in STANDBY sets lane 0's enable and
 enters START. The edge that sets lane 15 enters REFILL, and ``link_valid``
@@ -526,8 +538,9 @@ request withdrawn in STOP is seen at an edge that already sets the last lane
 stopped again. A lane's clock stops two edges after its enable is cleared
 and restarts two edges after it is set.
 
-POWER[20:16] counts the lane enables that are set, and POWER[2] is 1 in
-every state but RUN.
+POWER[20:16] counts the lane enables one cycle behind POWER[2:0] (the
+lanes' gate enable registers), so the cycle in which ``link_standby_ack``
+rises still counts lane 15. POWER[2] is 1 in every state but RUN.
 
 Resets
 ======
@@ -542,15 +555,17 @@ that samples ``rst_fabric_n`` low (the second edge after it falls at the
 latest) until the reset ends.
 
 The core reset passes a two-flop synchronizer, so it takes effect two core
-cycles after ``rst_core_n`` falls and ends two cycles after it rises. A lane
-and its tile follow the core reset ``depth(l)`` cycles later (1 for lanes 7
-and 8, 8 for lanes 0 and 15). The configuration bus reaches lane l the same
-number of cycles after the centre, and lane and tile accesses are answered
-ERROR until the sequencer reaches RUN, 32 cycles after the reset at the
-earliest, so no access reaches a lane in reset. A lane or tile access that
-completes before ``link_valid`` rises is answered ERROR, and one whose
-address phase comes after ``link_valid`` has risen runs as usual unless a
-standby request follows within 8 core cycles (rule 3).
+cycles after ``rst_core_n`` falls and ends two cycles after it rises.
+``link_valid`` and ``link_standby_ack`` are low from the third edge that
+samples ``rst_core_n`` low. A lane and its tile follow the core reset
+``depth(l)`` cycles later (1 for lanes 7 and 8, 8 for lanes 0 and 15). The
+configuration bus reaches lane l the same number of cycles after the centre,
+and lane and tile accesses are answered ERROR until the sequencer reaches
+RUN, 32 cycles after the reset at the earliest, so no access reaches a lane
+in reset. A lane or tile access that completes before ``link_valid`` rises
+is answered ERROR, and one whose address phase (or, after a wait under rule
+2, the rise of STATUS[0]) comes after ``link_valid`` has risen runs as usual
+unless a standby request follows within 8 core cycles (rule 3).
 
 STATUS[1] follows the core side's synchronized reset one core cycle and two
 fabric cycles later, and every core register access is answered ERROR while

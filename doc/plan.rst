@@ -413,13 +413,16 @@ PRBS31 checkers
 Each subchannel has a checker on the deskewed stream, using ``x^31 + x^28 +
 1`` (bit ``b[n] = b[n-31] xor b[n-28]``), optionally on inverted data. A
 checker reads the lane's link output register and keeps the last 31 received
-bits, as received, while PRBS_CTRL enables it. It counts one error for each
-received bit that differs from the prediction (``b[n-31] xnor b[n-28]`` when
-inverted). While its history before the cycle is all zeros (all ones when
-inverted) the recurrence is locked, and all four bits of the cycle count as
-errors, so that a dead or constant subchannel is reported. The errors of a
-cycle are registered and added to the counter one cycle later. Counters
-saturate at 0xFFFF. A clear clears the counters and the registered errors.
+bits, as received, while PRBS_CTRL enables it. While disabled, a checker's
+history holds. After a core reset it is undefined until the checker is first
+enabled, so a capture of a disabled lane copies an undefined value. A
+checker counts one error for each received bit that differs from the
+prediction (``b[n-31] xnor b[n-28]`` when inverted). While its history
+before the cycle is all zeros (all ones when inverted) the recurrence is
+locked, and all four bits of the cycle count as errors, so that a dead or
+constant subchannel is reported. The errors of a cycle are registered and
+added to the counter one cycle later. Counters saturate at 0xFFFF. A clear
+clears the counters and the registered errors.
 
 A lane fill count decides when the checkers count:
 
@@ -427,9 +430,10 @@ A lane fill count decides when the checkers count:
   is the first that counts.
 - The lane sees its own enable low at its last clock edge before the gate
   closes, and that edge still counts. After the lane clock restarts, the
-  checkers count from the 33rd cycle. The data that were in the tile, the
-  receive register and the deskew buffer at the stop leave within about 23
-  cycles, and the next 8 cycles reload the history.
+  first cycle counted is the one that ends at the 33rd edge of the restarted
+  lane clock. The data that were in the tile, the receive register and the
+  deskew buffer at the stop leave within about 23 cycles, and the next 8
+  cycles reload the history.
 - A DESKEW write does not reload the history, so errors counted across it
   are cleared by software.
 
@@ -437,11 +441,12 @@ A capture command from ``top_regs`` copies the history of subchannel 0 of
 every lane into the lane's CAPTURE register at one common cycle. The command
 reaches lane ``l`` after ``depth(l)`` bus stages (1 for lanes 7 and 8, up to
 8 for lanes 0 and 15), and each lane waits ``8 - depth(l)`` more cycles. The
-command leaves the centre in cycle ``c``, every lane copies the history of
-cycle ``c + 8`` at the edge that ends it, and the write of the command
-completes, and the capture count advances, at the same edge. When every
-lane's transmitter starts from the same seed, the captured histories give
-each lane's offset in the sequence, and so its skew.
+command leaves the centre in cycle ``c``, every lane copies the history held
+in cycle ``c + 8``, before the edge that ends it shifts in that cycle's
+bits, and the write of the command completes, and the capture count
+advances, at that edge. When every lane's transmitter starts from the same
+seed, the captured histories give each lane's offset in the sequence, and so
+its skew.
 
 Standby
 -------
@@ -489,7 +494,9 @@ tile needs.
 
 Each lane's clock gate takes its enable from a register in the lane on the
 ungated clock, so the lane clock stops two edges after the sequencer clears
-the enable and restarts two edges after it sets it.
+the enable and restarts two edges after it sets it. Each lane's reset stage
+sits on the ungated clock, like its gate enable, so it follows the core
+reset while the lane is stopped. These two are the lane's free registers.
 
 Datapath registers carry no reset. Control registers, valids, counters and
 coefficients do, so that no control output is unknown after reset.
@@ -1538,7 +1545,7 @@ How spares are held
   those. Lane-gated and tile spares stop with their lane. The top's clock
   script moves every register on a lane's leaf, spares included, onto the
   lane's free branch and delays that branch to the lanes' mean arrival, as
-  for the lane's two free registers ("Clock trees"), so a free spare is
+  for the lane's two free registers ("Resets"), so a free spare is
   balanced with the lane registers that it talks to.
 - Leakage and clock load: the spares add about 1.8% of cell area in the
   tile and 2.0% at the top, so leakage grows about 2%. In full load the 80

@@ -2,6 +2,17 @@
 Release notes
 =============
 
+Documents after release 1.4
+===========================
+
+The design did not change. The interface document now gives POWER's lane
+count as one cycle behind its other fields, counts rule 3's window for an
+access that waits under rule 2 from the rise of STATUS[0], and states
+several outcomes that it left open. The integration notes now give the
+minimum width of ``rst_fabric_n`` and allow a standby request to be
+withdrawn before the acknowledge. Each statement holds for every release
+from 1.0 on.
+
 Release 1.4
 ===========
 

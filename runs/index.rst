@@ -465,3 +465,5 @@ new layout, so they have no row above:
   clean-checkout release run with releases 1.0 to 1.2 rebuilt beside it,
   the hand-off gathered again on a clean tree, and CI.
 - ``release_1_4.rst``: release 1.4's release runs.
+- ``interface_corrections.rst``: simulator runs on release 1.4's sources
+  behind the corrections to the interface document after release 1.4.

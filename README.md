@@ -479,6 +479,14 @@ reset check at each ([runs/bench_periods.rst](runs/bench_periods.rst)).
   wait for STATUS after a core reset each have one access refused at issue
   at every core period from 0.800 to 0.889 ns, not more
   ([runs/bench_periods.rst](runs/bench_periods.rst)).
+- Those streams also hold every access whose address phase lies more than
+  8 core cycles before the rise of `link_valid` to ERROR. Rule 3 of the
+  interface counts an access that waits under rule 2 from the rise of
+  STATUS[0] instead, and most of a stream's accesses wait behind the one
+  before, so for them the check is stricter than the interface. It has not
+  failed. A simulator run outside the testbench saw such a waiting read
+  answered OKAY with its address phase 9.2 core cycles before the rise at
+  800 ps ([runs/interface_corrections.rst](runs/interface_corrections.rst)).
 - Four of the top's 30 drawn mutants survive its testbench, four of the
   changed top's 51, four of release 1.2's top's 30 and four of release
   1.3's top's 30 (of the same four kinds, none in the standby sequencer's
