@@ -124,3 +124,43 @@ The run's time, from the files' dates in its build folder: layouts of every
 release, 10 minutes; the tile's sign-off, 6; the top's, 18; the
 equivalence and the own checks, 60 (the idle power check 40 of them); the
 hand-off and the reports, 1.
+
+make signoff-all after release 1.4 (unfinished)
+===============================================
+
+``make signoff-all THREADS=8 SIGNOFF_FLAGS=--release`` was started in a
+fresh clone of commit 3c56c4d (documents only after release 1.4) with an
+empty build folder at 09:56 on 2026-12-23. It was the first run of the
+target in its current form. The session ended before the run did, so it
+gave no verdict. Up to 14:36 it had passed every step that it reached and
+printed no failure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Layouts of releases 1.0 to 1.4
+     - all eight final DEFs identical to the released list
+       (``LAYOUTS PASS``)
+   * - Sign-off of releases 1.0, 1.1 and 1.2, ``--release``
+     - SIGNOFF PASS on all five: ``rxdsp_tile`` 28 passed (setup
+       +15.6 ps, hold +18.3 ps), ``rxdsp_top`` 30 (+19.7 ps, +9.8 ps),
+       ``rxdsp_top_eco`` 31 (+17.5 ps, +9.5 ps), ``rxdsp_tile_1250`` 28
+       (+1.07 ps, +0.58 ps), ``rxdsp_top_1250`` 30 (+24.2 ps, +11.2 ps);
+       10:30 to 12:25
+   * - The grade's top against release 1.1's RTL
+     - EQUIVALENT
+   * - Own checks of releases 1.0 and 1.1
+     - scan shift, four-state reset, flat timing, level report and idle
+       power PASS for both (idle power 4.56% and 4.56%)
+   * - Own checks of release 1.2
+     - scan shift, four-state reset, flat timing and level report PASS;
+       idle power still running at 14:36
+   * - Hand-offs of 1.1 and 1.2, ``signoff-1-3``, ``signoff-1-4`` and the
+       publishing of reports
+     - not reached
+
+The steps not reached ran in the release runs of 1.3 and 1.4 above, but
+not in this target's order with ``PUBLISH_LATER``, so a complete run of
+``make signoff-all`` in its current form is still open.

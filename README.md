@@ -311,7 +311,10 @@ to the SHA-256 of its released layout in `runs/released_layouts.sha256`
 (`scripts/compare_layouts.py`), and then signs off the newest release, 1.4,
 at both levels with its equivalence, own checks and hand-off (`make
 signoff-1-4`): 95 minutes on eight threads in release 1.4's release run. `make signoff-all` signs off every release
-with its own checks and hand-off; it has not been run in this form, and its
+with its own checks and hand-off. It has not been run to the end in this
+form: one run of commit 3c56c4d passed every step up to release 1.2's own
+checks in 4 hours 40 minutes and was ended with its session before
+releases 1.3 and 1.4 ([runs/release_1_4.rst](runs/release_1_4.rst)). Its
 parts took 220 minutes for releases 1.0 to 1.3 in release 1.3's release run
 plus release 1.4's part of `make signoff`. `make signoff-1-3` rebuilds and
 signs off release 1.3 alone, in about an hour and a half.
